@@ -1,6 +1,7 @@
-# Clock tree, routing and the final layout of the engine
+# Clock tree, routing and the final layout of both levels
 
 ENGINE_FINAL ?= build/engine/final
+SPECTROMETER_FINAL ?= build/spectrometer/final
 KLAYOUT ?= klayout
 KIT_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef
 KIT_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
@@ -9,24 +10,50 @@ SRAM_LEFS = $(foreach master,$(SRAM_MASTERS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg1
 SRAM_GDS = $(foreach master,$(SRAM_MASTERS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(master).gds)
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 
-.PHONY: cts-engine route-engine gds-engine
+.PHONY: cts-engine groute-engine route-engine groute-spectrometer gds-engine cts-spectrometer route-spectrometer gds-spectrometer
 
 cts-engine: $(ENGINE_PNR)/5_cts.odb
+groute-engine: $(ENGINE_PNR)/6_groute.odb
 route-engine: $(ENGINE_PNR)/6_route.odb
 gds-engine: $(ENGINE_FINAL)/engine.gds
+cts-spectrometer: $(SPECTROMETER_PNR)/5_cts.odb
+groute-spectrometer: $(SPECTROMETER_PNR)/6_groute.odb
+route-spectrometer: $(SPECTROMETER_PNR)/6_route.odb
+gds-spectrometer: $(SPECTROMETER_FINAL)/spectrometer.gds
 
-$(ENGINE_PNR)/5_cts.odb: $(ENGINE_PNR)/4_place.odb $(DONT_USE) flow/stages/5_cts.tcl flow/engine/settings.tcl
+# Engine
+$(ENGINE_PNR)/5_cts.odb: $(ENGINE_PNR)/4_place.odb $(DONT_USE) flow/stages/5_cts.tcl flow/engine/closure.tcl
 	$(engine_run) -log $(@D)/5_cts.log flow/stages/5_cts.tcl
 
-$(ENGINE_PNR)/6_route.odb: $(ENGINE_PNR)/5_cts.odb flow/stages/6_route.tcl
-	$(engine_run) -log $(@D)/6_route.log flow/stages/6_route.tcl
+$(ENGINE_PNR)/6_groute.odb: $(ENGINE_PNR)/5_cts.odb flow/stages/6_groute.tcl flow/engine/closure.tcl
+	$(engine_run) -log $(@D)/6_groute.log flow/stages/6_groute.tcl
 
-# Fill, the final database and DEF, then parasitics for a last timing report
-$(ENGINE_FINAL)/engine.odb: $(ENGINE_PNR)/6_route.odb flow/stages/7_finish.tcl
+$(ENGINE_PNR)/6_route.odb: $(ENGINE_PNR)/6_groute.odb flow/stages/6_droute.tcl
+	$(engine_run) -log $(@D)/6_route.log flow/stages/6_droute.tcl
+
+# Fill, the final database, DEF and netlist, then parasitics for a last timing report
+$(ENGINE_FINAL)/engine.odb: $(ENGINE_PNR)/6_route.odb flow/stages/7_finish.tcl flow/engine/closure.tcl
 	mkdir -p $(@D)
 	FINAL=$(@D) $(engine_run) -log $(ENGINE_PNR)/7_finish.log flow/stages/7_finish.tcl
 
-$(ENGINE_FINAL)/engine.def: $(ENGINE_FINAL)/engine.odb
+$(ENGINE_FINAL)/engine.def $(ENGINE_FINAL)/engine.spef $(ENGINE_FINAL)/engine.v: $(ENGINE_FINAL)/engine.odb
+	test -f $@
+
+# Top
+$(SPECTROMETER_PNR)/5_cts.odb: $(SPECTROMETER_PNR)/4_place.odb $(DONT_USE) flow/stages/5_cts.tcl flow/spectrometer/closure.tcl
+	$(spectrometer_run) -log $(@D)/5_cts.log flow/stages/5_cts.tcl
+
+$(SPECTROMETER_PNR)/6_groute.odb: $(SPECTROMETER_PNR)/5_cts.odb flow/stages/6_groute.tcl flow/spectrometer/closure.tcl
+	$(spectrometer_run) -log $(@D)/6_groute.log flow/stages/6_groute.tcl
+
+$(SPECTROMETER_PNR)/6_route.odb: $(SPECTROMETER_PNR)/6_groute.odb flow/stages/6_droute.tcl
+	$(spectrometer_run) -log $(@D)/6_route.log flow/stages/6_droute.tcl
+
+$(SPECTROMETER_FINAL)/spectrometer.odb: $(SPECTROMETER_PNR)/6_route.odb flow/stages/7_finish.tcl flow/spectrometer/closure.tcl
+	mkdir -p $(@D)
+	FINAL=$(@D) $(spectrometer_run) -log $(SPECTROMETER_PNR)/7_finish.log flow/stages/7_finish.tcl
+
+$(SPECTROMETER_FINAL)/spectrometer.def $(SPECTROMETER_FINAL)/spectrometer.spef $(SPECTROMETER_FINAL)/spectrometer.v: $(SPECTROMETER_FINAL)/spectrometer.odb
 	test -f $@
 
 # The SRAM layouts name bit-cell kit cells that they leave empty on purpose
@@ -34,14 +61,22 @@ SRAM_EMPTY_CELLS = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_c
 
 # Stream from the DEF with the platform's layer table, copied outside the checkout
 # with LEF paths relative to the DEF's folder, or the GDS loses its vias
+# (design name, DEF, extra LEFs, extra GDS, log)
+define stream
+tech=$$(mktemp -d) && \
+cp $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map $$tech && \
+$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $$tech/sg13g2.lyt \
+  --output $$tech/$(1).lyt --reference-dir $(dir $(2)) --map-files $$tech/sg13g2.map \
+  --lef-files $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(SRAM_LEFS) $(3) && \
+GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' $(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$(2) -rd in_files="$(KIT_GDS) $(SRAM_GDS) $(4)" \
+  -rd seal_file="" -rd out_file=$@ -rd tech_file=$$tech/$(1).lyt -rd layer_map=$$tech/sg13g2.map \
+  -r $(FLOW_HOME)/util/def2stream.py > $(5) 2>&1; \
+status=$$?; rm -rf $$tech; tail -5 $(5); \
+if [ $$status -ne 0 ]; then rm -f $@; fi; exit $$status
+endef
+
 $(ENGINE_FINAL)/engine.gds: $(ENGINE_FINAL)/engine.def
-	tech=$$(mktemp -d) && \
-	cp $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map $$tech && \
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $$tech/sg13g2.lyt \
-	  --output $$tech/engine.lyt --reference-dir $(@D) --map-files $$tech/sg13g2.map \
-	  --lef-files $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(SRAM_LEFS) && \
-	GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' $(KLAYOUT) -zz -rd design_name=engine -rd in_def=$< -rd in_files="$(KIT_GDS) $(SRAM_GDS)" \
-	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$$tech/engine.lyt -rd layer_map=$$tech/sg13g2.map \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(ENGINE_PNR)/7_gds.log 2>&1; \
-	status=$$?; rm -rf $$tech; tail -5 $(ENGINE_PNR)/7_gds.log; \
-	if [ $$status -ne 0 ]; then rm -f $@; fi; exit $$status
+	$(call stream,engine,$<,,,$(ENGINE_PNR)/7_gds.log)
+
+$(SPECTROMETER_FINAL)/spectrometer.gds: $(SPECTROMETER_FINAL)/spectrometer.def $(ENGINE_FINAL)/engine.gds $(ENGINE_VIEWS)/engine.lef
+	$(call stream,spectrometer,$<,$(abspath $(ENGINE_VIEWS)/engine.lef),$(abspath $(ENGINE_FINAL)/engine.gds),$(SPECTROMETER_PNR)/7_gds.log)

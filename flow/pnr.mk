@@ -50,10 +50,14 @@ $(ENGINE_PNR)/3_pdn.odb: $(ENGINE_PNR)/2_scan.odb flow/stages/3_pdn_engine.tcl
 $(ENGINE_PNR)/4_place.odb: $(ENGINE_PNR)/3_pdn.odb flow/stages/4_place.tcl flow/stages/scan_chains.tcl
 	$(engine_run) -log $(@D)/4_place.log flow/stages/4_place.tcl
 
-# One session a corner, the abstract with the typical one
-$(ENGINE_VIEWS)/engine_%.lib: $(ENGINE_PNR)/4_place.odb flow/stages/views.tcl
+# One session a corner, the abstract with the typical one. The early views come from the placed
+# engine with ideal clocks; make signoff takes them from the routed engine and its parasitics.
+ENGINE_VIEW_SOURCE ?= $(ENGINE_PNR)/4_place.odb
+ENGINE_VIEW_SPEF ?=
+$(ENGINE_VIEWS)/engine_%.lib: $(ENGINE_VIEW_SOURCE) flow/stages/views.tcl
 	mkdir -p $(@D)
-	CORNER=$* $(engine_run) -log $(ENGINE_PNR)/views_$*.log flow/stages/views.tcl
+	CORNER=$* VIEW_DB=$(ENGINE_VIEW_SOURCE) $(if $(ENGINE_VIEW_SPEF),VIEW_SPEF=$(ENGINE_VIEW_SPEF)) \
+	  $(engine_run) -log $(ENGINE_VIEWS)/views_$*.log flow/stages/views.tcl
 
 $(ENGINE_VIEWS)/engine.lef: $(ENGINE_VIEWS)/engine_typ.lib
 	test -f $@

@@ -59,35 +59,3 @@ set supply_pin_layer TopMetal1
 set place_density 0.62
 set min_signal_layer Metal2
 set max_signal_layer Metal5
-
-# Clock tree
-set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set clock_root_buffer sg13g2_buf_16
-set clock_tree_buffer sg13g2_buf_8
-set clock_leaf_buffer sg13g2_buf_4
-# Liberty's fanout limit of 8 holds on clock nets too
-set clock_cluster_size 8
-set clock_cluster_diameter 60
-set clock_buffer_distance 200
-# The accumulator macros hang on buffer chains from the root, which clock them ahead of their port registers
-set macro_clock_buffer sg13g2_buf_16
-set macro_clock_step 300.0
-# Hold margin against the difference between estimated and extracted wires
-set hold_margin 0.05
-set setup_margin 0.05
-
-# Routing
-# Room left on Metal2 and Metal3 for pin escape, which keeps detailed routing short
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-set antenna_cell sg13g2_antennanp
-set antenna_iterations 5
-set antenna_margin 10
-# Hold repair on global-route parasitics ran over ten minutes without ending, so it is off
-# until the clock tree is balanced on routed wires
-set route_hold_repair 0
-# Setup slack at global route below which detailed routing does not start
-set route_setup_floor -0.1
-
-# Finish
-# Plain fill only, since the decap cells break Metal1 spacing
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

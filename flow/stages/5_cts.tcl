@@ -1,21 +1,28 @@
 # Clock tree
 
 source flow/stages/kit.tcl
+source flow/$level/closure.tcl
 
 read_stage 4_place.odb {slow fast}
 apply_dont_use
-set_routing_layers -signal $min_signal_layer-$max_signal_layer
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_layers
+set_clock_wire_parasitics
 set block [ord::get_db_block]
 
-# Take the accumulator macros off the clock
+# Take the SRAM macros off the clock, each macro's clock pins together
 set macro_clocks {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $acc_master} continue
-  set iterm [$inst findITerm A_CLK]
-  lappend macro_clocks $iterm
-  $iterm disconnect
+  if {![info exists early_macros] || [[$inst getMaster] getName] ni $early_macros} continue
+  set pins {}
+  foreach name $macro_clock_pins {
+    set iterm [$inst findITerm $name]
+    if {$iterm eq "NULL"} continue
+    $iterm disconnect
+    lappend pins $iterm
+  }
+  lappend macro_clocks $pins
 }
-puts "[llength $macro_clocks] macro clock pins taken off the tree"
+puts "[llength $macro_clocks] macros taken off the tree"
 
 # Build the tree
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
@@ -71,39 +78,75 @@ proc center {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
 }
 
-# Drive the clock from a buffer at its pin. The builder leaves a long unbuffered run from the
-# pin to its root, which the weak port driver makes half a nanosecond late at global route.
-set port_net [$block findNet clk_core]
-lassign [center [[$block findBTerm clk_core] getBBox]] port_x port_y
-set port_y [expr {$port_y + $core_margin_y + $row_height}]
-insert_buffer -net clk_core -buffer_cell $clock_root_buffer -location [list $port_x $port_y] \
-  -buffer_name clock_pin_buffer -net_name clock_pin
-set port_buffer [[lindex [[[$block findBTerm clk_core] getNet] getITerms] 0] getInst]
-set clock_pin_net [[$port_buffer findITerm X] getNet]
-puts "[$port_buffer getName] drives [$clock_pin_net getName]"
-foreach iterm [$clock_pin_net getITerms] {
-  if {![$iterm isInputSignal]} continue
-  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  lassign [center [$iterm getBBox]] x y
-  if {abs($x - $port_x) + abs($y - $port_y) > $macro_clock_step} {
-    hang_on_chain $pin_name $port_x $port_y $x $y clock_pin_[[$iterm getInst] getId]
+if {[llength $macro_clocks]} {
+  # Drive the clock from a buffer at its pin. The builder leaves a long unbuffered run from the
+  # pin to its root, which the weak port driver makes half a nanosecond late at global route.
+  set port_term [$block findBTerm $macro_clock_port]
+  lassign [center [$port_term getBBox]] port_x port_y
+  set die [$block getDieArea]
+  set micron [$block getDbUnitsPerMicron]
+  set edges [list \
+    west [expr {$port_x - [$die xMin] / double($micron)}] east [expr {[$die xMax] / double($micron) - $port_x}] \
+    south [expr {$port_y - [$die yMin] / double($micron)}] north [expr {[$die yMax] / double($micron) - $port_y}]]
+  set edge [lindex [lsort -real -stride 2 -index 1 $edges] 0]
+  switch $edge {
+    west { set port_x [expr {$port_x + $core_margin_x + $row_height}] }
+    east { set port_x [expr {$port_x - $core_margin_x - $row_height}] }
+    south { set port_y [expr {$port_y + $core_margin_y + $row_height}] }
+    north { set port_y [expr {$port_y - $core_margin_y - $row_height}] }
   }
-}
+  insert_buffer -net $macro_clock_port -buffer_cell $clock_root_buffer -location [list $port_x $port_y] \
+    -buffer_name clock_pin_buffer -net_name clock_pin
+  set port_buffer [[lindex [[$port_term getNet] getITerms] 0] getInst]
+  set clock_pin_net [[$port_buffer findITerm X] getNet]
+  puts "[$port_buffer getName] on the $edge edge drives [$clock_pin_net getName]"
+  foreach iterm [$clock_pin_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    lassign [center [$iterm getBBox]] x y
+    if {abs($x - $port_x) + abs($y - $port_y) > $macro_clock_step} {
+      hang_on_chain $pin_name $port_x $port_y $x $y clock_pin_[[$iterm getInst] getId]
+    }
+  }
 
-# Hang each accumulator macro on a chain from the clock pin, up the spine and along the channel
-set core_middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
-foreach iterm $macro_clocks {
-  $iterm connect $clock_pin_net
-  set pin_name "[[$iterm getInst] getName]/A_CLK"
-  regexp $acc_path_regexp $pin_name -> index
-  lassign [center [$iterm getBBox]] x y
-  set y [expr {$y + ($core_middle > $y ? 1 : -1) * ($keepout_pin_edge + $row_height)}]
-  hang_on_chain $pin_name $port_x $port_y $x $y macro_clock_$index
+  # Hang each macro on a chain from the clock pin: in the engine each SRAM, up the spine and along
+  # the channel, clocked ahead of its port registers for its long input hold and its read path;
+  # at the top each engine, along the south band, clocked ahead by its own tree's latency
+  set core_middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  foreach pins $macro_clocks {
+    set first [lindex $pins 0]
+    $first connect $clock_pin_net
+    set inst [$first getInst]
+    set pin_name "[$inst getName]/[[$first getMTerm] getName]"
+    lassign [center [$first getBBox]] x y
+    set y [expr {$y + ($core_middle > $y ? 1 : -1) * $macro_pin_clearance}]
+    hang_on_chain $pin_name $port_x $port_y $x $y macro_clock_[$inst getId]
+    foreach other [lrange $pins 1 end] {
+      $other connect [$first getNet]
+    }
+  }
 }
 
 # Legalize the tree
 detailed_placement
 check_placement -verbose
+
+write_stage 5_tree.odb
+
+# Balance the branches on global routes
+if {$clock_balance} {
+  source flow/stages/clock_balance.tcl
+  set_propagated_clock [all_clocks]
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -congestion_iterations 50
+  estimate_parasitics -global_routing
+  balance_branches $block $balance_min_sinks $early_macros [macro_offsets] $balance_buffer $balance_step_fast $balance_step_slow
+  estimate_parasitics -global_routing
+  report_branches $block $early_macros [macro_offsets]
+  check_placement -verbose
+}
 
 # Count the cells on clock nets by master
 report_cts
@@ -122,7 +165,18 @@ puts "cells on clock nets: $clock_cells"
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_wire_parasitics
-estimate_parasitics -placement
+set_clock_wire_parasitics
+proc tree_parasitics {} {
+  if {$::clock_balance} {
+    clock_parasitics_from_routes [ord::get_db_block] $::pnr/5_cts_routes
+  } else {
+    estimate_parasitics -placement
+  }
+}
+tree_parasitics
+if {$clock_balance} {
+  global_route -start_incremental
+}
 
 # Report the tree before repair
 report_clock_skew -digits 3
@@ -136,14 +190,17 @@ repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
+if {$clock_balance} {
+  global_route -end_incremental
+}
 
 # Put the new cells on the supplies
 global_connect
 check_supplies
 
 # Macro clock against the registers in front of it
-estimate_parasitics -placement
-foreach inst [get_cells -filter "ref_name == $acc_master"] {
+tree_parasitics
+foreach inst [expr {$level eq "engine" ? [get_cells -filter "ref_name =~ RM_IHPSG13_*"] : {}}] {
   foreach corner {slow fast} {
     report_checks -path_delay min -scenes $corner -to [get_pins -of_objects $inst] \
       -format full_clock_expanded -digits 3

@@ -1,6 +1,7 @@
 # Fill and final database
 
 source flow/stages/kit.tcl
+source flow/$level/closure.tcl
 
 set ::clock_tree_built 1
 read_stage 6_route.odb {slow fast}
@@ -15,15 +16,16 @@ global_connect
 check_supplies
 
 # Write the database and DEF first, since extraction drops the router's patches
-write_db $final/engine.odb
-write_def $final/engine.def
-puts "wrote $final/engine.odb and $final/engine.def"
+write_db $final/$level.odb
+write_def $final/$level.def
+write_verilog $final/$level.v
+puts "wrote $final/$level.odb, $final/$level.def and $final/$level.v"
 
 # Extract the routed wires
 define_process_corner -ext_model_index 0 routed
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-write_spef $final/engine.spef
-read_spef $final/engine.spef
+write_spef $final/$level.spef
+read_spef $final/$level.spef
 
 # Report routed timing at each corner
 report_clock_skew -digits 3

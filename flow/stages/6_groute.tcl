@@ -1,13 +1,51 @@
-# Routing
+# Global routing
 
 source flow/stages/kit.tcl
+source flow/$level/closure.tcl
 
 # Time against the built tree from the first read of the constraints
 set ::clock_tree_built 1
 read_stage 5_cts.odb {slow fast}
 apply_dont_use
-set_routing_layers -signal $min_signal_layer-$max_signal_layer
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_layers
+set_clock_wire_parasitics
 set_propagated_clock [all_clocks]
+
+# Diodes on the nets across a hardened block's edge, whose abstract has no antenna values
+if {[info exists block_antennas] && $block_antennas} {
+  set block [ord::get_db_block]
+  set diode [[ord::get_db] findMaster $antenna_cell]
+  set diodes 0
+  proc add_diode {block diode net x y} {
+    set name "block_diode_$::diodes"
+    set inst [odb::dbInst_create $block $diode $name]
+    [$inst findITerm A] connect $net
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    incr ::diodes
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $block_master} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND CLOCK}} continue
+      if {[$iterm isInputSignal]} {
+        set box [$iterm getBBox]
+        add_diode $block $diode $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+      } elseif {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          if {![$load isInputSignal] || [[[$load getInst] getMaster] getName] eq $block_master} continue
+          lassign [[$load getInst] getLocation] x y
+          add_diode $block $diode $net $x $y
+        }
+      }
+    }
+  }
+  puts "$diodes diodes on the nets across the blocks' edges"
+  detailed_placement
+  check_placement -verbose
+  global_connect
+}
 
 # Global route
 foreach {layer adjustment} $layer_adjustments {
@@ -55,19 +93,3 @@ set setup_slack [sta::worst_slack -max]
 if {$setup_slack < $route_setup_floor} {
   error [format "setup WNS %.3f ns at global route is below %.3f ns" $setup_slack $route_setup_floor]
 }
-
-# Detailed route on Metal1 to Metal5
-detailed_route \
-  -output_drc $pnr/6_route_drc.rpt -verbose 1
-
-# Repair antennas left after routing, one more round
-if {[check_antennas -report_file $pnr/6_antenna.rpt] > 0} {
-  repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
-  detailed_route \
-    -output_drc $pnr/6_route_drc.rpt -verbose 1
-  check_antennas -report_file $pnr/6_antenna.rpt
-}
-global_connect
-check_supplies
-
-write_stage 6_route.odb

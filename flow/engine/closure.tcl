@@ -1,0 +1,57 @@
+# Engine closure settings
+
+# Clock tree
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_tree_buffer sg13g2_buf_8
+set clock_leaf_buffer sg13g2_buf_4
+# Liberty's fanout limit of 8 holds on clock nets too
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_buffer_distance 200
+# The SRAM macros hang on buffer chains from the root, which clock them ahead of their port registers
+set early_macros {RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set macro_clock_pins {A_CLK B_CLK}
+set macro_clock_port clk_core
+# Each chain ends a row outside the pin edge's keep-out
+set macro_pin_clearance [expr {$keepout_pin_edge + $row_height}]
+set macro_clock_buffer sg13g2_buf_16
+set macro_clock_step 300.0
+# Clock nets on Metal3 to Metal5, whose mean resistance the tree builder's estimate uses. The sample store blocks
+# Metal1 to Metal4 in the middle of the channel, so tree nets that cross it detour round its ends.
+set clock_layers Metal3-Metal5
+set clock_wire_resistance 0.953E-03
+set clock_wire_capacitance 1.45E-04
+# Balance the branches on global routes with chains of buf_4, towards the latest branch of at least
+# 100 sinks. A buf_4 in a chain takes 0.050 ns at the fast corner and 0.120 ns at the slow one,
+# measured on the first balancing run.
+set clock_balance 1
+set balance_min_sinks 100
+set balance_buffer sg13g2_buf_4
+set balance_step_fast 0.050
+set balance_step_slow 0.120
+# Hold margin against the difference between estimated and extracted wires
+set hold_margin 0.05
+set setup_margin 0.05
+
+# Routing
+# Room left on Metal2 and Metal3 for pin escape, which keeps detailed routing short
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_iterations 5
+set antenna_margin 10
+# Hold repair on global-route parasitics, once the tree is balanced by levels
+set route_hold_repair 1
+# Detailed routing iterations. The engine reached 31 violations at the 7th and kept them through the 20th.
+set route_iterations 10
+# Setup slack at global route below which detailed routing does not start
+set route_setup_floor -0.1
+
+# Finish
+# Plain fill only, since the decap cells break Metal1 spacing
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Clock wire estimate on the clock layers
+proc set_clock_wire_parasitics {} {
+  set_wire_rc -clock -resistance $::clock_wire_resistance -capacitance $::clock_wire_capacitance
+}

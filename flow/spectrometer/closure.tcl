@@ -1,0 +1,54 @@
+# Top closure settings
+
+# Clock tree
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_tree_buffer sg13g2_buf_8
+set clock_leaf_buffer sg13g2_buf_4
+# Liberty's fanout limit of 8 holds on clock nets too
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_buffer_distance 200
+# Clock nets on Metal3 to Metal5, whose mean resistance the tree builder's estimate uses
+set clock_layers Metal3-Metal5
+set clock_wire_resistance 0.953E-03
+set clock_wire_capacitance 1.45E-04
+# Each engine hangs on its own buffer chain from the clock pin along the south band, and the top's
+# branches are balanced on global routes so that each engine's clock pin leads the registers by
+# the latency inside the engine, which its views give
+set early_macros {engine}
+set macro_clock_pins {clk_core}
+set macro_clock_port clk_core
+set macro_clock_buffer sg13g2_buf_16
+set macro_clock_step 300.0
+set macro_pin_clearance [expr {$keepout_edge + $row_height}]
+set clock_balance 1
+set balance_min_sinks 100
+set balance_buffer sg13g2_buf_4
+set balance_step_fast 0.050
+set balance_step_slow 0.120
+# Hold margin against the difference between estimated and extracted wires
+set hold_margin 0.05
+set setup_margin 0.05
+
+# Routing
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_iterations 5
+set antenna_margin 10
+# The engine's abstract has no antenna values, so every net across its edge gets a diode at
+# each engine input and at each gate that an engine output drives
+set block_antennas 1
+set route_hold_repair 1
+# Detailed routing iterations. The engine reached 31 violations at the 7th and kept them through the 20th.
+set route_iterations 10
+# Setup slack at global route below which detailed routing does not start
+set route_setup_floor -0.1
+
+# Finish
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Clock wire estimate on the clock layers
+proc set_clock_wire_parasitics {} {
+  set_wire_rc -clock -resistance $::clock_wire_resistance -capacitance $::clock_wire_capacitance
+}

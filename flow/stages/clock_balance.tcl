@@ -1,0 +1,263 @@
+# Clock balancing on global routes
+#
+# The tree builder balances its branches on estimated wires. Where a tree net must detour round a
+# macro, global routing makes it longer, and the branches behind the clock gates come out later
+# than the ungated registers. These procedures measure each branch on global routes and delay the
+# early ones with buffer chains at their roots.
+
+# Sink count and groups under every clock net, bottom up
+proc clock_subtrees {block} {
+  set below {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    dict set below [$net getId] {}
+  }
+  # Walk up from each sink, naming its group by the first clock gate above it
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[is_tree_cell $master]} continue
+      set path [clock_path_up $iterm]
+      set group [lindex $path end]
+      foreach up [lrange $path 0 end-1] {
+        dict lappend below $up [list $group [$iterm getInst] [[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $below
+}
+
+# Buffers, inverters and clock gates are tree cells, everything else is a sink
+proc is_tree_cell {master} {
+  set name [$master getName]
+  expr {[string match sg13g2_buf_* $name] || [string match sg13g2_inv_* $name] || [string match $::clock_gate_cells $name]}
+}
+
+# Net ids from a sink up to the port, then the group's name: the first clock gate above the sink
+proc clock_path_up {iterm} {
+  set path {}
+  set group port
+  set net [$iterm getNet]
+  while {1} {
+    lappend path [$net getId]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[string match $::clock_gate_cells [[$inst getMaster] getName]]} {
+      if {$group eq "port"} {
+        set group [$inst getName]
+      }
+      set input [$inst findITerm CLK]
+    } else {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+    set net [$input getNet]
+  }
+  lappend path $group
+  return $path
+}
+
+# Nets that feed one group only, right below a net that feeds several
+proc branch_roots {block below} {
+  set roots {}
+  dict for {id sinks} $below {
+    set groups [lsort -unique [lmap sink $sinks {lindex $sink 0}]]
+    if {[llength $groups] != 1} continue
+    set net [odb::dbNet_getNet $block $id]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set input [$inst findITerm [expr {[string match $::clock_gate_cells [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+    set above [[$input getNet] getId]
+    if {![dict exists $below $above]} continue
+    set above_groups [lsort -unique [lmap sink [dict get $below $above] {lindex $sink 0}]]
+    if {[llength $above_groups] > 1} {
+      lappend roots $id
+    }
+  }
+  return $roots
+}
+
+# Latency of every register clock pin of the balanced clock by name, from the constraints' arrival helper
+proc sink_latencies {} {
+  set found {}
+  dict for {clock pins} [::clock_arrival::latencies] {
+    if {$clock ne $::macro_clock_port} continue
+    dict for {pin corners} $pins {
+      dict set found [get_full_name $pin] $corners
+    }
+  }
+  return $found
+}
+
+# Mean latency of a branch's sinks at a corner
+proc branch_latency {latencies sinks corner} {
+  set total 0.0
+  set count 0
+  foreach sink $sinks {
+    set pin [string map {\\ {}} "[[lindex $sink 1] getName]/[lindex $sink 2]"]
+    if {[dict exists $latencies $pin $corner]} {
+      set total [expr {$total + [dict get $latencies $pin $corner]}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return ""
+  }
+  expr {$total / $count * 1e9}
+}
+
+# Latency inside each hardened block from its views, as {master {fast ns slow ns}}. The late clock
+# tree path is the block's registers; the early one is its SRAMs, which are clocked ahead of them.
+proc macro_offsets {} {
+  if {![info exists ::block_master]} {
+    return {}
+  }
+  set offsets {}
+  foreach corner {fast slow} {
+    set file [open $::env(ENGINE_VIEWS)/engine_$corner.lib]
+    set text [read $file]
+    close $file
+    if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.eE+-]+)"\)} $text -> value]} {
+      error "no max_clock_tree_path in $::env(ENGINE_VIEWS)/engine_$corner.lib"
+    }
+    dict set offsets $::block_master $corner $value
+  }
+  puts "latency inside the blocks: $offsets"
+  return $offsets
+}
+
+# Every branch's root net, sink count, group and mean latency at both corners on the current
+# parasitics. A branch that ends on one hardened block counts the block's own latency too.
+proc measure_branches {block macro_masters offsets} {
+  set latencies [sink_latencies]
+  set below [clock_subtrees $block]
+  set branches {}
+  foreach id [branch_roots $block $below] {
+    set sinks [dict get $below $id]
+    set fast [branch_latency $latencies $sinks fast]
+    set slow [branch_latency $latencies $sinks slow]
+    if {$fast eq "" || $slow eq ""} continue
+    set macro 1
+    foreach sink $sinks {
+      if {[[[lindex $sink 1] getMaster] getName] ni $macro_masters} {
+        set macro 0
+      }
+    }
+    set master [[[lindex $sinks 0 1] getMaster] getName]
+    if {$macro && [dict exists $offsets $master]} {
+      set fast [expr {$fast + [dict get $offsets $master fast]}]
+      set slow [expr {$slow + [dict get $offsets $master slow]}]
+      set macro 0
+      set count block
+    } else {
+      set count [llength $sinks]
+    }
+    lappend branches [list $id $count $fast $slow [lindex $sinks 0 0] $macro]
+  }
+  return $branches
+}
+
+# Chain length that brings a branch nearest the target at both corners, the slow residual
+# counted in fast-corner units since every cell is slower there by the buffer's ratio
+proc chain_length {fast slow target_fast target_slow step_fast step_slow} {
+  set ratio [expr {$step_slow / $step_fast}]
+  set best 0
+  set best_cost 1e9
+  for {set stages 0} {$stages <= 40} {incr stages} {
+    set cost [expr {max(abs($fast + $stages * $step_fast - $target_fast), \
+      abs($slow + $stages * $step_slow - $target_slow) / $ratio)}]
+    if {$cost < $best_cost - 1e-6} {
+      set best $stages
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+# Delay the early branches towards the latest large one with buffer chains at their roots. The
+# SRAM macros follow the ungated registers in front of them, so that they stay ahead by
+# the same amount. A hardened block's branch counts the block's own latency. Global routes must be current, and are updated incrementally around the edits.
+# (branch count of sinks from which a branch sets the target, SRAM masters, buffer, its delay at
+# the fast and the slow corner)
+proc balance_branches {block min_sinks macro_masters offsets buffer step_fast step_slow} {
+  set branches [measure_branches $block $macro_masters $offsets]
+
+  # Target from the latest large branch or block
+  set target_fast 0.0
+  set target_slow 0.0
+  foreach branch $branches {
+    lassign $branch id count fast slow
+    if {($count eq "block" || $count >= $min_sinks) && $fast > $target_fast} {
+      set target_fast $fast
+      set target_slow $slow
+    }
+  }
+
+  # Ungated registers' chain length, which the macros in front of them follow
+  set ungated 0
+  foreach branch $branches {
+    lassign $branch id count fast slow group macro
+    if {$group eq "port" && !$macro && $count ne "block" && $count >= $min_sinks} {
+      set ungated [chain_length $fast $slow $target_fast $target_slow $step_fast $step_slow]
+    }
+  }
+
+  global_route -start_incremental
+  set inserted 0
+  set micron [$block getDbUnitsPerMicron]
+  foreach branch $branches {
+    lassign $branch id count fast slow group macro
+    set stages [expr {$macro ? $ungated : [chain_length $fast $slow $target_fast $target_slow $step_fast $step_slow]}]
+    set net [odb::dbNet_getNet $block $id]
+    set name [$net getName]
+    puts [format "branch %-48s %5s sinks  fast %.3f  slow %.3f  %d buffers" $name $count $fast $slow $stages]
+    if {$stages == 0} continue
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      insert_buffer -net $name -buffer_cell $buffer -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+        -buffer_name clock_balance_${id}_$stage -net_name clock_balance_${id}_$stage
+      incr inserted
+    }
+  }
+
+  # Mark the chains' nets as clock nets, legalize, and route what changed
+  foreach net [$block getNets] {
+    if {[string match clock_balance_* [$net getName]]} {
+      $net setSigType CLOCK
+    }
+  }
+  detailed_placement
+  global_route -end_incremental
+  puts [format "target %.3f ns fast, %.3f ns slow, %d balancing buffers" $target_fast $target_slow $inserted]
+}
+
+# Branch latencies after balancing
+proc report_branches {block macro_masters offsets} {
+  foreach branch [measure_branches $block $macro_masters $offsets] {
+    lassign $branch id count fast slow
+    puts [format "balanced %-48s %5s sinks  fast %.3f  slow %.3f" [[odb::dbNet_getNet $block $id] getName] $count $fast $slow]
+  }
+}
+
+# Clock nets' parasitics from the current global routes beside the placement estimate of the rest,
+# so that repair sees the routed skew without rerouting each net that it changes
+proc clock_parasitics_from_routes {block spef_base} {
+  estimate_parasitics -global_routing -spef_file $spef_base.spef
+  set names [open $spef_base.clock_nets w]
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      puts $names [$net getName]
+    }
+  }
+  close $names
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    exec python3 flow/stages/clock_spef.py $spef_base.clock_nets ${spef_base}_$corner.spef ${spef_base}_clock_$corner.spef
+    read_spef -corner $corner ${spef_base}_clock_$corner.spef
+  }
+}
