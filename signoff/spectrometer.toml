@@ -2,6 +2,10 @@
 include = "signoff/spectrometer.limits.toml"
 design = "design.json"
 
+# The routed engine's views; the early run before routing reads the placed engine's
+[vars]
+views = "build/engine/final"
+
 [files]
 synth = "build/spectrometer/synth.v"
 odb = "build/spectrometer/final/spectrometer.odb"
@@ -19,9 +23,9 @@ sdc = ["flow/constraints/spectrometer_shift.sdc"]
 # Hardened engine from its own views
 [[macro]]
 name = "engine"
-lef = "build/engine/views/engine.lef"
+lef = "$views/engine.lef"
 gds = "build/engine/final/engine.gds"
-lib = { slow = "build/engine/views/engine_slow.lib", typical = "build/engine/views/engine_typ.lib", fast = "build/engine/views/engine_fast.lib" }
+lib = { slow = "$views/engine_slow.lib", typical = "$views/engine_typ.lib", fast = "$views/engine_fast.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"

@@ -17,3 +17,9 @@ foreach module $::env(SYNTH_BLACKBOXES) {
     }
   }
 }
+
+# South stages
+#
+# Each engine keeps its own south pipeline in the band beside it. Flat synthesis would merge
+# the four stages, whose inputs are equal, into one that drives every engine along the strip.
+setattr -mod -set keep_hierarchy 1 top_south_stage*

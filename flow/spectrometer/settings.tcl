@@ -4,8 +4,10 @@
 set block_master engine
 # Engine index from its instance path
 set block_regexp {engine\D{0,2}(\d)}
-set west_width 450.0
-set band_height 90.0
+# The first global route of the strip overflowed the south band (505 nets east of a 450 um west end
+# against about 290 tracks in 90 um), so the west end and both bands are wider than the plan's
+set west_width 700.0
+set band_height 130.0
 set engine_channel 40.0
 set core_margin_x 3.36
 set core_margin_y 3.78
