@@ -32,7 +32,8 @@ set hold_margin 0.05
 set setup_margin 0.05
 
 # Routing
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# Less room held back than in the engine, since the strip's buses run the length of the south band
+set layer_adjustments {Metal2 0.4 Metal3 0.25 Metal4 0.1 Metal5 0.05 TopMetal1 0.1}
 set antenna_cell sg13g2_antennanp
 set antenna_iterations 5
 set antenna_margin 10

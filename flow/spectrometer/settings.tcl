@@ -5,9 +5,11 @@ set block_master engine
 # Engine index from its instance path
 set block_regexp {engine\D{0,2}(\d)}
 # The first global route of the strip overflowed the south band (505 nets east of a 450 um west end
-# against about 290 tracks in 90 um), so the west end and both bands are wider than the plan's
+# against about 290 tracks in 90 um, and still 10,000 overflow at 130 um by engine 0), so the west end
+# and the south band are wider than the plan's
 set west_width 700.0
-set band_height 130.0
+set south_band_height 180.0
+set north_band_height 110.0
 set engine_channel 40.0
 set core_margin_x 3.36
 set core_margin_y 3.78

@@ -16,7 +16,7 @@ set engine [$db findMaster $block_master]
 set engine_width [expr {double([$engine getWidth]) / $micron}]
 set engine_height [expr {double([$engine getHeight]) / $micron}]
 set width [expr {ceil(($west_width + 4 * $engine_width + 3 * $engine_channel) / $site_width) * $site_width}]
-set height [expr {ceil(($engine_height + 2 * $band_height) / $row_height) * $row_height}]
+set height [expr {ceil(($engine_height + $south_band_height + $north_band_height) / $row_height) * $row_height}]
 set left $core_margin_x
 set bottom $core_margin_y
 set right [expr {$left + $width}]
@@ -29,7 +29,7 @@ initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] 
 make_kit_tracks
 
 # Engines from west to east by index, the last one flush with the east edge
-set y [expr {$bottom + $band_height}]
+set y [expr {$bottom + $south_band_height}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $block_master} continue
   if {![regexp $block_regexp [$inst getName] -> index]} {
