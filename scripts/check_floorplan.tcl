@@ -330,10 +330,13 @@ if {$level eq "engine"} {
       check "channel $index" [expr {$gap > 0 && $gap <= 40.0}] [format "%.2f um west of engine %d, at most 40" $gap $index]
     } else {
       set west_end [expr {[um [$box xMin]] - [um [$core xMin]]}]
-      check "west end" [expr {abs($west_end - 450.0) <= 45.0}] [format "%.2f um, about 450" $west_end]
+      check "west end" [expr {abs($west_end - $west_width) <= 0.1 * $west_width}] [format "%.2f um, about %.0f" $west_end $west_width]
     }
     set previous $inst
   }
+
+  set aspect [expr {[um [$die dx]] / [um [$die dy]]}]
+  check "strip aspect" [expr {abs($aspect - 4.0) <= 0.2}] [format "%.2f to 1, 4 to 1 within 0.2" $aspect]
 
   set west_edge [um [[[dict get $engines 0] getBBox] xMin]]
   check_edge west {clk_* rst_* reg_* scan_*} 0 [um [$die dy]]
