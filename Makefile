@@ -19,6 +19,10 @@ include tb/bench.mk
 include flow/synth.mk
 include flow/pnr.mk
 include flow/finish.mk
+include flow/flat.mk
+include flow/targets.mk
+include flow/scan_shift.mk
+include tb/fourstate.mk
 
 # Sign-off function group on the RTL, mutants and coverage included
 ci-function:
@@ -32,7 +36,7 @@ ci-flow: check-cells-selftest check-flow-selftest check-floorplan-broken
 # Constraints held to the limits before routing
 ci-early: place-engine place-spectrometer
 	$(SIGNOFF) run signoff/engine.toml --early build/engine/pnr/4_place.odb
-	$(SIGNOFF) run signoff/spectrometer.toml --early build/spectrometer/pnr/4_place.odb
+	$(SIGNOFF) run signoff/spectrometer.toml --early build/spectrometer/pnr/4_place.odb -D views=$(ENGINE_VIEWS)
 
 ci: model-test
 	$(MAKE) -j 2 ci-function ci-flow
@@ -40,6 +44,29 @@ ci: model-test
 
 clean:
 	rm -rf build/*
+
+# Both levels to GDS, the sign-off runs, engine first, and the project's own scripts. The top
+# and its scripts read the routed engine's views. Every step runs, and the summary fails on any miss.
+SIGNOFF_VIEWS = ENGINE_VIEWS=$(ENGINE_FINAL) ENGINE_VIEW_SOURCE=$(ENGINE_FINAL)/engine.odb \
+  ENGINE_VIEW_SPEF=$(ENGINE_FINAL)/engine.spef TARGETS_ENGINE_VIEWS=$(ENGINE_FINAL)
+SIGNOFF_LOG = build/signoff_steps
+SIGNOFF_SCRIPTS = flat-timing scan-shift fourstate targets check-cells
+
+define signoff_step
+( $(2) > $(SIGNOFF_LOG)/$(1).log 2>&1; echo "$$? $(1)" >> $(SIGNOFF_LOG)/status )
+endef
+
+signoff:
+	rm -rf $(SIGNOFF_LOG) && mkdir -p $(SIGNOFF_LOG)
+	$(MAKE) gds-engine
+	$(MAKE) $(SIGNOFF_VIEWS) views-engine
+	$(call signoff_step,signoff-engine,$(SIGNOFF) run signoff/engine.toml -j $(THREADS)) & \
+	$(call signoff_step,layout-spectrometer,$(MAKE) $(SIGNOFF_VIEWS) gds-spectrometer); wait
+	$(call signoff_step,signoff-spectrometer,$(SIGNOFF) run signoff/spectrometer.toml -j $(THREADS))
+	for script in $(SIGNOFF_SCRIPTS); do $(call signoff_step,$$script,$(MAKE) $(SIGNOFF_VIEWS) $$script); done
+	@echo "step results (exit status, step), logs in $(SIGNOFF_LOG):"; cat $(SIGNOFF_LOG)/status
+	@for step in signoff-engine signoff-spectrometer; do tail -1 $(SIGNOFF_LOG)/$$step.log; done
+	@! grep -qv '^0 ' $(SIGNOFF_LOG)/status
 
 # Short runs at 2 and 3 lag units, whose results must not depend on the unit count
 LAG_UNIT_RUNS = +test=registers +test=fastlink +test=flush +test=overrun

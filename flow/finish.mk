@@ -31,8 +31,12 @@ $(ENGINE_PNR)/6_groute.odb: $(ENGINE_PNR)/5_cts.odb flow/stages/6_groute.tcl flo
 $(ENGINE_PNR)/6_route.odb: $(ENGINE_PNR)/6_groute.odb flow/stages/6_droute.tcl
 	$(engine_run) -log $(@D)/6_route.log flow/stages/6_droute.tcl
 
+# Supply stacks that the router shorted to, out of the grid, and their nets routed again
+$(ENGINE_PNR)/6_eco.odb: $(ENGINE_PNR)/6_route.odb flow/stages/6_eco.tcl
+	$(engine_run) -log $(@D)/6_eco.log flow/stages/6_eco.tcl
+
 # Fill, the final database, DEF and netlist, then parasitics for a last timing report
-$(ENGINE_FINAL)/engine.odb: $(ENGINE_PNR)/6_route.odb flow/stages/7_finish.tcl flow/engine/closure.tcl
+$(ENGINE_FINAL)/engine.odb: $(ENGINE_PNR)/6_eco.odb flow/stages/7_finish.tcl flow/engine/closure.tcl
 	mkdir -p $(@D)
 	FINAL=$(@D) $(engine_run) -log $(ENGINE_PNR)/7_finish.log flow/stages/7_finish.tcl
 
@@ -49,7 +53,11 @@ $(SPECTROMETER_PNR)/6_groute.odb: $(SPECTROMETER_PNR)/5_cts.odb flow/stages/6_gr
 $(SPECTROMETER_PNR)/6_route.odb: $(SPECTROMETER_PNR)/6_groute.odb flow/stages/6_droute.tcl
 	$(spectrometer_run) -log $(@D)/6_route.log flow/stages/6_droute.tcl
 
-$(SPECTROMETER_FINAL)/spectrometer.odb: $(SPECTROMETER_PNR)/6_route.odb flow/stages/7_finish.tcl flow/spectrometer/closure.tcl
+# Supply stacks that the router shorted to, out of the grid, and their nets routed again
+$(SPECTROMETER_PNR)/6_eco.odb: $(SPECTROMETER_PNR)/6_route.odb flow/stages/6_eco.tcl
+	$(spectrometer_run) -log $(@D)/6_eco.log flow/stages/6_eco.tcl
+
+$(SPECTROMETER_FINAL)/spectrometer.odb: $(SPECTROMETER_PNR)/6_eco.odb flow/stages/7_finish.tcl flow/spectrometer/closure.tcl
 	mkdir -p $(@D)
 	FINAL=$(@D) $(spectrometer_run) -log $(SPECTROMETER_PNR)/7_finish.log flow/stages/7_finish.tcl
 
