@@ -16,6 +16,11 @@ set clock_wire_capacitance 1.45E-04
 # Each engine hangs on its own buffer chain from the clock pin along the south band, and the top's
 # branches are balanced on global routes so that each engine's clock pin leads the registers by
 # the latency inside the engine, which its views give
+# The core clock's sinks hang on one tap for each region, the west end and each engine's two bands,
+# and the builder makes a tree in each region. One tree over the strip put tree buffers over the engines,
+# whose legalized places gave nets of up to 1 pF and latencies over 5 ns at the fast corner.
+set clock_regions 1
+set other_clock_ports {clk_link clk_reg}
 set early_macros {engine}
 set macro_clock_pins {clk_core}
 set macro_clock_port clk_core
@@ -40,7 +45,9 @@ set antenna_margin 10
 # The engine's abstract has no antenna values, so every net across its edge gets a diode at
 # each engine input and at each gate that an engine output drives
 set block_antennas 1
-set route_hold_repair 1
+# Hold repair at global route is off at the top: after the tree, its misses of up to 7 ns sit on
+# scan paths whose chains cross the clock regions, which the repair cannot mend by buffering
+set route_hold_repair 0
 # Detailed routing iterations. The engine reached 31 violations at the 7th and kept them through the 20th.
 set route_iterations 10
 # Setup slack at global route below which detailed routing does not start

@@ -24,11 +24,105 @@ foreach inst [$block getInsts] {
 }
 puts "[llength $macro_clocks] macros taken off the tree"
 
+# Sinks of a clock net through the buffers that placement's repair left on it, which go
+proc flatten_clock_net {block net} {
+  set sinks {}
+  set buffers {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        lappend nets [[$inst findITerm X] getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  foreach iterm $sinks {
+    if {[$iterm getNet] ne $net} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  foreach inst $buffers {
+    set out [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    if {$out ne $net && [llength [$out getITerms]] == 0 && [llength [$out getBTerms]] == 0} {
+      odb::dbNet_destroy $out
+    }
+  }
+  puts "[llength $buffers] buffers taken off [$net getName], [llength $sinks] sinks"
+  return $sinks
+}
+
+# Give each region of a long strip its own tap, so that the tree is built in each region
+# and the taps hang on chains from the clock pin: the west end, and each engine's two bands
+set tree_nets {}
+if {[info exists clock_regions] && $clock_regions} {
+  set micron [$block getDbUnitsPerMicron]
+  set engines {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $block_master && [regexp $block_regexp [$inst getName] -> index]} {
+      dict set engines $index [$inst getBBox]
+    }
+  }
+  set west_edge [[dict get $engines 0] xMin]
+  set regions {}
+  foreach iterm [flatten_clock_net $block [$block findNet $macro_clock_port]] {
+    lassign [[$iterm getInst] getLocation] x y
+    set region west
+    if {$x >= $west_edge} {
+      dict for {index box} $engines {
+        if {$x >= [$box xMin] - $engine_channel * $micron && $x < [$box xMax] + $engine_channel * $micron / 2} {
+          set region [expr {$y < [$box yMin] ? "south" : "north"}]_$index
+        }
+      }
+    }
+    dict lappend regions $region $iterm
+  }
+  dict for {region iterms} $regions {
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set location [list [expr {$sum_x / [llength $iterms] / $micron}] [expr {$sum_y / [llength $iterms] / $micron}]]
+    insert_buffer -buffer_cell $clock_root_buffer -load_pins $pins -location $location \
+      -buffer_name clock_tap_$region -net_name clock_tap_$region
+    puts "region $region: [llength $iterms] sinks on a tap at $location"
+  }
+
+  # The builder's nets: the taps, every clock gate's output, and the other clocks' roots
+  foreach net [$block getNets] {
+    if {[string match clock_tap_* [$net getName]]} {
+      $net setSigType CLOCK
+      lappend tree_nets [$net getName]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match $clock_gate_cells [[$inst getMaster] getName]]} {
+      lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+  }
+  foreach port $other_clock_ports {
+    lappend tree_nets [[[$block findBTerm $port] getNet] getName]
+  }
+}
+
 # Build the tree
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -tree_buf $clock_tree_buffer -sink_clustering_buffer $clock_leaf_buffer -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
-  -distance_between_buffers $clock_buffer_distance -repair_clock_nets -dont_use_dummy_load
+  -distance_between_buffers $clock_buffer_distance -repair_clock_nets -dont_use_dummy_load \
+  {*}[expr {[llength $tree_nets] ? [list -clk_nets [join $tree_nets]] : {}}]
 
 # Split tree nets over the fanout limit, which the builder leaves at the root of a small gated net
 foreach net [$block getNets] {
@@ -139,6 +233,14 @@ if {$clock_balance} {
   set_propagated_clock [all_clocks]
   foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
+  }
+  # On the strip, the tree's non-default rules stopped the router's maze stage on a clock net (GRT-0183)
+  if {[info exists clock_regions] && $clock_regions} {
+    foreach net [$block getNets] {
+      if {[$net getSigType] eq "CLOCK"} {
+        $net setNonDefaultRule NULL
+      }
+    }
   }
   global_route -congestion_iterations 50
   estimate_parasitics -global_routing

@@ -2,8 +2,8 @@
 #
 # The router can leave a few signal wires shorted to a rail's via stack where many pins must
 # cross one row, such as the rows in front of an SRAM's pin edge. This stage takes those stacks
-# out of the grid (the rail keeps its other stacks), rips up the signal nets in the violations
-# and routes them again.
+# out of the grid (the rail keeps its other stacks), which leaves the signal wires legal. Other
+# violations are listed and left.
 
 source flow/stages/kit.tcl
 source flow/$level/closure.tcl
@@ -39,8 +39,14 @@ proc supply_stack {net x0 y0 x1 y1} {
 set signal_nets {}
 set stacks 0
 foreach {match type sources x0 y0 x1 y1 layer} $violations {
-  set names [regsub -all {net:} $sources {}]
+  set names {}
+  foreach source [split $sources " "] {
+    if {[string match net:* $source]} {
+      lappend names [string range $source 4 end]
+    }
+  }
   set supply {}
+  set signals {}
   foreach name $names {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
@@ -49,10 +55,17 @@ foreach {match type sources x0 y0 x1 y1 layer} $violations {
     if {[$net getSigType] in {POWER GROUND}} {
       set supply $net
     } else {
-      dict set signal_nets $name 1
+      lappend signals $name
     }
   }
-  if {$supply eq ""} continue
+
+  # A violation between signals or with a macro: route its nets again
+  if {$supply eq ""} {
+    foreach name $signals {
+      dict set signal_nets $name 1
+    }
+    continue
+  }
 
   # Take out the whole stack in the violation's column, across the rail
   set margin [expr {int(0.5 * $micron)}]
@@ -65,17 +78,13 @@ foreach {match type sources x0 y0 x1 y1 layer} $violations {
     incr stacks
   }
 }
-puts "$stacks supply stacks taken out, [dict size $signal_nets] signal nets to route again"
+puts "$stacks supply stacks taken out, [dict size $signal_nets] signal nets in other violations"
 
-# Route the violations' signal nets again on their guides
+# Leave the other violations for the sign-off's DRC. Two detailed routes on the read-back routed
+# database came out of their first iteration with 425 and 454 violations, against 60, and were stopped.
 foreach name [dict keys $signal_nets] {
-  set net [$block findNet $name]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
+  puts "left for repair: a violation on $name"
 }
-detailed_route -output_drc $pnr/6_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
 check_antennas -report_file $pnr/6_eco_antenna.rpt
 global_connect
 check_supplies

@@ -157,7 +157,7 @@ proc measure_branches {block macro_masters offsets} {
     } else {
       set count [llength $sinks]
     }
-    lappend branches [list $id $count $fast $slow [lindex $sinks 0 0] $macro]
+    lappend branches [list $id $count $fast $slow [lindex $sinks 0 0] $macro [[lindex $sinks 0 1] getLocation]]
   }
   return $branches
 }
@@ -187,16 +187,19 @@ proc chain_length {fast slow target_fast target_slow step_fast step_slow} {
 proc balance_branches {block min_sinks macro_masters offsets buffer step_fast step_slow} {
   set branches [measure_branches $block $macro_masters $offsets]
 
-  # Target from the latest large branch or block
-  set target_fast 0.0
-  set target_slow 0.0
+  # Target from the latest large branch or block, in each region of a strip
+  set targets {}
   foreach branch $branches {
-    lassign $branch id count fast slow
-    if {($count eq "block" || $count >= $min_sinks) && $fast > $target_fast} {
-      set target_fast $fast
-      set target_slow $slow
+    lassign $branch id count fast slow group macro location
+    set region [branch_region $block $location]
+    if {![dict exists $targets $region]} {
+      dict set targets $region {0.0 0.0}
+    }
+    if {($count eq "block" || $count >= $min_sinks || $region ne "all") && $fast > [lindex [dict get $targets $region] 0]} {
+      dict set targets $region [list $fast $slow]
     }
   }
+  lassign [lindex [dict values $targets] 0] target_fast target_slow
 
   # Ungated registers' chain length, which the macros in front of them follow
   set ungated 0
@@ -207,11 +210,14 @@ proc balance_branches {block min_sinks macro_masters offsets buffer step_fast st
     }
   }
 
+  # Insert on the placement estimate, so that each insertion does not reroute incrementally
+  estimate_parasitics -placement
   global_route -start_incremental
   set inserted 0
   set micron [$block getDbUnitsPerMicron]
   foreach branch $branches {
-    lassign $branch id count fast slow group macro
+    lassign $branch id count fast slow group macro location
+    lassign [dict get $targets [branch_region $block $location]] target_fast target_slow
     set stages [expr {$macro ? $ungated : [chain_length $fast $slow $target_fast $target_slow $step_fast $step_slow]}]
     set net [odb::dbNet_getNet $block $id]
     set name [$net getName]
@@ -219,7 +225,10 @@ proc balance_branches {block min_sinks macro_masters offsets buffer step_fast st
     if {$stages == 0} continue
     lassign [[[$net getFirstOutput] getInst] getLocation] x y
     for {set stage 0} {$stage < $stages} {incr stage} {
-      insert_buffer -net $name -buffer_cell $buffer -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+      # Spread a long chain over a few rows beside its driver
+      set along [expr {$x / double($micron) + ($stage % 8) * 6.0}]
+      set across [expr {$y / double($micron) + ($stage / 8) * 3.78}]
+      insert_buffer -net $name -buffer_cell $buffer -location [list $along $across] \
         -buffer_name clock_balance_${id}_$stage -net_name clock_balance_${id}_$stage
       incr inserted
     }
@@ -233,7 +242,34 @@ proc balance_branches {block min_sinks macro_masters offsets buffer step_fast st
   }
   detailed_placement
   global_route -end_incremental
-  puts [format "target %.3f ns fast, %.3f ns slow, %d balancing buffers" $target_fast $target_slow $inserted]
+  dict for {region target} $targets {
+    puts [format "target in %s %.3f ns fast, %.3f ns slow" $region {*}$target]
+  }
+  puts "$inserted balancing buffers"
+}
+
+# Region of a branch from one sink's place: the whole block, or on a strip with regional taps the
+# west end or the engine whose bands or pins hold it. Each engine's registers set its region's target.
+proc branch_region {block location} {
+  if {![info exists ::clock_regions] || !$::clock_regions} {
+    return all
+  }
+  lassign $location x y
+  set micron [$block getDbUnitsPerMicron]
+  if {![info exists ::engine_spans]} {
+    set ::engine_spans {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $::block_master || ![regexp $::block_regexp [$inst getName] -> index]} continue
+      set box [$inst getBBox]
+      dict set ::engine_spans $index [list [expr {[$box xMin] - $::engine_channel * $micron}] [expr {[$box xMax] + $::engine_channel * $micron / 2}]]
+    }
+  }
+  dict for {index span} $::engine_spans {
+    if {$x >= [lindex $span 0] && $x < [lindex $span 1]} {
+      return engine_$index
+    }
+  }
+  return west
 }
 
 # Branch latencies after balancing
