@@ -5,7 +5,8 @@ Concertina-CS design review
 The plan was given, with the requirements alone, to reviewers who had no part
 in it. They worked concrete cases through it step by step, recomputed its
 budgets and reported only faults that they could show. Rows R1 to R9 are their
-findings, and rows L1 to L5 are cases found after the plan was fixed. Every
+findings, and rows L1 to L7 are cases found after the plan was fixed, L6 and L7
+during the first pass through layout. Every
 row gives the fix that the design now carries and the testbench run or check
 that covers it. The results are from the testbench runs on commit 13efc92 and
 the early sign-off runs on commit 48d94e6.
@@ -164,3 +165,25 @@ the early sign-off runs on commit 48d94e6.
        Shorter bins set OVERRUN.
      - flush, overrun
      - passes: flush and overrun runs
+   * - L6
+     - Flat synthesis of the top merged the four south stages, whose inputs
+       are equal, into one set of 142 registers that fed the phase, slot and
+       sample pins of all four engines along the strip, against the plan's
+       stage beside each engine.
+     - medium
+     - The south stage modules keep their hierarchy in synthesis, so each
+       engine has its own 142 registers in the band beside it.
+     - targets script (phase latency and register count per stage)
+     - fixed: 142 registers in each stage; phase latency 4 cycles at every
+       engine
+   * - L7
+     - The plan's 450 um west end and 90 um bands could not carry the strip's
+       wiring: the first global route of the top overflowed by 79,359, almost
+       all over the engines, with 505 nets crossing the west end's edge in
+       the south band against about 290 tracks.
+     - high
+     - The west end is 700 um, the south band 180 um and the north band
+       110 um, which keeps the strip at 3.90 to 1 with 40 um channels.
+     - top global route (runs/top_first_pass.rst), floorplan check
+     - open: a trial route left 511 overflow; the top's detailed route is not
+       done

@@ -139,3 +139,37 @@ Branch latency on global routes, before and after balancing (run 6):
 
 The tree has 628 buf_16, 660 buf_8 and 2,614 buf_4 on clock nets, with the 46
 balancing buffers, and no other cell besides the 16 clock gates.
+
+Detailed route, repair and finish (run 8)
+-----------------------------------------
+
+Detailed routing (``flow/stages/6_droute.tcl``, ten iterations) reached 31
+Metal2 violations at the 7th iteration and kept them; a first, unbounded run had
+kept the same number through its 20th iteration and was stopped. The antenna
+check then found 8 violations, which 8 diodes cleared, and the second detailed
+route after them ended with 60 Metal2 violations (38 spacing, 22 shorts).
+Fifty-seven of them were signal wires against a supply via stack on the first
+rail row in front of an accumulator SRAM's pin edge (y 631.1 and 1201.9 um),
+where the SRAM's pins must cross that row on Metal2. The repair stage
+(``flow/stages/6_eco.tcl``) takes those 21 stacks out of the grid, which leaves
+the signal wires legal and the rails joined through their other stacks, and
+lists the three other violations, against the SRAM obstruction and between two
+signal nets. Two detailed routes on the read-back routed database came out of
+their first iteration with 425 and 454 violations and were stopped, so the stage
+reroutes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (own extraction, typical RC)
+     - Slow corner
+     - Fast corner
+   * - setup WNS (ns)
+     - +1.325
+     - +4.507
+   * - hold WNS / TNS (ns)
+     - -0.087 / -1.549
+     - -0.033 / -0.683
+   * - hold buffers
+     - 1,748 cells, 12,686 um2, 1.68% of 756,122 um2
+     -

@@ -4,10 +4,10 @@ Runs
 Each row is one run of the flow on the commit named, with the RTL at 4 lag units.
 Timing is at slow_1p08V_125C (setup) and slow and fast (hold) with the
 functional constraints, 5% derates and the specification's uncertainty, from the
-placement stage's own report (ideal clocks, placement parasitics). Hold before
-the clock tree is not a sign-off figure. Overflow is global-route overflow,
-where a trial route was made. DRC counts come only from routed runs, and none
-has been made yet.
+placement stage's own report (ideal clocks, placement parasitics), and from
+each later stage's own report from run 6 on. Hold before the clock tree is not a
+sign-off figure. Overflow is global-route overflow, where a trial route was made.
+DRC counts are the detailed router's own.
 
 .. list-table::
    :header-rows: 1
@@ -78,6 +78,61 @@ has been made yet.
      - not run
      - about 760,000
      - :doc:`engine_cts_route`
+   * - 6
+     - 4ba33bf
+     - engine
+     - clock tree, balanced on global routes
+     - +1.527
+     - 0
+     - -0.104 (fast), -0.235 (slow)
+     - not run
+     - not run
+     - 756,000 (with tree)
+     - :doc:`engine_clock_balance`
+   * - 7
+     - 4ba33bf
+     - engine
+     - global route
+     - +1.470
+     - 0
+     - +0.050 (fast), +0.052 (slow)
+     - 0
+     - not run
+     - 756,000
+     - :doc:`engine_clock_balance`
+   * - 8
+     - 2c1a986
+     - engine
+     - detailed route, repair, fill, GDS
+     - +1.325
+     - 0
+     - -0.033 (fast), -0.087 (slow)
+     - 0
+     - 60, then 3 after the repair stage
+     - 756,122
+     - :doc:`engine_clock_balance`
+   * - 9
+     - a833df4
+     - spectrometer
+     - clock tree (engine views from run 7)
+     - +0.333
+     - 0
+     - -5.171 (fast), -7.054 (slow)
+     - 511 (trial route)
+     - not run
+     - not measured
+     - :doc:`top_first_pass`
+   * - 10
+     - a833df4
+     - spectrometer
+     - global route, before repair
+     - -20.958
+     - -11,926
+     - -4.439 (fast), -5.601 (slow)
+     - 0
+     - not run
+     - not measured
+     - :doc:`top_first_pass`
 
 Other records: :doc:`sizing` (lag units and cell counts) and :doc:`bench_mutants`
 (the testbench, coverage and mutants).

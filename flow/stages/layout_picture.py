@@ -1,0 +1,26 @@
+#!/usr/bin/env python3
+# Layout picture from a GDS
+import sys
+
+import klayout.lay as lay
+
+
+def main():
+    gds, png = sys.argv[1:3]
+    width = int(sys.argv[3]) if len(sys.argv) > 3 else 1600
+
+    # Load the layout with every layer shown
+    view = lay.LayoutView()
+    view.load_layout(gds, True)
+    view.max_hier()
+    view.zoom_fit()
+
+    # Draw to the size asked, keeping the die's aspect
+    box = view.box()
+    height = max(1, int(width * box.height() / box.width()))
+    view.save_image(png, width, height)
+    print(f"wrote {png} ({width} x {height})")
+
+
+if __name__ == "__main__":
+    main()
