@@ -20,7 +20,8 @@ and runs/top_first_pass.rst; the function figures come from the sign-off tool's 
 | target | specification | measured | source |
 |---|---|---|---|
 | core clock | 88 MHz (11.363 ns) | engine setup +1.325 ns slow at its own extraction; top +0.333 ns after its tree (estimate) | runs 9, 10 |
-| engine hold | 0 ns | -0.022 ns, 26 of 13,767 endpoints at the fast corner | engine sign-off run |
+| engine setup and hold | 0 ns | setup +0.595 ns, hold -0.022 ns (26 of 13,767 endpoints at the fast corner) | engine sign-off run |
+| engine power | | 33.5 mW in the workload run | engine sign-off run |
 | channel rate | 11.0 Msps | 11.001 Msps (`bench_channel_msps`) | signoff bench, workload run |
 | testbench | twelve runs, under 40 s | twelve pass, 34.9 s | signoff bench |
 | coverage | 90% lines and branches | 99.2% lines, 98.6% branches, checked in CI | signoff coverage |
@@ -34,8 +35,8 @@ and runs/top_first_pass.rst; the function figures come from the sign-off tool's 
 | approved cells | no removed cell | none in the engine's netlists and databases; the top's final files do not exist | targets script |
 | phase latency | 4 cycles, equal | 4 cycles at every engine on the placed netlists; not measured on final files | targets script |
 | scan shift | every chain | engine 8 of 8 chains on its routed netlist; top not run | scan shift script |
-| static IR drop | 2.0% engine, 1.0% top | in the engine sign-off run | engine sign-off run |
-| sign-off | SIGNOFF PASS at both levels | engine: see below; top: not run | |
+| static IR drop | 2.0% engine, 1.0% top | engine 0.108% VDD, 0.090% VSS, fed over its TopMetal1 pins; top not measured | engine sign-off run |
+| sign-off | SIGNOFF PASS at both levels | engine SIGNOFF FAIL (22 checks pass, 8 fail, each now a pending row); top not run | engine sign-off run on commit 9c5e645 |
 
 ## What is closed and what is open
 
@@ -50,6 +51,12 @@ coverage (in CI) and mutants; the approved-cell script and check; constraints fo
 levels through placement with their checks; the engine's clock tree, balanced on global routes (runs/engine_clock_balance.rst),
 its global and detailed routes, GDS and views written from the routed engine one corner per session; the project's
 own scripts (flat timing, scan shift, four-state simulation, targets), each with a self-test, and `make signoff`.
+
+The engine's sign-off run (`signoff run signoff/engine.toml`, 53 minutes on commit 9c5e645, before the pending rows
+for it were written) passed design, size, structure, grid, placement, antenna, equiv, crossings, bench, parasitics,
+corners, sdc, constrained, exceptions, coverage, power, gatesim, ir, mutants and goals, and failed rtl, routing, drc,
+lvs, slack, clocks, electrical and record. The DRC errors (15 on M2.b, 21 on M3.d) and the routing and LVS shorts sit
+on the rail rows in front of the accumulator SRAMs' pin edges.
 
 Open:
 - The engine misses hold by up to 0.022 ns on 26 endpoints, and has 89 pins over the slew limit and 21 over the
