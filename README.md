@@ -36,7 +36,7 @@ and runs/top_first_pass.rst; the function figures come from the sign-off tool's 
 | phase latency | 4 cycles, equal | 4 cycles at every engine on the placed netlists; not measured on final files | targets script |
 | scan shift | every chain | engine 8 of 8 chains on its routed netlist; top not run | scan shift script |
 | static IR drop | 2.0% engine, 1.0% top | engine 0.108% VDD, 0.090% VSS, fed over its TopMetal1 pins; top not measured | engine sign-off run |
-| sign-off | SIGNOFF PASS at both levels | engine SIGNOFF FAIL (22 checks pass, 8 fail, each now a pending row); top not run | engine sign-off run on commit 9c5e645 |
+| sign-off | SIGNOFF PASS at both levels | engine SIGNOFF FAIL (22 checks pass, 8 fail, each now a pending row); top not run | engine sign-off run, started at commit 2c1a986 |
 
 ## What is closed and what is open
 
@@ -52,7 +52,7 @@ levels through placement with their checks; the engine's clock tree, balanced on
 its global and detailed routes, GDS and views written from the routed engine one corner per session; the project's
 own scripts (flat timing, scan shift, four-state simulation, targets), each with a self-test, and `make signoff`.
 
-The engine's sign-off run (`signoff run signoff/engine.toml`, 53 minutes on commit 9c5e645, before the pending rows
+The engine's sign-off run (`signoff run signoff/engine.toml`, 53 minutes, started at commit 2c1a986 on the layout of run 8, before the pending rows
 for it were written) passed design, size, structure, grid, placement, antenna, equiv, crossings, bench, parasitics,
 corners, sdc, constrained, exceptions, coverage, power, gatesim, ir, mutants and goals, and failed rtl, routing, drc,
 lvs, slack, clocks, electrical and record. The DRC errors (15 on M2.b, 21 on M3.d) and the routing and LVS shorts sit
