@@ -134,5 +134,5 @@ DRC counts are the detailed router's own.
      - not measured
      - :doc:`top_first_pass`
 
-Other records: :doc:`sizing` (lag units and cell counts) and :doc:`bench_mutants`
+Sign-off: :doc:`engine_signoff`. Other records: :doc:`sizing` (lag units and cell counts) and :doc:`bench_mutants`
 (the testbench, coverage and mutants).
