@@ -50,7 +50,8 @@ Closed: the specification, interface and review table; the reference model; the 
 coverage (in CI) and mutants; the approved-cell script and check; constraints for both modes at both levels; both
 levels through placement with their checks; the engine's clock tree, balanced on global routes (runs/engine_clock_balance.rst),
 its global and detailed routes, GDS and views written from the routed engine one corner per session; the project's
-own scripts (flat timing, scan shift, four-state simulation, targets), each with a self-test, and `make signoff`.
+own scripts (flat timing, scan shift, four-state simulation, targets), written and each seen to fail on its planted
+fault, and the `make signoff` target, which has not yet run whole.
 
 The engine's sign-off run (`signoff run signoff/engine.toml`, 53 minutes, started at commit 2c1a986 on the layout of run 8, before the pending rows
 for it were written) passed design, size, structure, grid, placement, antenna, equiv, crossings, bench, parasitics,
