@@ -22,7 +22,7 @@ route-spectrometer: $(SPECTROMETER_PNR)/6_route.odb
 gds-spectrometer: $(SPECTROMETER_FINAL)/spectrometer.gds
 
 # Engine
-$(ENGINE_PNR)/5_cts.odb: $(ENGINE_PNR)/4_place.odb $(DONT_USE) flow/stages/5_cts.tcl flow/engine/closure.tcl
+$(ENGINE_PNR)/5_cts.odb: $(ENGINE_PNR)/4_place.odb $(DONT_USE) flow/stages/5_cts.tcl flow/stages/clock_balance.tcl flow/engine/closure.tcl
 	$(engine_run) -log $(@D)/5_cts.log flow/stages/5_cts.tcl
 
 $(ENGINE_PNR)/6_groute.odb: $(ENGINE_PNR)/5_cts.odb flow/stages/6_groute.tcl flow/engine/closure.tcl
@@ -44,7 +44,7 @@ $(ENGINE_FINAL)/engine.def $(ENGINE_FINAL)/engine.spef $(ENGINE_FINAL)/engine.v:
 	test -f $@
 
 # Top
-$(SPECTROMETER_PNR)/5_cts.odb: $(SPECTROMETER_PNR)/4_place.odb $(DONT_USE) flow/stages/5_cts.tcl flow/spectrometer/closure.tcl
+$(SPECTROMETER_PNR)/5_cts.odb: $(SPECTROMETER_PNR)/4_place.odb $(DONT_USE) flow/stages/5_cts.tcl flow/stages/clock_balance.tcl flow/spectrometer/closure.tcl
 	$(spectrometer_run) -log $(@D)/5_cts.log flow/stages/5_cts.tcl
 
 $(SPECTROMETER_PNR)/6_groute.odb: $(SPECTROMETER_PNR)/5_cts.odb flow/stages/6_groute.tcl flow/spectrometer/closure.tcl

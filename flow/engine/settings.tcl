@@ -26,6 +26,8 @@ set acc_path_regexp {acc_port\W*(\d)}
 set keepout_pin_edge 11.34
 # The other edges have no pins, so a narrow band keeps cells off the macro's blocked metal
 set keepout_edge 5.0
+# Rails end this far from an SRAM's sides, and lose their via stacks in front of its pin edge
+set sram_edge_gap 1.0
 
 # Pins, in order from west to east
 set pin_layer Metal4

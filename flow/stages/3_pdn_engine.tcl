@@ -28,6 +28,8 @@ add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
+source flow/stages/sram_edges.tcl
+clear_sram_edges [ord::get_db_block] $sram_masters $keepout_pin_edge $sram_edge_gap
 check_power_grid -net VDD
 check_power_grid -net VSS
 check_supplies
