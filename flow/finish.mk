@@ -31,8 +31,9 @@ $(ENGINE_PNR)/6_groute.odb: $(ENGINE_PNR)/5_cts.odb flow/stages/6_groute.tcl flo
 $(ENGINE_PNR)/6_route.odb: $(ENGINE_PNR)/6_groute.odb flow/stages/6_droute.tcl
 	$(engine_run) -log $(@D)/6_route.log flow/stages/6_droute.tcl
 
-# Supply stacks that the router shorted to, out of the grid, and their nets routed again
-$(ENGINE_PNR)/6_eco.odb: $(ENGINE_PNR)/6_route.odb flow/stages/6_eco.tcl
+# Supply stacks that the router shorted to, out of the grid; slew, capacitance and hold repair on
+# extracted parasitics, and the changed nets routed again
+$(ENGINE_PNR)/6_eco.odb: $(ENGINE_PNR)/6_route.odb flow/stages/6_eco.tcl flow/stages/extract.tcl flow/engine/closure.tcl
 	$(engine_run) -log $(@D)/6_eco.log flow/stages/6_eco.tcl
 
 # Fill, the final database, DEF and netlist, then parasitics for a last timing report
@@ -53,8 +54,9 @@ $(SPECTROMETER_PNR)/6_groute.odb: $(SPECTROMETER_PNR)/5_cts.odb flow/stages/6_gr
 $(SPECTROMETER_PNR)/6_route.odb: $(SPECTROMETER_PNR)/6_groute.odb flow/stages/6_droute.tcl
 	$(spectrometer_run) -log $(@D)/6_route.log flow/stages/6_droute.tcl
 
-# Supply stacks that the router shorted to, out of the grid, and their nets routed again
-$(SPECTROMETER_PNR)/6_eco.odb: $(SPECTROMETER_PNR)/6_route.odb flow/stages/6_eco.tcl
+# Supply stacks that the router shorted to, out of the grid; slew, capacitance and hold repair on
+# extracted parasitics, and the changed nets routed again
+$(SPECTROMETER_PNR)/6_eco.odb: $(SPECTROMETER_PNR)/6_route.odb flow/stages/6_eco.tcl flow/stages/extract.tcl flow/spectrometer/closure.tcl
 	$(spectrometer_run) -log $(@D)/6_eco.log flow/stages/6_eco.tcl
 
 $(SPECTROMETER_FINAL)/spectrometer.odb: $(SPECTROMETER_PNR)/6_eco.odb flow/stages/7_finish.tcl flow/spectrometer/closure.tcl

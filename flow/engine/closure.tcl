@@ -33,6 +33,8 @@ set balance_step_slow 0.120
 # Hold margin against the difference between estimated and extracted wires
 set hold_margin 0.05
 set setup_margin 0.05
+# Hold margin of the repair on extracted parasitics after routing
+set eco_hold_margin 0.03
 
 # Routing
 # Room left on Metal2 and Metal3 for pin escape, which keeps detailed routing short

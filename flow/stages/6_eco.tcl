@@ -1,9 +1,10 @@
-# Routing repair on the routed database
+# Repair on the routed database
 #
-# The router can leave a few signal wires shorted to a rail's via stack where many pins must
-# cross one row, such as the rows in front of an SRAM's pin edge. This stage takes those stacks
-# out of the grid (the rail keeps its other stacks), which leaves the signal wires legal. Other
-# violations are listed and left.
+# Two parts. First, where the router left a signal wire shorted to a rail's via stack, the stack is
+# taken out of the grid (the rail keeps its other stacks); the engine's grid has no stacks in front
+# of the SRAM pin edges since the power grid stage, so this should find none there. Second, an ECO on
+# extracted parasitics: slew, capacitance and hold repair, which the flow made on global routes
+# only, then the changed nets alone are routed again. Unchanged cells stay where they are.
 
 source flow/stages/kit.tcl
 source flow/$level/closure.tcl
@@ -59,7 +60,7 @@ foreach {match type sources x0 y0 x1 y1 layer} $violations {
     }
   }
 
-  # A violation between signals or with a macro: route its nets again
+  # A violation between signals or with a macro: its nets are routed again below
   if {$supply eq ""} {
     foreach name $signals {
       dict set signal_nets $name 1
@@ -80,12 +81,101 @@ foreach {match type sources x0 y0 x1 y1 layer} $violations {
 }
 puts "$stacks supply stacks taken out, [dict size $signal_nets] signal nets in other violations"
 
-# Leave the other violations for the sign-off's DRC. Two detailed routes on the read-back routed
-# database came out of their first iteration with 425 and 454 violations, against 60, and were stopped.
-foreach name [dict keys $signal_nets] {
-  puts "left for repair: a violation on $name"
+# Extracted parasitics of the routed wires, from a session of its own on the database as this stage
+# leaves it so far
+write_db $pnr/6_eco_before.odb
+exec env EXTRACT_DB=$pnr/6_eco_before.odb EXTRACT_SPEF=$pnr/6_eco_before.spef \
+  openroad -no_init -exit -log $pnr/6_eco_extract.log flow/stages/extract.tcl >@ stdout 2>@ stderr
+read_spef $pnr/6_eco_before.spef
+foreach corner {slow fast} {
+  puts [format "routed before repair %s setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f" $corner \
+    [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+    [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
 }
-check_antennas -report_file $pnr/6_eco_antenna.rpt
+report_check_types -max_slew -max_capacitance -max_fanout
+
+# Each signal net's pins and their cells' places and masters, to find what the repair changed
+proc net_signatures {block} {
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [list [$bterm getName]]
+    }
+    dict set found [$net getName] [lsort $pins]
+  }
+  return $found
+}
+set before [net_signatures $block]
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Repair slew, capacitance and fanout, then hold, on the extracted wires, with global routing
+# following the edits
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+repair_design
+repair_timing -hold -hold_margin $eco_hold_margin
+
+# Legalize the new and resized cells around the others, which are held in place
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+check_supplies
+
+# Nets whose pins, or whose cells' places or masters, changed lose their wires and are routed again,
+# with the nets of the router's other violations
+set after [net_signatures $block]
+set changed [dict keys $signal_nets]
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    lappend changed $name
+  }
+}
+set changed [lsort -unique $changed]
+set new_cells 0
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]]} {
+    incr new_cells
+  }
+}
+puts "[llength $changed] nets to route again, $new_cells new cells"
+foreach name $changed {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $pnr/6_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+if {[check_antennas -report_file $pnr/6_eco_antenna.rpt] > 0} {
+  repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+  detailed_route -output_drc $pnr/6_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+  check_antennas -report_file $pnr/6_eco_antenna.rpt
+}
 global_connect
 check_supplies
 
