@@ -13,12 +13,13 @@ set clock_buffer_distance 200
 set clock_layers Metal3-Metal5
 set clock_wire_resistance 0.953E-03
 set clock_wire_capacitance 1.45E-04
-# Each engine hangs on its own buffer chain from the clock pin along the south band, and the top's
-# branches are balanced on global routes so that each engine's clock pin leads the registers by
-# the latency inside the engine, which its views give
 # The core clock's sinks hang on one tap for each region, the west end and each engine's two bands,
 # and the builder makes a tree in each region. One tree over the strip put tree buffers over the engines,
 # whose legalized places gave nets of up to 1 pF and latencies over 5 ns at the fast corner.
+# Each tap and each engine hangs on its own buffer chain from the clock pin, and the balancing stage
+# brings every region's registers and every engine's own registers to one latency on global routes,
+# counting the latency inside the engine from its views. Balancing each region to its own engine
+# left up to 2 ns of skew between regions, against the paths from the west end along the strip.
 set clock_regions 1
 set other_clock_ports {clk_link clk_reg}
 set early_macros {engine}
@@ -32,9 +33,15 @@ set balance_min_sinks 100
 set balance_buffer sg13g2_buf_4
 set balance_step_fast 0.050
 set balance_step_slow 0.120
+# The west end's tap waits about 3.5 ns at the fast corner for the far engine's registers
+set balance_max_stages 100
+# A tap's reference is its latest branch of at least this many registers
+set balance_region_min_sinks 4
 # Hold margin against the difference between estimated and extracted wires
 set hold_margin 0.05
 set setup_margin 0.05
+# Hold margin of the repair on extracted parasitics after routing
+set eco_hold_margin 0.03
 
 # Routing
 # Less room held back than in the engine, since the strip's buses run the length of the south band
@@ -45,9 +52,11 @@ set antenna_margin 10
 # The engine's abstract has no antenna values, so every net across its edge gets a diode at
 # each engine input and at each gate that an engine output drives
 set block_antennas 1
-# Hold repair at global route is off at the top: after the tree, its misses of up to 7 ns sit on
-# scan paths whose chains cross the clock regions, which the repair cannot mend by buffering
-set route_hold_repair 0
+# Hold repair on global-route parasitics. The regions' registers and the deep gated branches stay
+# up to 2.7 ns apart at the slow corner after balancing, so the repair may add more buffers than
+# its default fifth of the instances
+set route_hold_repair 1
+set hold_buffer_percent 60
 # Detailed routing iterations. The engine reached 31 violations at the 7th and kept them through the 20th.
 set route_iterations 10
 # Setup slack at global route below which detailed routing does not start

@@ -1,5 +1,8 @@
 # Top settings
 
+# The strip's runs take eight threads, the engine's four; each count is fixed so that runs repeat
+set_thread_count 8
+
 # Floorplan
 set block_master engine
 # Engine index from its instance path

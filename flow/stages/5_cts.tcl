@@ -24,8 +24,9 @@ foreach inst [$block getInsts] {
 }
 puts "[llength $macro_clocks] macros taken off the tree"
 
-# Sinks of a clock net through the buffers that placement's repair left on it, which go
-proc flatten_clock_net {block net} {
+# Sinks of a clock net through the buffers that placement's repair left on it, which go; buffers
+# whose names match keep stay as sinks
+proc flatten_clock_net {block net {keep {}}} {
   set sinks {}
   set buffers {}
   set nets [list $net]
@@ -34,7 +35,7 @@ proc flatten_clock_net {block net} {
     foreach iterm [$current getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ($keep eq "" || ![string match $keep [$inst getName]])} {
         lappend buffers $inst
         lappend nets [[$inst findITerm X] getNet]
       } else {
@@ -62,6 +63,7 @@ proc flatten_clock_net {block net} {
 # Give each region of a long strip its own tap, so that the tree is built in each region
 # and the taps hang on chains from the clock pin: the west end, and each engine's two bands
 set tree_nets {}
+set taps {}
 if {[info exists clock_regions] && $clock_regions} {
   set micron [$block getDbUnitsPerMicron]
   set engines {}
@@ -74,7 +76,10 @@ if {[info exists clock_regions] && $clock_regions} {
   set regions {}
   foreach iterm [flatten_clock_net $block [$block findNet $macro_clock_port]] {
     lassign [[$iterm getInst] getLocation] x y
-    set region west
+    # The west end is tall and its registers sparse, so it has a tap in each third of its height
+    set core_box [$block getCoreArea]
+    set third [expr {min(2, int(3.0 * ($y - [$core_box yMin]) / ([$core_box yMax] - [$core_box yMin])))}]
+    set region west_$third
     if {$x >= $west_edge} {
       dict for {index box} $engines {
         if {$x >= [$box xMin] - $engine_channel * $micron && $x < [$box xMax] + $engine_channel * $micron / 2} {
@@ -84,29 +89,38 @@ if {[info exists clock_regions] && $clock_regions} {
     }
     dict lappend regions $region $iterm
   }
+  # Each tap is made here, with names of its own. The builder skips a net that a buffer of its list
+  # drives (CTS-0105), and given the taps' nets through a smaller tap it moved some of the west end's
+  # registers onto the pin's net, so the trees under the taps are built below, by clustering.
+  set tap_master [[ord::get_db] findMaster $clock_root_buffer]
+  set port_net [$block findNet $macro_clock_port]
+  set taps {}
   dict for {region iterms} $regions {
-    set pins {}
     set sum_x 0.0
     set sum_y 0.0
     foreach iterm $iterms {
-      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
       lassign [[$iterm getInst] getLocation] x y
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
     }
-    set location [list [expr {$sum_x / [llength $iterms] / $micron}] [expr {$sum_y / [llength $iterms] / $micron}]]
-    insert_buffer -buffer_cell $clock_root_buffer -load_pins $pins -location $location \
-      -buffer_name clock_tap_$region -net_name clock_tap_$region
-    puts "region $region: [llength $iterms] sinks on a tap at $location"
+    set tap [odb::dbInst_create $block $tap_master clock_tap_$region]
+    # A net named like an instance reads back from SPEF as that instance's pins (STA-1652)
+    set tap_net [odb::dbNet_create $block clock_tap_net_$region]
+    $tap_net setSigType CLOCK
+    [$tap findITerm A] connect $port_net
+    [$tap findITerm X] connect $tap_net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $tap_net
+    }
+    $tap setLocation [expr {int($sum_x / [llength $iterms])}] [expr {int($sum_y / [llength $iterms])}]
+    $tap setPlacementStatus PLACED
+    lappend taps $tap
+    puts "region $region: [llength $iterms] sinks on a tap at [list [expr {$sum_x / [llength $iterms] / $micron}] [expr {$sum_y / [llength $iterms] / $micron}]]"
   }
+  detailed_placement
 
   # The builder's nets: the taps, every clock gate's output, and the other clocks' roots
-  foreach net [$block getNets] {
-    if {[string match clock_tap_* [$net getName]]} {
-      $net setSigType CLOCK
-      lappend tree_nets [$net getName]
-    }
-  }
   foreach inst [$block getInsts] {
     if {[string match $clock_gate_cells [[$inst getMaster] getName]]} {
       lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
@@ -123,6 +137,84 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -distance_between_buffers $clock_buffer_distance -repair_clock_nets -dont_use_dummy_load \
   {*}[expr {[llength $tree_nets] ? [list -clk_nets [join $tree_nets]] : {}}]
+
+# The builder's repair buffers the long wires from the clock pin to the taps at its own spacing:
+# take them out, so that each tap hangs on a chain of its own like the engines
+if {[llength $tree_nets]} {
+  flatten_clock_net $block [$block findNet $macro_clock_port] clock_tap_*
+}
+
+# Groups of at most size loads by halving the set across its wider extent
+proc cluster_loads {loads size} {
+  if {[llength $loads] <= $size} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$wide ? 0 : 1}] $loads]
+  # Split at a multiple of the group size, so that groups come out full
+  set groups [expr {int(ceil([llength $loads] / double($size)))}]
+  set half [expr {int(ceil($groups / 2.0)) * $size}]
+  concat [cluster_loads [lrange $sorted 0 [expr {$half - 1}]] $size] [cluster_loads [lrange $sorted $half end] $size]
+}
+
+# A tree under a net by clustering its loads level by level, each group on a buffer at its centre
+proc cluster_tree {block net_name size leaf_buffer tree_buffer} {
+  set micron [$block getDbUnitsPerMicron]
+  set level 0
+  while {1} {
+    set net [$block findNet $net_name]
+    # Clock gates and registers go into groups of their own at the first level, so that each
+    # first-level net feeds gated or ungated registers only and the balancing can delay either
+    set gates {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set box [$iterm getBBox]
+      set load [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}] \
+        "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$level == 0 && [string match $::clock_gate_cells [[[$iterm getInst] getMaster] getName]]} {
+        lappend gates $load
+      } else {
+        lappend loads $load
+      }
+    }
+    if {[llength $loads] + [llength $gates] <= $size} break
+    set index 0
+    set groups [cluster_loads $loads $size]
+    if {[llength $gates]} {
+      set groups [concat $groups [cluster_loads $gates $size]]
+    }
+    foreach group $groups {
+      set sum_x 0.0
+      set sum_y 0.0
+      set pins {}
+      foreach load $group {
+        set sum_x [expr {$sum_x + [lindex $load 0]}]
+        set sum_y [expr {$sum_y + [lindex $load 1]}]
+        lappend pins [get_pins [lindex $load 2]]
+      }
+      set name clock_${net_name}_${level}_$index
+      insert_buffer -buffer_cell [expr {$level == 0 ? $leaf_buffer : $tree_buffer}] -load_pins $pins \
+        -location [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]] -buffer_name $name -net_name $name
+      incr index
+    }
+    puts "$net_name: level $level, $index buffers"
+    incr level
+  }
+}
+
+if {[llength $taps]} {
+  foreach tap $taps {
+    cluster_tree $block [[[$tap findITerm X] getNet] getName] $clock_cluster_size $clock_leaf_buffer $clock_tree_buffer
+  }
+  foreach net [$block getNets] {
+    if {[string match clock_* [$net getName]]} {
+      $net setSigType CLOCK
+    }
+  }
+}
 
 # Split tree nets over the fanout limit, which the builder leaves at the root of a small gated net
 foreach net [$block getNets] {
@@ -172,6 +264,100 @@ proc center {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
 }
 
+# On the strip, a trunk of buffers runs along each band from the clock pin, and each tap and each
+# engine hangs on a short chain from the trunk's nearest buffer. One chain from the pin for each
+# tap and engine put thirteen chains into the south band, whose global routes detoured so far that
+# the south taps' registers came out 3.5 ns later than on the placement estimate.
+proc build_trunks {block pin_net port_x port_y core_middle macro_clocks} {
+  set micron [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set master [[ord::get_db] findMaster $::macro_clock_buffer]
+  set bands [list south [expr {[$core yMin] / double($micron) + $::south_band_height / 2.0}] \
+    north [expr {[$core yMax] / double($micron) - $::north_band_height / 2.0}]]
+
+  # The loads: every tap, and each engine's clock pins
+  set loads {}
+  foreach iterm [$pin_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [center [$iterm getBBox]] x y
+    lappend loads [list $iterm $x $y {}]
+  }
+  foreach pins $macro_clocks {
+    set first [lindex $pins 0]
+    lassign [center [$first getBBox]] x y
+    # Just outside the block's edge that holds the pin
+    set box [[$first getInst] getBBox]
+    set middle [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+    set y [expr {$y + ($y < $middle ? -1 : 1) * $::macro_pin_clearance}]
+    lappend loads [list $first $x $y [lrange $pins 1 end]]
+  }
+
+  foreach {band band_y} $bands {
+    set mine {}
+    set far $port_x
+    foreach load $loads {
+      if {($band eq "south") == ([lindex $load 2] < $core_middle)} {
+        lappend mine $load
+        set far [expr {max($far, [lindex $load 1])}]
+      }
+    }
+    if {![llength $mine]} continue
+
+    # Trunk buffers from the pin across to the band, then along it
+    set nodes {}
+    set rise [expr {abs($band_y - $port_y)}]
+    set run [expr {$far - $port_x}]
+    set count [expr {int(ceil(($rise + $run) / $::macro_clock_step))}]
+    set net $pin_net
+    for {set step 0} {$step <= $count} {incr step} {
+      set along [expr {($rise + $run) * $step / $count}]
+      if {$along < $rise} {
+        set x $port_x
+        set y [expr {$port_y + ($band_y > $port_y ? $along : -$along)}]
+      } else {
+        set x [expr {$port_x + $along - $rise}]
+        set y $band_y
+      }
+      set name clock_trunk_${band}_$step
+      set inst [odb::dbInst_create $block $master $name]
+      set out [odb::dbNet_create $block ${name}_net]
+      $out setSigType CLOCK
+      [$inst findITerm A] connect $net
+      [$inst findITerm X] connect $out
+      $inst setLocation [expr {int($x * $micron)}] [expr {int($y * $micron)}]
+      $inst setPlacementStatus PLACED
+      lappend nodes [list $x $y ${name}_net]
+      set net $out
+    }
+    puts "$band trunk: [llength $nodes] buffers to x [format %.1f $far]"
+
+    # Each load on the nearest trunk buffer, by a chain of its own
+    foreach load $mine {
+      lassign $load iterm x y others
+      set best ""
+      set best_distance 1e12
+      foreach node $nodes {
+        set distance [expr {abs([lindex $node 0] - $x) + abs([lindex $node 1] - $y)}]
+        if {$distance < $best_distance} {
+          set best $node
+          set best_distance $distance
+        }
+      }
+      lassign $best node_x node_y node_net
+      $iterm disconnect
+      $iterm connect [$block findNet $node_net]
+      set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if {$best_distance > $::macro_clock_step} {
+        hang_on_chain $pin_name $node_x $node_y $x $y clock_branch_[[$iterm getInst] getId]
+      }
+      foreach other $others {
+        $other connect [$iterm getNet]
+      }
+      puts "$pin_name on $node_net, [format %.0f $best_distance] um away"
+    }
+  }
+}
+
 if {[llength $macro_clocks]} {
   # Drive the clock from a buffer at its pin. The builder leaves a long unbuffered run from the
   # pin to its root, which the weak port driver makes half a nanosecond late at global route.
@@ -194,6 +380,10 @@ if {[llength $macro_clocks]} {
   set port_buffer [[lindex [[$port_term getNet] getITerms] 0] getInst]
   set clock_pin_net [[$port_buffer findITerm X] getNet]
   puts "[$port_buffer getName] on the $edge edge drives [$clock_pin_net getName]"
+  set core_middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  if {[llength $taps]} {
+    build_trunks $block $clock_pin_net $port_x $port_y $core_middle $macro_clocks
+  }
   foreach iterm [$clock_pin_net getITerms] {
     if {![$iterm isInputSignal]} continue
     set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -206,8 +396,7 @@ if {[llength $macro_clocks]} {
   # Hang each macro on a chain from the clock pin: in the engine each SRAM, up the spine and along
   # the channel, clocked ahead of its port registers for its long input hold and its read path;
   # at the top each engine, along the south band, clocked ahead by its own tree's latency
-  set core_middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
-  foreach pins $macro_clocks {
+  foreach pins [expr {[llength $taps] ? {} : $macro_clocks}] {
     set first [lindex $pins 0]
     $first connect $clock_pin_net
     set inst [$first getInst]
@@ -244,9 +433,17 @@ if {$clock_balance} {
   }
   global_route -congestion_iterations 50
   estimate_parasitics -global_routing
-  balance_branches $block $balance_min_sinks $early_macros [macro_offsets] $balance_buffer $balance_step_fast $balance_step_slow
+  if {[info exists clock_regions] && $clock_regions} {
+    balance_regions $block [macro_offsets] $balance_buffer $balance_step_fast $balance_step_slow $balance_max_stages
+  } else {
+    balance_branches $block $balance_min_sinks $early_macros [macro_offsets] $balance_buffer $balance_step_fast $balance_step_slow
+  }
   estimate_parasitics -global_routing
-  report_branches $block $early_macros [macro_offsets]
+  if {[info exists clock_regions] && $clock_regions} {
+    report_regions $block [macro_offsets]
+  } else {
+    report_branches $block $early_macros [macro_offsets]
+  }
   check_placement -verbose
 }
 

@@ -124,7 +124,8 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -start_incremental
 repair_design
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin \
+  {*}[expr {[info exists hold_buffer_percent] ? [list -max_buffer_percent $hold_buffer_percent] : {}}]
 
 # Legalize the new and resized cells around the others, which are held in place
 set held {}

@@ -65,7 +65,8 @@ foreach corner {slow fast} {
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 if {$route_hold_repair} {
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin \
+    {*}[expr {[info exists hold_buffer_percent] ? [list -max_buffer_percent $hold_buffer_percent] : {}}]
 }
 global_route -start_incremental
 detailed_placement

@@ -297,3 +297,231 @@ proc clock_parasitics_from_routes {block spef_base} {
     read_spef -corner $corner ${spef_base}_clock_$corner.spef
   }
 }
+
+# Balancing a strip with regional taps. Every region's registers and every engine's own registers
+# are brought to one target, the latest of them, so that paths between regions see no skew from the
+# chains along the strip. Each tap is delayed towards the target from the mean of its ungated
+# registers, each gated branch towards the ungated registers of its own tap, and each engine from
+# its clock pin's arrival plus the latency inside it, which its views give.
+
+# The tap above a clock net, or "" where the path reaches the port first
+proc tap_above {block id} {
+  set net [odb::dbNet_getNet $block $id]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match clock_tap_* [$inst getName]]} {
+      return [$inst getName]
+    }
+    set master [[$inst getMaster] getName]
+    set input [$inst findITerm [expr {[string match $::clock_gate_cells $master] ? "CLK" : "A"}]]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+}
+
+# Buffers that bring a latency nearest the target at both corners, up to a limit
+proc region_chain {fast slow target_fast target_slow step_fast step_slow max_stages} {
+  set ratio [expr {$step_slow / $step_fast}]
+  set best 0
+  set best_cost 1e9
+  for {set stages 0} {$stages <= $max_stages} {incr stages} {
+    set cost [expr {max(abs($fast + $stages * $step_fast - $target_fast), \
+      abs($slow + $stages * $step_slow - $target_slow) / $ratio)}]
+    if {$cost < $best_cost - 1e-6} {
+      set best $stages
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+# A chain of buffers in front of a net's loads, beside the net's driver
+proc insert_chain {block net_name stages buffer prefix} {
+  set micron [$block getDbUnitsPerMicron]
+  set net [$block findNet $net_name]
+  lassign [[[$net getFirstOutput] getInst] getLocation] x y
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set along [expr {$x / double($micron) + ($stage % 8) * 6.0}]
+    set across [expr {$y / double($micron) + ($stage / 8) * 3.78}]
+    insert_buffer -net $net_name -buffer_cell $buffer -location [list $along $across] \
+      -buffer_name ${prefix}_$stage -net_name ${prefix}_$stage
+  }
+}
+
+# A chain of buffers right in front of one pin, beside it; the net that drives the pin may be a
+# trunk's, whose other loads must not wait
+proc insert_chain_at_pin {block pin_name stages buffer prefix} {
+  set micron [$block getDbUnitsPerMicron]
+  set split [string last / $pin_name]
+  set iterm [[$block findInst [string range $pin_name 0 [expr {$split - 1}]]] findITerm [string range $pin_name [expr {$split + 1}] end]]
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set along [expr {$x + ($stage % 8) * 6.0}]
+    set across [expr {$y + ($stage / 8) * 3.78}]
+    insert_buffer -load_pins [get_pins $pin_name] -buffer_cell $buffer -location [list $along $across] \
+      -buffer_name ${prefix}_$stage -net_name ${prefix}_$stage
+  }
+}
+
+# The highest nets under a tap that feed one group only (the ungated registers, or one clock gate's)
+proc region_roots {block below net} {
+  set groups [lsort -unique [lmap sink [dict get $below [$net getId]] {lindex $sink 0}]]
+  if {[llength $groups] <= 1} {
+    return [list [$net getId]]
+  }
+  set roots {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![is_tree_cell [$inst getMaster]]} continue
+    set out [[$inst findITerm [expr {[string match $::clock_gate_cells [[$inst getMaster] getName]] ? "GCLK" : "X"}]] getNet]
+    if {$out eq "NULL" || ![dict exists $below [$out getId]]} continue
+    set roots [concat $roots [region_roots $block $below $out]]
+  }
+  return $roots
+}
+
+proc balance_regions {block offsets buffer step_fast step_slow max_stages} {
+  set latencies [sink_latencies]
+  set below [clock_subtrees $block]
+  set roots {}
+  foreach inst [$block getInsts] {
+    if {[string match clock_tap_* [$inst getName]]} {
+      set roots [concat $roots [region_roots $block $below [[$inst findITerm X] getNet]]]
+    }
+  }
+
+  # Branches under each tap: the ungated registers of each first-level net of the tap's tree and
+  # each gated branch. A tap's reference is its latest branch of at least min_sinks registers.
+  set branches {}
+  set references {}
+  foreach id $roots {
+    set sinks [dict get $below $id]
+    set fast [branch_latency $latencies $sinks fast]
+    set slow [branch_latency $latencies $sinks slow]
+    if {$fast eq ""} continue
+    set tap [tap_above $block $id]
+    if {$tap eq ""} {
+      # The tap's own net
+      set tap [[[[odb::dbNet_getNet $block $id] getFirstOutput] getInst] getName]
+    }
+    lappend branches [list $id $tap $fast $slow [llength $sinks] [lindex $sinks 0 0]]
+    if {$tap ne "" && [llength $sinks] >= $::balance_region_min_sinks} {
+      if {![dict exists $references $tap] || $fast > [lindex [dict get $references $tap] 0]} {
+        dict set references $tap [list $fast $slow]
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match clock_tap_* $name] && ![dict exists $references $name]} {
+      foreach branch $branches {
+        if {[lindex $branch 1] eq $name && (![dict exists $references $name] || [lindex $branch 2] > [lindex [dict get $references $name] 0])} {
+          dict set references $name [lrange $branch 2 3]
+        }
+      }
+    }
+  }
+
+  # Engines: clock pin arrival and the latency inside
+  set engines {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $offsets $master]} continue
+    set pin [string map {\\ {}} "[$inst getName]/$::macro_clock_port"]
+    if {![dict exists $latencies $pin fast]} {
+      error "no clock arrival at $pin"
+    }
+    set fast [expr {[dict get $latencies $pin fast] * 1e9 + [dict get $offsets $master fast]}]
+    set slow [expr {[dict get $latencies $pin slow] * 1e9 + [dict get $offsets $master slow]}]
+    dict set engines [$inst getName] [list $fast $slow]
+  }
+
+  # The target: the latest engine or tap reference at the fast corner
+  set target {0.0 0.0}
+  foreach candidate [concat [dict values $engines] [dict values $references]] {
+    if {[lindex $candidate 0] > [lindex $target 0]} {
+      set target $candidate
+    }
+  }
+  lassign $target target_fast target_slow
+  puts [format "balancing target %.3f ns fast, %.3f ns slow" $target_fast $target_slow]
+
+  # Insert on the placement estimate, so that each insertion does not reroute incrementally
+  estimate_parasitics -placement
+  global_route -start_incremental
+  set inserted 0
+  dict for {name engine} $engines {
+    lassign $engine fast slow
+    set stages [region_chain $fast $slow $target_fast $target_slow $step_fast $step_slow $max_stages]
+    puts [format "engine %-12s fast %.3f  slow %.3f  %d buffers" $name $fast $slow $stages]
+    insert_chain_at_pin $block $name/$::macro_clock_port $stages $buffer clock_balance_[string map {/ _} $name]
+    incr inserted $stages
+  }
+  dict for {name reference} $references {
+    lassign $reference fast slow
+    set stages [region_chain $fast $slow $target_fast $target_slow $step_fast $step_slow $max_stages]
+    puts [format "tap %-24s reference fast %.3f  slow %.3f  %d buffers" $name $fast $slow $stages]
+    insert_chain_at_pin $block $name/A $stages $buffer clock_balance_$name
+    incr inserted $stages
+  }
+  foreach branch $branches {
+    lassign $branch id tap fast slow count group
+    if {$tap eq ""} {
+      lassign $target reference_fast reference_slow
+    } else {
+      lassign [dict get $references $tap] reference_fast reference_slow
+    }
+    set stages [region_chain $fast $slow $reference_fast $reference_slow $step_fast $step_slow $max_stages]
+    set name [[odb::dbNet_getNet $block $id] getName]
+    puts [format "branch %-48s %5d sinks (%s) under %s  fast %.3f  slow %.3f  %d buffers" $name $count $group $tap $fast $slow $stages]
+    insert_chain $block $name $stages $buffer clock_balance_$id
+    incr inserted $stages
+  }
+
+  # Mark the chains' nets as clock nets, legalize, and route what changed
+  foreach net [$block getNets] {
+    if {[string match clock_balance_* [$net getName]]} {
+      $net setSigType CLOCK
+    }
+  }
+  detailed_placement
+  global_route -end_incremental
+  puts "$inserted balancing buffers"
+}
+
+# Each tap's ungated registers and each engine's registers after balancing
+proc report_regions {block offsets} {
+  set latencies [sink_latencies]
+  set below [clock_subtrees $block]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match clock_tap_* $name]} {
+      set sinks {}
+      foreach sink [dict get $below [[[$inst findITerm X] getNet] getId]] {
+        if {[lindex $sink 0] eq "port"} {
+          lappend sinks $sink
+        }
+      }
+      set fast [branch_latency $latencies $sinks fast]
+      set slow [branch_latency $latencies $sinks slow]
+      if {$fast ne ""} {
+        puts [format "balanced tap %-24s %5d ungated sinks  fast %.3f  slow %.3f" $name [llength $sinks] $fast $slow]
+      }
+    } elseif {[dict exists $offsets [[$inst getMaster] getName]]} {
+      set pin [string map {\\ {}} "$name/$::macro_clock_port"]
+      set master [[$inst getMaster] getName]
+      puts [format "balanced engine %-12s fast %.3f  slow %.3f" $name \
+        [expr {[dict get $latencies $pin fast] * 1e9 + [dict get $offsets $master fast]}] \
+        [expr {[dict get $latencies $pin slow] * 1e9 + [dict get $offsets $master slow]}]]
+    }
+  }
+}
