@@ -35,6 +35,11 @@ set hold_margin 0.05
 set setup_margin 0.05
 # Hold margin of the repair on extracted parasitics after routing
 set eco_hold_margin 0.03
+# Slew and capacitance margins of that repair in percent: the sign-off's extraction at the slow
+# corner reads capacitance 12% above the flow's nominal one, and the first routed engine's repair
+# without margins left 9 pins over the slew limit and 16 over the capacitance limit there
+set eco_slew_margin 20
+set eco_cap_margin 20
 
 # Routing
 # Room left on Metal2 and Metal3 for pin escape, which keeps detailed routing short
