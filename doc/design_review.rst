@@ -187,3 +187,28 @@ the early sign-off runs on commit 48d94e6.
      - top global route (runs/top_first_pass.rst), floorplan check
      - open: a trial route left 511 overflow; the top's detailed route is not
        done
+   * - L8
+     - The engine's first sign-off run found Metal2 shorts and spacing
+       violations on the rails right in front of the accumulator SRAMs' pin
+       edges, where the rails' via stacks up to TopMetal1 stood among about
+       350 escaping pins of each SRAM, and a rail across the sample store's
+       outline touching its Metal1.
+     - high
+     - The power grid stage takes the rails' via stacks out of each pin
+       edge's keep-out and cuts the rails back 1 um from the SRAMs' sides
+       (runs/engine_rerun.rst).
+     - engine sign-off run (routing, drc, lvs)
+     - fixed: routing, DRC and LVS pass on the rebuilt engine
+   * - L9
+     - The top's clock, balanced per region towards each engine, left up to
+       2 ns between regions, against paths from the west end along the strip,
+       and its chains from the clock pin detoured in the south band on global
+       routes.
+     - high
+     - Two trunks along the bands, a clustered tree under each region's tap,
+       and every region, gated branch and engine balanced to one latency
+       (runs/top_route.rst).
+     - top clock tree and global route
+     - open: up to 1.3 ns remains between regions at the slow corner and
+       deep gated branches sit up to 3.7 ns off; hold misses stand in
+       signoff/pending

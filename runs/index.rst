@@ -133,6 +133,39 @@ DRC counts are the detailed router's own.
      - not run
      - not measured
      - :doc:`top_first_pass`
+   * - 11
+     - 5dd3299, a25010b
+     - engine
+     - power grid to GDS, repair on extraction
+     - +1.697
+     - 0
+     - +0.024 (fast), +0.097 (slow)
+     - 0
+     - 0 after detailed route and after the repair stage
+     - 755,879
+     - :doc:`engine_rerun`
+   * - 12
+     - c1f5024
+     - engine
+     - repair stage of run 11 again, with slew and capacitance margins, to GDS
+     - +1.689
+     - 0
+     - +0.022 (fast), +0.095 (slow)
+     - 0
+     - 0 after the repair stage
+     - 756,002
+     - :doc:`engine_rerun`
+   * - 13
+     - e8425ee, c1f5024
+     - spectrometer
+     - trunks, clock tree, global route, repaired for setup
+     - +0.037
+     - 0
+     - -3.688 (fast), -4.105 (slow), no hold repair
+     - 0
+     - not run
+     - not measured
+     - :doc:`top_route`
 
-Sign-off: :doc:`engine_signoff`. Other records: :doc:`sizing` (lag units and cell counts) and :doc:`bench_mutants`
+Sign-off: :doc:`engine_signoff` (run 8) and :doc:`engine_rerun` (run 12). Other records: :doc:`sizing` (lag units and cell counts) and :doc:`bench_mutants`
 (the testbench, coverage and mutants).

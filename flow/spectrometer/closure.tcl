@@ -57,10 +57,13 @@ set antenna_margin 10
 # The engine's abstract has no antenna values, so every net across its edge gets a diode at
 # each engine input and at each gate that an engine output drives
 set block_antennas 1
-# Hold repair on global-route parasitics. The regions' registers and the deep gated branches stay
-# up to 2.7 ns apart at the slow corner after balancing, so the repair may add more buffers than
-# its default fifth of the instances
-set route_hold_repair 1
+# Hold repair is off at the top for now: after balancing, the regions' registers and the deep
+# gated branches stay up to 4 ns apart on global routes, and a repair of the 1,062 endpoints with up
+# to 60% more buffers had not ended after 25 minutes. The misses stand in signoff/pending.
+set route_hold_repair 0
+set eco_hold_repair 0
+# The repair stage after routing is skipped at the top in this pass, to reach GDS and a sign-off run
+set eco_repair 0
 set hold_buffer_percent 60
 # Detailed routing iterations. The engine reached 31 violations at the 7th and kept them through the 20th.
 set route_iterations 10

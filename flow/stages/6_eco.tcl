@@ -81,6 +81,15 @@ foreach {match type sources x0 y0 x1 y1 layer} $violations {
 }
 puts "$stacks supply stacks taken out, [dict size $signal_nets] signal nets in other violations"
 
+# The top skips the repair for now (eco_repair 0 in its closure settings)
+if {[info exists eco_repair] && !$eco_repair} {
+  check_antennas -report_file $pnr/6_eco_antenna.rpt
+  global_connect
+  check_supplies
+  write_stage 6_eco.odb
+  return
+}
+
 # Extracted parasitics of the routed wires, from a session of its own on the database as this stage
 # leaves it so far
 write_db $pnr/6_eco_before.odb
@@ -124,8 +133,10 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-repair_timing -hold -hold_margin $eco_hold_margin \
-  {*}[expr {[info exists hold_buffer_percent] ? [list -max_buffer_percent $hold_buffer_percent] : {}}]
+if {![info exists eco_hold_repair] || $eco_hold_repair} {
+  repair_timing -hold -hold_margin $eco_hold_margin \
+    {*}[expr {[info exists hold_buffer_percent] ? [list -max_buffer_percent $hold_buffer_percent] : {}}]
+}
 
 # Legalize the new and resized cells around the others, which are held in place
 set held {}

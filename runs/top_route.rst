@@ -1,0 +1,73 @@
+Top: trunks, balanced regions and the first routed top
+======================================================
+
+Run 13 took the top from a new floorplan (commit e8425ee's flow, with the engine
+views of run 8 copied to build/engine/final_run8; the rebuilt engine's views
+differ from them by 17 ps of clock latency and a 0.145 um narrower obstruction)
+through its clock tree and global route. Its detailed route was started at the
+end of this pass; it has no GDS and no sign-off run yet. Figures are the stages' own reports on
+eight threads, at slow_1p08V_125C for setup and at both corners for hold.
+
+Clock tree
+----------
+
+Three attempts on the way, each stopped at the tree once its figures were read:
+
+- Taps given to the tree builder as its nets: the builder skips a net that a
+  buffer of its own list drives (CTS-0105), so no tree was built under them, and
+  the taps' nets carried up to 646 registers behind one fan-out split.
+- Thirteen chains from the clock pin, one for each tap and engine: on global
+  routes the south taps' registers came 3.5 ns later than on the placement
+  estimate (5.93 against 2.42 ns at the fast corner), since the chains detoured
+  in the south band, and the balancing set every region to that target.
+- Balancing pads inserted on a trunk net delayed every region after it (engine 3
+  at 14.3 ns); the pads now go in front of each tap's and engine's own pin.
+
+The tree of run 13 (flow/stages/5_cts.tcl, flow/stages/clock_balance.tcl):
+
+- One trunk along each band from the clock pin's buffer, a sg13g2_buf_16 every
+  300 um (31 in the south band to x = 7345.9 um, 26 in the north band to x =
+  6971.8 um). Each tap and each engine's clock pin hangs on the nearest trunk
+  buffer by a short chain.
+- Ten regions, each with its own tap: every engine's south and north band, and
+  the west end in thirds of its height (two of which hold registers). Under each
+  tap a tree is built by clustering its loads in groups of at most eight, with
+  clock gates in groups of their own at the first level; the builder makes the
+  trees under the clock gates.
+- Balancing on global routes: each tap's reference is its latest branch of at
+  least four registers, every branch under the tap is padded towards that
+  reference, and every tap and engine towards one target, the latest engine's
+  registers (clock pin arrival plus the latency inside the engine from its
+  views), 3.635 ns fast and 7.589 ns slow. 1,837 sg13g2_buf_4.
+
+After balancing, the ungated registers of every region lie between 3.60 and 3.74 ns
+at the fast corner and between 7.51 and 8.80 ns at the slow one: the pads' delay
+grows 2.4 times from fast to slow, the trunks' and the engine's about 2.1 times,
+so one corner is matched and the other keeps 1.3 ns. After the tree, setup WNS is
++2.980 ns (slow) and +4.572 ns (fast); hold WNS is -2.884 ns (slow) and -1.171 ns
+(fast) on the stage's mixed parasitics, and its hold repair stopped (RSZ-0064).
+
+Read on the placement estimate, 337 endpoints miss hold at the slow corner and 487
+at the fast one. The worst start at the register file, whose 155 registers under
+its activity gate (u_reg_file.clk_active) sit 3.7 ns below the sequencer's padded
+leaf at the slow corner: that branch set its tap's reference on global routes at
+3.217 ns fast and 5.475 ns slow, a wire-bound ratio that no buffer chain follows
+at both corners.
+
+Global route
+------------
+
+The stage added 851 diodes at the engines' edges and routed with no overflow
+(Metal2 12.5%, Metal3 24.8%, Metal5 16.8% and TopMetal1 0.7% used; 4.56 m of
+wire, 20,332 nets). Before repair setup WNS was -16.609 ns (slow) and -4.862 ns
+(fast): the worst path ran through the core reset's distribution, whose buffer
+place6780 drove 1.286 pF along the strip with an 8.1 ns wire delay. repair_design
+inserted 195 buffers on 94 nets and resized 18 cells, and setup repair brought
+WNS to +0.037 ns (slow) and +3.686 ns (fast). Hold was not repaired: it misses by
+4.105 ns (slow, TNS -306.3 ns) and 3.688 ns (fast, TNS -254.4 ns). A first hold
+repair of the 1,062 endpoints with up to 60% more buffers had not ended after 25
+minutes and was stopped. 47 antenna diodes on the guides left 0 violations.
+
+Open: hold at the top, its detailed route, the repair stage (set to skip its
+repair at the top in this pass), GDS, sign-off run, and the scripts on the top's
+routed files.

@@ -10,18 +10,21 @@ ping-pong sets of SRAM. A dump port streams each finished sub-integration to the
 
 ![Placed top on the outline of RTL freeze: the west end, four engines, the 180 um south band and the 110 um north band](doc/images/spectrometer_place.png)
 
-The engine is routed, streamed to GDS and has had its first complete sign-off run. The top has a new outline, a
-clock tree and a global route, but no detailed route, GDS or sign-off run yet. The layout figures below come from
-runs 6 to 10 in [runs/](runs/index.rst), made on commits 4ba33bf to a833df4 and recorded in runs/engine_clock_balance.rst
-and runs/top_first_pass.rst; the function figures come from the sign-off tool's function checks on commit 13efc92.
+The engine is rebuilt from its power grid, routed clean, repaired on extracted parasitics and streamed to GDS,
+and its sign-off run passes 26 checks with rtl, electrical and clocks open (run 12). The top has a new clock
+(trunks along both bands, a clustered tree under each region's tap, every region balanced to one latency) and a
+global route repaired for setup, but misses hold by up to 4.1 ns and has no detailed route, GDS or sign-off run
+yet. Layout figures come from runs 11 to 13 in [runs/](runs/index.rst) (commits 5dd3299 to c1f5024, records
+runs/engine_rerun.rst and runs/top_route.rst); the engine's sign-off figures from its run started at commit
+c1f5024; the function figures from the sign-off tool's function checks in that run.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 88 MHz (11.363 ns) | engine setup +1.325 ns slow at its own extraction; top +0.333 ns after its tree (estimate) | runs 9, 10 |
-| engine setup and hold | 0 ns | setup +0.595 ns, hold -0.022 ns (26 of 13,767 endpoints at the fast corner) | engine sign-off run |
-| engine power | | 33.5 mW in the workload run | engine sign-off run |
+| core clock | 88 MHz (11.363 ns) | engine setup +1.689 ns slow at its own extraction; top +0.037 ns slow at global route | runs 12, 13 |
+| engine setup and hold | 0 ns | setup +0.766 ns, hold +0.036 ns, every corner and mode | engine sign-off run (run 12) |
+| engine power | | 33.47 mW in the workload run | engine sign-off run (run 12) |
 | channel rate | 11.0 Msps | 11.001 Msps (`bench_channel_msps`) | signoff bench, workload run |
 | testbench | twelve runs, under 40 s | twelve pass, 34.9 s | signoff bench |
 | coverage | 90% lines and branches | 99.2% lines, 98.6% branches, checked in CI | signoff coverage |
@@ -31,12 +34,12 @@ and runs/top_first_pass.rst; the function figures come from the sign-off tool's 
 | channels between engines | at most 40 um | 40.00 um | targets script |
 | engine outline | follows from 52% | 1870.56 x 1833.30 um, die 3.4293 mm2 | targets script |
 | top outline | 4:1 strip | 8309.28 x 2131.92 um, 3.90:1, die 17.71 mm2 | run 10 floorplan |
-| hold buffers | under 10% of cell area | engine 1.68% (1,748 cells, 12,686 um2); top not measured | targets script |
+| hold buffers | under 10% of cell area | engine 1.63% (12,338 of 756,002 um2, run 12's final report); top not repaired for hold | run 12 |
 | approved cells | no removed cell | none in the engine's netlists and databases; the top's final files do not exist | targets script |
 | phase latency | 4 cycles, equal | 4 cycles at every engine on the placed netlists; not measured on final files | targets script |
 | scan shift | every chain | engine 8 of 8 chains on its routed netlist; top not run | scan shift script |
-| static IR drop | 2.0% engine, 1.0% top | engine 0.108% VDD, 0.090% VSS, fed over its TopMetal1 pins; top not measured | engine sign-off run |
-| sign-off | SIGNOFF PASS at both levels | engine SIGNOFF FAIL (22 checks pass, 8 fail, each now a pending row); top not run | engine sign-off run, started at commit 2c1a986 |
+| static IR drop | 2.0% engine, 1.0% top | engine passes (ir check, run 12), fed over its TopMetal1 pins; top not measured | engine sign-off run |
+| sign-off | SIGNOFF PASS at both levels | engine SIGNOFF FAIL: 26 pass, rtl, electrical and clocks open, record failed only on its stale pending row (removed); top not run | engine sign-off run, started at commit c1f5024 |
 
 ## What is closed and what is open
 
@@ -53,19 +56,21 @@ its global and detailed routes, GDS and views written from the routed engine one
 own scripts (flat timing, scan shift, four-state simulation, targets), written and each seen to fail on its planted
 fault, and the `make signoff` target, which has not yet run whole.
 
-The engine's sign-off run (`signoff run signoff/engine.toml`, 53 minutes, started at commit 2c1a986 on the layout of run 8, before the pending rows
-for it were written) passed design, size, structure, grid, placement, antenna, equiv, crossings, bench, parasitics,
-corners, sdc, constrained, exceptions, coverage, power, gatesim, ir, mutants and goals, and failed rtl, routing, drc,
-lvs, slack, clocks, electrical and record. The DRC errors (15 on M2.b, 21 on M3.d) and the routing and LVS shorts sit
-on the rail rows in front of the accumulator SRAMs' pin edges.
+The engine's sign-off run on run 12 (`signoff run signoff/engine.toml -j 6 --record`, 57 minutes, started at
+commit c1f5024) passed lock, design, size, structure, grid, equiv, antenna, placement, crossings, parasitics, slack,
+corners, bench, exceptions, constrained, coverage, sdc, macros, routing, power, lvs, ir, gatesim, mutants, drc and
+goals (runs/engine_rerun.rst). The rail via stacks in front of the SRAM pin edges are gone from the power grid
+(review row L8), and the repair stage now repairs slew, capacitance and hold on extracted wires and routes the
+changed nets again. runs/signoff.csv holds the run's figures.
 
 Open:
-- The engine misses hold by up to 0.022 ns on 26 endpoints, and has 89 pins over the slew limit and 21 over the
-  capacitance limit in the dump reader, flush chain and phase binner. Detailed routing left 60 Metal2 violations;
-  the repair stage took out 21 supply via stacks and left three, on nets next to the accumulator SRAMs' pins.
-- The top has a clock tree and a global route with no overflow, but its hold misses by up to 7 ns at the tree and
-  its setup by 21 ns at global route, where long nets detour (runs/top_first_pass.rst). Its detailed route, GDS,
-  sign-off run, flat timing and four-state run on routed files are not done.
+- Engine: the [[retimed]] entry for the booth recoder's constant offset bits matches no RTL register, so 120
+  registers stay unproved in rtl; 8 pins over the capacitance limit at the slow corner and one SRAM output at the
+  typical one; one clock pin at 162.91 ps slew against 150 ps.
+- Top: hold misses by 4.105 ns (slow) and 3.688 ns (fast) at global route with no hold repair; deep gated branches
+  and the slow corner's 1.3 ns between regions are the cause (runs/top_route.rst, review row L9). Its detailed
+  route was started at the end of this pass; its repair stage, GDS, sign-off run, flat timing, four-state run and
+  scan shift on routed files are not done, so `make signoff` has not run whole.
 - The engine's cell count is far over the 17,000 estimate at every lag-unit count, and it keeps 4 lag units
   against the plan's rule (runs/sizing.rst). Mutant 98 survives.
 Each open item stands in signoff/pending.
