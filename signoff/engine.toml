@@ -61,8 +61,7 @@ reason = "scan chains are stitched after synthesis; scan_out is tied low in the 
 
 # The booth recoder's offset registers hold ROW_CORRECTION plus the rounding bit and two carries,
 # which never reach bit 8, so bits 8 to 16 are constant once loaded and synthesis replaced the ones
-# at 1 by constants. The RTL names them after the first lag unit that reads them.
+# at 1 by constants. The entry names the registers as the recoder declares them.
 [[retimed]]
-registers = ["g_lag_unit?0?.u_lag_unit.offset_real?9?", "g_lag_unit?0?.u_lag_unit.offset_real?1[0246]?",
-  "g_lag_unit?0?.u_lag_unit.offset_imaginary?9?", "g_lag_unit?0?.u_lag_unit.offset_imaginary?1[0246]?"]
+registers = ["u_booth_recoder.offset_real", "u_booth_recoder.offset_imaginary"]
 reason = "synthesis replaced the offset bits that the constant row correction holds at 1 (bits 9, 10, 12, 14 and 16) by constants, since the rounding bit and the carries never reach bit 8"
