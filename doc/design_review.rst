@@ -209,6 +209,9 @@ the early sign-off runs on commit 48d94e6.
        and every region, gated branch and engine balanced to one latency
        (runs/top_route.rst).
      - top clock tree and global route
-     - open: up to 1.3 ns remains between regions at the slow corner and
-       deep gated branches sit up to 3.7 ns off; hold misses stand in
-       signoff/pending
+     - open: after routing (run 14), one clock net of the register file's
+       tree had detoured round engine 0 (1.38 pF) and that gated branch sat
+       early at both corners; the repair stage routes such nets anew, pads
+       every early clock group on extracted parasitics and then repairs hold.
+       The routed top misses hold by 0.237 ns (slow) and 0.209 ns (fast) in
+       the sign-off run; the misses stand in signoff/pending

@@ -54,9 +54,9 @@ $(SPECTROMETER_PNR)/6_groute.odb: $(SPECTROMETER_PNR)/5_cts.odb flow/stages/6_gr
 $(SPECTROMETER_PNR)/6_route.odb: $(SPECTROMETER_PNR)/6_groute.odb flow/stages/6_droute.tcl
 	$(spectrometer_run) -log $(@D)/6_route.log flow/stages/6_droute.tcl
 
-# Supply stacks that the router shorted to, out of the grid; slew, capacitance and hold repair on
-# extracted parasitics, and the changed nets routed again
-$(SPECTROMETER_PNR)/6_eco.odb: $(SPECTROMETER_PNR)/6_route.odb flow/stages/6_eco.tcl flow/stages/extract.tcl flow/spectrometer/closure.tcl
+# Supply stacks that the router shorted to, out of the grid; pads in front of early clock groups;
+# slew, capacitance and hold repair on extracted parasitics, and the changed nets routed again
+$(SPECTROMETER_PNR)/6_eco.odb: $(SPECTROMETER_PNR)/6_route.odb flow/stages/6_eco.tcl flow/stages/extract.tcl flow/stages/clock_balance.tcl flow/stages/clock_rebalance.tcl flow/spectrometer/closure.tcl
 	$(spectrometer_run) -log $(@D)/6_eco.log flow/stages/6_eco.tcl
 
 $(SPECTROMETER_FINAL)/spectrometer.odb: $(SPECTROMETER_PNR)/6_eco.odb flow/stages/7_finish.tcl flow/spectrometer/closure.tcl

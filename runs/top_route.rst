@@ -68,6 +68,73 @@ WNS to +0.037 ns (slow) and +3.686 ns (fast). Hold was not repaired: it misses b
 repair of the 1,062 endpoints with up to 60% more buffers had not ended after 25
 minutes and was stopped. 47 antenna diodes on the guides left 0 violations.
 
-Open: hold at the top, its detailed route, the repair stage (set to skip its
+Open at the end of run 13: hold at the top, its detailed route, the repair stage (set to skip its
 repair at the top in this pass), GDS, sign-off run, and the scripts on the top's
 routed files.
+
+Run 14: detailed route, repair on extracted parasitics and GDS
+--------------------------------------------------------------
+
+Run 14 took run 13's global route through detailed routing, the repair stage and
+the finishing stage to GDS, on eight threads. The detailed route used run 8's
+engine abstract, as run 13 did; the repair and finishing stages read the rebuilt
+engine's views (build/engine/final), as the sign-off does. Figures are the
+stages' own reports on the flow's extraction (flow/stages/extract.tcl).
+
+Detailed route (flow/stages/6_droute.tcl, 40 minutes): 0 violations after the
+fourth iteration; one antenna round left 3 nets over the ratio. On extracted
+parasitics, setup WNS was -0.760 ns (slow, TNS -7.8 ns) and hold WNS -2.591 ns
+(slow) and -2.653 ns (fast). A finish of this database in a scratch folder gave
+the same figures and 1.75% hold buffers.
+
+What the extracted parasitics showed:
+
+- One clock net of the register file's tree (clknet_1_0_2_u_reg_file.clk_active,
+  four loads within 453 um) had a global route of 3,931 um: from engine 0's south
+  side round the engine through the west channel, the north band and the channel
+  to engine 1, and back. It carried 1.38 pF and 5.8 kohm, and 3.97 ns of delay at
+  the fast corner. It was the only net, clock or signal, whose route spans more
+  than twice its pins' half perimeter plus 200 um.
+- Global routing in an ECO takes no new route for a net edited from Tcl (it
+  reported "rerouting 0 nets" after a load was disconnected and connected again,
+  on a signal net too). A net that insert_buffer creates is routed anew: the same
+  four loads behind a new buffer at the driver routed within their own box
+  (x 1864 to 2282 um, y 136 to 180 um).
+- Once that net was routed anew, the register file's gated branch sat at 2.464 ns
+  (fast) and 5.505 ns (slow) against a median sink latency of 3.541 and 8.239 ns,
+  so the global-route balancing had left it early at both corners, as the
+  placement estimate of run 13 showed.
+
+Repair stage (flow/stages/6_eco.tcl with flow/stages/clock_rebalance.tcl, 95
+minutes): the detoured net's loads moved behind a new buffer and that net was
+routed with TopMetal1 open to clock nets; then, on a new extraction, 60 pads
+(sg13g2_buf_4) went in front of eight clock groups that were early at both
+corners by more than 0.15 ns (fast) and 0.30 ns (slow): the register file's active
+and read gates (22 and 3), two return gates in the north band (3 and 7), the taps
+of engine 3's south and north bands and engine 2's north band (6, 7 and 4) and
+engine 3's clock pin (8). Hold went from -2.602 to -1.066 ns (slow) and from
+-1.104 to -0.362 ns (fast) on the stage's timing. repair_design then inserted 124
+buffers and resized 16 cells, setup repair resized 8 cells (+0.073 ns on the
+stage's estimate), and hold repair inserted 2,179 buffers. 3,576 nets were routed
+again to 0 violations; one antenna round inserted 216 diodes and left 18 nets.
+
+Finishing stage (flow/stages/7_finish.tcl): on its own extraction setup WNS is
+-1.351 ns (slow, TNS -3.7 ns) and +3.618 ns (fast), hold WNS -0.336 ns (slow,
+TNS -1.6 ns) and -0.184 ns (fast, TNS -2.5 ns). Hold buffers are 23,333 um2 of
+449,628 um2 cell area (5.19%). GDS: build/spectrometer/final/spectrometer.gds,
+doc/images/spectrometer_layout.png.
+
+Weaknesses this run shows, read from its paths:
+
+- New and changed nets in the repair stage have no extracted parasitics, so
+  repair_design sized them on wire load models (EST-0027). Two repeaters it
+  inserted on the scan_in[28] pass-through to engine 3 are sg13g2_buf_1 driving
+  0.62 and 0.37 pF, with a 3.94 ns slew; that path is the setup miss (-1.351 ns).
+  The next repair stage should estimate the changed nets from their global routes
+  before it repairs.
+- Legalizing the repair's cells moved one cell by 905 um (total 32,415 um).
+- The 32 scan_out ports each keep a dangling repeater (for example wire1642) whose
+  output net carries the port's own name and no load or wire, while the port's
+  real net is named scan_out[N]9149 and so on. The written netlist then has two
+  drivers on each scan_out port; the sign-off's structure check and flat timing
+  report them.

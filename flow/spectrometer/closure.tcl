@@ -57,14 +57,28 @@ set antenna_margin 10
 # The engine's abstract has no antenna values, so every net across its edge gets a diode at
 # each engine input and at each gate that an engine output drives
 set block_antennas 1
-# Hold repair is off at the top for now: after balancing, the regions' registers and the deep
-# gated branches stay up to 4 ns apart on global routes, and a repair of the 1,062 endpoints with up
-# to 60% more buffers had not ended after 25 minutes. The misses stand in signoff/pending.
+# Hold repair waits for the routed database at the top: after balancing on global routes, the
+# register file's gated branch (155 registers, mostly wire) sits about 3 ns early at the slow corner,
+# and a repair of the 1,062 endpoints on global routes with up to 60% more buffers had not ended
+# after 25 minutes
 set route_hold_repair 0
-set eco_hold_repair 0
-# The repair stage after routing is skipped at the top in this pass, to reach GDS and a sign-off run
-set eco_repair 0
+# The repair stage after routing first pads every clock group that is early at both corners by more
+# than these tolerances on extracted parasitics, then repairs slew, capacitance and hold
+set eco_repair 1
+set eco_clock_rebalance 1
+set rebalance_tolerance_fast 0.15
+set rebalance_tolerance_slow 0.30
+set eco_hold_repair 1
 set hold_buffer_percent 60
+# Setup repair on extracted parasitics, since routing took setup from +0.037 to -0.760 ns (slow)
+set eco_setup_repair 1
+# A clock net whose global route spans more than twice its pins' half perimeter plus 200 um has its
+# loads moved behind a new buffer at its driver, and that net is routed anew before extraction, with
+# TopMetal1 open to clock nets. One clock net of the register
+# file's tree ran round engine 0 (3,931 um of route for 453 um of pins, 1.38 pF, 4 ns at the fast corner).
+set eco_detour_factor 2.0
+set eco_detour_slack 200.0
+set eco_clock_layers Metal3-TopMetal1
 # Detailed routing iterations. The engine reached 31 violations at the 7th and kept them through the 20th.
 set route_iterations 10
 # Setup slack at global route below which detailed routing does not start

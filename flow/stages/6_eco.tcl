@@ -90,6 +90,105 @@ if {[info exists eco_repair] && !$eco_repair} {
   return
 }
 
+# Clock nets whose global route runs far outside their pins' box, with that box's and the route's
+# half perimeters in um
+proc detoured_clock_nets {block factor slack} {
+  set micron [$block getDbUnitsPerMicron]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set guides [$net getGuides]
+    if {[llength $guides] == 0} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    set gx {}
+    set gy {}
+    foreach guide $guides {
+      set box [$guide getBox]
+      lappend gx [$box xMin] [$box xMax]
+      lappend gy [$box yMin] [$box yMax]
+    }
+    set pins [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $micron}]
+    set route [expr {double([tcl::mathfunc::max {*}$gx] - [tcl::mathfunc::min {*}$gx] + [tcl::mathfunc::max {*}$gy] - [tcl::mathfunc::min {*}$gy]) / $micron}]
+    if {$route > $factor * $pins + $slack} {
+      lappend found [list [$net getName] $pins $route]
+    }
+  }
+  return $found
+}
+
+# Route detoured clock nets again first, so that the clock arrivals that the rebalancing reads are
+# those of the final tree. Global routing takes no new route for a net edited from Tcl, so each
+# detoured net's loads move to a new net behind a buffer at its driver, which the router routes anew
+# with TopMetal1 open to clock nets and no capacity held back.
+if {[info exists eco_detour_factor]} {
+  set detoured [detoured_clock_nets $block $eco_detour_factor $eco_detour_slack]
+  foreach item $detoured {
+    puts [format "detoured clock net %s: pins %.0f um, route %.0f um" {*}$item]
+  }
+  if {[llength $detoured] > 0} {
+    set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $eco_clock_layers
+    foreach {layer adjustment} $layer_adjustments {
+      set_global_routing_layer_adjustment $layer 0.0
+    }
+    global_route -start_incremental
+    set index 0
+    foreach item $detoured {
+      set net [$block findNet [lindex $item 0]]
+      set driver [$net getFirstOutput]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+        }
+      }
+      set box [$driver getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+      insert_buffer -load_pins $loads -buffer_cell [[[$driver getInst] getMaster] getName] -location [list $x $y] \
+        -buffer_name clock_detour_$index -net_name clock_detour_net_$index
+      incr index
+    }
+    foreach net [$block getNets] {
+      if {[string match clock_detour_net_* [$net getName]]} {
+        $net setSigType CLOCK
+      }
+    }
+
+    # Legalize the new buffers around the placed cells, and drop the old wires
+    set held {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && ![string match clock_detour_* [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
+    }
+    detailed_placement
+    foreach inst $held {
+      $inst setPlacementStatus PLACED
+    }
+    foreach item $detoured {
+      set wire [[$block findNet [lindex $item 0]] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    global_route -end_incremental
+    set after [detoured_clock_nets $block $eco_detour_factor $eco_detour_slack]
+    foreach item $after {
+      puts [format "still detoured %s: pins %.0f um, route %.0f um" {*}$item]
+    }
+    puts "[llength $after] clock nets still detoured after routing them anew"
+    detailed_route -output_drc $pnr/6_eco_clock_drc.rpt -droute_end_iter $route_iterations -verbose 1
+    global_connect
+  }
+}
+
 # Extracted parasitics of the routed wires, from a session of its own on the database as this stage
 # leaves it so far
 write_db $pnr/6_eco_before.odb
@@ -132,7 +231,23 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+
+# Pads in front of clock groups that arrive early at both corners, where the closure settings ask
+if {[info exists eco_clock_rebalance] && $eco_clock_rebalance} {
+  source flow/stages/clock_balance.tcl
+  source flow/stages/clock_rebalance.tcl
+  rebalance_groups $block [macro_offsets] $balance_buffer $balance_step_fast $balance_step_slow \
+    $balance_max_stages $rebalance_tolerance_fast $rebalance_tolerance_slow
+  foreach corner {slow fast} {
+    puts [format "rebalanced %s setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f" $corner \
+      [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+      [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+  }
+}
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+if {[info exists eco_setup_repair] && $eco_setup_repair} {
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+}
 if {![info exists eco_hold_repair] || $eco_hold_repair} {
   repair_timing -hold -hold_margin $eco_hold_margin \
     {*}[expr {[info exists hold_buffer_percent] ? [list -max_buffer_percent $hold_buffer_percent] : {}}]

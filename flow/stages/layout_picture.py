@@ -13,11 +13,11 @@ def main():
     view = lay.LayoutView()
     view.load_layout(gds, True)
     view.max_hier()
-    view.zoom_fit()
 
-    # Draw to the size asked, keeping the die's aspect
-    box = view.box()
+    # Draw to the size asked, keeping the top cell's aspect
+    box = view.active_cellview().layout().top_cell().dbbox()
     height = max(1, int(width * box.height() / box.width()))
+    view.zoom_box(box)
     view.save_image(png, width, height)
     print(f"wrote {png} ({width} x {height})")
 
