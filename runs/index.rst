@@ -166,6 +166,17 @@ DRC counts are the detailed router's own.
      - not run
      - not measured
      - :doc:`top_route`
+   * - 14
+     - 50152b3
+     - spectrometer
+     - detailed route, repair on extraction, GDS, sign-off run without drc
+     - -1.351 (stage), -2.512 (sign-off)
+     - -3.661 (stage)
+     - -0.184 (fast), -0.336 (slow) at the stage; -0.209 (fast), -0.237 (slow) in the sign-off run
+     - 0
+     - 0 after detailed route and after the repair stage
+     - 449,628
+     - :doc:`top_route`, :doc:`top_signoff`
 
-Sign-off: :doc:`engine_signoff` (run 8) and :doc:`engine_rerun` (run 12). Other records: :doc:`sizing` (lag units and cell counts) and :doc:`bench_mutants`
+Sign-off: :doc:`engine_signoff` (run 8), :doc:`engine_rerun` (run 12) and :doc:`top_signoff` (run 14). Other records: :doc:`sizing` (lag units and cell counts) and :doc:`bench_mutants`
 (the testbench, coverage and mutants).

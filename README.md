@@ -8,15 +8,17 @@ ping-pong sets of SRAM. A dump port streams each finished sub-integration to the
 
 ![Routed engine, streamed from its GDS: four accumulator SRAMs in the corners, the sample store in the channel](doc/images/engine_layout.png)
 
-![Placed top on the outline of RTL freeze: the west end, four engines, the 180 um south band and the 110 um north band](doc/images/spectrometer_place.png)
+![Routed top, streamed from its GDS: the west end, four engines with their accumulator SRAMs, the south and north bands](doc/images/spectrometer_layout.png)
 
-The engine is rebuilt from its power grid, routed clean, repaired on extracted parasitics and streamed to GDS,
-and its sign-off run passes 26 checks with rtl, electrical and clocks open (run 12). The top has a new clock
-(trunks along both bands, a clustered tree under each region's tap, every region balanced to one latency) and a
-global route repaired for setup, but misses hold by up to 4.1 ns and has no detailed route, GDS or sign-off run
-yet. Layout figures come from runs 11 to 13 in [runs/](runs/index.rst) (commits 5dd3299 to c1f5024, records
-runs/engine_rerun.rst and runs/top_route.rst); the engine's sign-off figures from its run started at commit
-c1f5024; the function figures from the sign-off tool's function checks in that run.
+The engine is routed clean, repaired on extracted parasitics and streamed to GDS (run 12). Its rtl check now passes
+too, so its whole run stands with electrical and clocks open. The top is routed, repaired on extracted parasitics and
+streamed to GDS (run 14), and has had its first sign-off run, split in two: every check but drc passed 20 and failed 9
+(slack, electrical, clocks, structure, crossings, macros, antenna, gatesim, levels), and drc had not ended when this
+pass ended. The top misses setup by 2.512 ns on one scan pass-through and hold by up to 0.237 ns. Layout figures come
+from runs 12 and 14 in [runs/](runs/index.rst) (records runs/engine_rerun.rst, runs/top_route.rst and
+runs/top_signoff.rst, commits c1f5024 and 50152b3); the engine's sign-off figures from its run started at commit
+c1f5024, the top's from its run on commit 50152b3's files; the function figures from the sign-off tool's function
+checks in that run.
 
 ## Targets and results
 
@@ -51,29 +53,33 @@ mm2, 3.90:1) with 40 um channels, a 700 um west end, a 180 um south band and a 1
 
 Closed: the specification, interface and review table; the reference model; the RTL of both levels; the testbench,
 coverage (in CI) and mutants; the approved-cell script and check; constraints for both modes at both levels; both
-levels through placement with their checks; the engine's clock tree, balanced on global routes (runs/engine_clock_balance.rst),
-its global and detailed routes, GDS and views written from the routed engine one corner per session; the project's
-own scripts (flat timing, scan shift, four-state simulation, targets), written and each seen to fail on its planted
-fault, and the `make signoff` target, which has not yet run whole.
+levels through placement with their checks; the engine's clock tree, global and detailed routes, repair stage, GDS
+and views written from the routed engine one corner per session; the top's trunks and balanced clock tree, its
+detailed route, its repair stage on extracted parasitics (a detoured clock net routed anew, early clock groups padded,
+setup and hold repaired; runs/top_route.rst, review row L9), its GDS and layout picture; the project's own scripts
+(flat timing, scan shift, four-state simulation, targets, approved cells), each seen to fail on its planted fault and
+each run on both levels' final files.
 
-The engine's sign-off run on run 12 (`signoff run signoff/engine.toml -j 6 --record`, 57 minutes, started at
-commit c1f5024) passed lock, design, size, structure, grid, equiv, antenna, placement, crossings, parasitics, slack,
-corners, bench, exceptions, constrained, coverage, sdc, macros, routing, power, lvs, ir, gatesim, mutants, drc and
-goals (runs/engine_rerun.rst). The rail via stacks in front of the SRAM pin edges are gone from the power grid
-(review row L8), and the repair stage now repairs slew, capacitance and hold on extracted wires and routes the
-changed nets again. runs/signoff.csv holds the run's figures.
+The top's first sign-off run (runs/top_signoff.rst) passed lock, design, size, equiv, grid, placement, bench,
+parasitics, corners, coverage, exceptions, constrained, sdc, routing, power (152.43 mW), rtl, ir (0.128%), mutants,
+lvs and goals. On the same files scan shift passes on 38 of 38 chains, the four-state run passes and every file holds
+only approved cells; flat timing fails with the misses below.
 
-Open:
-- Engine: the [[retimed]] entry for the booth recoder's constant offset bits matches no RTL register, so 120
-  registers stay unproved in rtl; 8 pins over the capacitance limit at the slow corner and one SRAM output at the
-  typical one; one clock pin at 162.91 ps slew against 150 ps.
-- Top: hold misses by 4.105 ns (slow) and 3.688 ns (fast) at global route with no hold repair; deep gated branches
-  and the slow corner's 1.3 ns between regions are the cause (runs/top_route.rst, review row L9). Its detailed
-  route was started at the end of this pass; its repair stage, GDS, sign-off run, flat timing, four-state run and
-  scan shift on routed files are not done, so `make signoff` has not run whole.
-- The engine's cell count is far over the 17,000 estimate at every lag-unit count, and it keeps 4 lag units
-  against the plan's rule (runs/sizing.rst). Mutant 98 survives.
-Each open item stands in signoff/pending.
+Open (each stands in signoff/pending with its figure):
+- Top timing: setup -2.512 ns (scan_in[28] to engine 3, through two sg13g2_buf_1 repeaters that the repair stage
+  sized on wire load models), hold -0.237 ns (slow) and -0.209 ns (fast); flat timing -1.570 ns setup and -0.429 ns
+  hold.
+- Top electrical and clocks: 78 slew and 52 capacitance misses at the slow corner from the same repeaters and
+  diodes on their nets; 10 register clock pins over 150 ps at the typical corner.
+- Top structure: 32 dangling scan_out repeaters whose nets carry the ports' names, so the written netlist has two
+  drivers on each scan_out port.
+- Top crossings (no entry yet for the engines' reset inputs), macros (the top was routed with run 8's engine abstract),
+  antenna (18 nets), gatesim (the engine's RTL assertion fires from a random start at the top), levels (the engine's
+  whole run) and drc (the deck runs flat on one thread on the whole strip and had not ended in this pass).
+- Engine: 8 pins over the capacitance limit at the slow corner and one SRAM output at the typical one; one clock pin
+  at 162.91 ps slew against 150 ps. The cell count is far over the 17,000 estimate at every lag-unit count, and it
+  keeps 4 lag units against the plan's rule (runs/sizing.rst). Mutant 98 survives.
+- `make signoff` has not run whole from a clean checkout: run 14 reused runs 12 and 13.
 
 ## Tools
 
@@ -97,7 +103,7 @@ This builds both levels from a clean checkout to GDS (the engine first, then its
 corner a session), runs `signoff run` on the engine beside the top's layout, then on the top, then the project's own
 scripts: `flat-timing`, `scan-shift`, `fourstate`, `targets` and `check-cells`, each of which has a `-selftest`
 target that must see it fail on a planted fault. The step results land in build/signoff_steps/. It has not yet been
-run whole: the top does not reach GDS yet.
+run whole from a clean checkout.
 
 ## Layout of the repository
 
