@@ -114,3 +114,16 @@ wrote runs/signoff.csv (setup slack 0.766 ns, hold slack 0.036 ns, 33.47 mW,
 - clocks: one register clock pin at 162.91 ps against 150 ps at the typical
   corner (u_flush_ctrl/u_spill/head_real[22]).
 
+
+Whole run with the [[retimed]] entry (rtl)
+------------------------------------------
+
+The [[retimed]] entry now names the booth recoder's offset registers as the
+recoder declares them (u_booth_recoder.offset_real and offset_imaginary). A run
+of rtl alone accepted it, and the whole run on run 12's files was repeated on
+the working tree of commit 50152b3 (``signoff run signoff/engine.toml -j 10
+--record``, 55 minutes): SIGNOFF OPEN, 27 checks pass, electrical and clocks
+open on their pending rows, with the same figures as before (setup slack 0.766 ns,
+hold 0.036 ns, 33.47 mW; runs/signoff.csv unchanged). rtl proves 21,518 of 21,638
+compare points; the other 120 rest on 20,000 random cycles, and 32 registers
+behind the listed ones never changed in those cycles, which the check notes.

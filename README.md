@@ -10,21 +10,21 @@ ping-pong sets of SRAM. A dump port streams each finished sub-integration to the
 
 ![Routed top, streamed from its GDS: the west end, four engines with their accumulator SRAMs, the south and north bands](doc/images/spectrometer_layout.png)
 
-The engine is routed clean, repaired on extracted parasitics and streamed to GDS (run 12). Its rtl check now passes
-too, so its whole run stands with electrical and clocks open. The top is routed, repaired on extracted parasitics and
+The engine is routed clean, repaired on extracted parasitics and streamed to GDS (run 12). Its whole run on those
+files (SIGNOFF OPEN, 27 checks pass) now passes rtl and leaves electrical and clocks open. The top is routed, repaired on extracted parasitics and
 streamed to GDS (run 14), and has had its first sign-off run, split in two: every check but drc passed 20 and failed 9
 (slack, electrical, clocks, structure, crossings, macros, antenna, gatesim, levels), and drc had not ended when this
 pass ended. The top misses setup by 2.512 ns on one scan pass-through and hold by up to 0.237 ns. Layout figures come
 from runs 12 and 14 in [runs/](runs/index.rst) (records runs/engine_rerun.rst, runs/top_route.rst and
-runs/top_signoff.rst, commits c1f5024 and 50152b3); the engine's sign-off figures from its run started at commit
-c1f5024, the top's from its run on commit 50152b3's files; the function figures from the sign-off tool's function
+runs/top_signoff.rst, commits c1f5024 and 50152b3); the sign-off figures of both levels from their runs on the working tree of
+commit 50152b3; the function figures from the sign-off tool's function
 checks in that run.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 88 MHz (11.363 ns) | engine setup +1.689 ns slow at its own extraction; top +0.037 ns slow at global route | runs 12, 13 |
+| core clock | 88 MHz (11.363 ns) | engine setup +1.689 ns slow at its own extraction; top -1.351 ns at its own extraction, -2.512 ns in its sign-off run | runs 12, 14 |
 | engine setup and hold | 0 ns | setup +0.766 ns, hold +0.036 ns, every corner and mode | engine sign-off run (run 12) |
 | engine power | | 33.47 mW in the workload run | engine sign-off run (run 12) |
 | channel rate | 11.0 Msps | 11.001 Msps (`bench_channel_msps`) | signoff bench, workload run |
@@ -36,12 +36,14 @@ checks in that run.
 | channels between engines | at most 40 um | 40.00 um | targets script |
 | engine outline | follows from 52% | 1870.56 x 1833.30 um, die 3.4293 mm2 | targets script |
 | top outline | 4:1 strip | 8309.28 x 2131.92 um, 3.90:1, die 17.71 mm2 | run 10 floorplan |
-| hold buffers | under 10% of cell area | engine 1.63% (12,338 of 756,002 um2, run 12's final report); top not repaired for hold | run 12 |
-| approved cells | no removed cell | none in the engine's netlists and databases; the top's final files do not exist | targets script |
-| phase latency | 4 cycles, equal | 4 cycles at every engine on the placed netlists; not measured on final files | targets script |
-| scan shift | every chain | engine 8 of 8 chains on its routed netlist; top not run | scan shift script |
-| static IR drop | 2.0% engine, 1.0% top | engine passes (ir check, run 12), fed over its TopMetal1 pins; top not measured | engine sign-off run |
-| sign-off | SIGNOFF PASS at both levels | engine SIGNOFF FAIL: 26 pass, rtl, electrical and clocks open, record failed only on its stale pending row (removed); top not run | engine sign-off run, started at commit c1f5024 |
+| top setup and hold | 0 ns | setup -2.512 ns (slow), hold -0.237 ns (slow), -0.174 ns (typ), -0.209 ns (fast) | top sign-off run (run 14) |
+| top power | | 152.43 mW in the workload run, 133.88 mW of it in the engines | top sign-off run (run 14) |
+| hold buffers | under 10% of cell area | engine 1.63% (12,338 of 756,002 um2), top 5.19% (23,333 of 449,628 um2) | targets script, runs 12 and 14 |
+| approved cells | no removed cell | none in both levels' synthesized and final netlists and databases (6 files in the targets script, 35 in check-cells) | targets script, check-cells, run 14 |
+| phase latency | 4 cycles, equal | 4 cycles at every engine on the final netlists | targets script, run 14 |
+| scan shift | every chain | engine 8 of 8, top 38 of 38 chains on the final netlists | scan shift script, run 14 |
+| static IR drop | 2.0% engine, 1.0% top | engine 0.0955% (VDD) and 0.0999% (VSS), top 0.128% and 0.115%, 0.224% in all | targets script from both sign-off runs |
+| sign-off | SIGNOFF PASS at both levels | engine SIGNOFF OPEN: 27 pass, electrical and clocks open; top SIGNOFF FAIL without drc: 20 pass, 9 fail (runs/top_signoff.rst), drc without a result | engine run on run 12's files (commit 50152b3's tree), top run on run 14 |
 
 ## What is closed and what is open
 
