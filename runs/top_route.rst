@@ -118,6 +118,11 @@ buffers and resized 16 cells, setup repair resized 8 cells (+0.073 ns on the
 stage's estimate), and hold repair inserted 2,179 buffers. 3,576 nets were routed
 again to 0 violations; one antenna round inserted 216 diodes and left 18 nets.
 
+A first repair stage that padded clock groups without routing the detoured net
+anew was stopped during its detailed route: the group means it read mixed the
+detoured loads (4 ns late at the fast corner) with the rest, its 52 pads made hold
+worse (-3.161 ns slow, -3.407 ns fast), and its hold repair needed 4,454 buffers.
+
 Finishing stage (flow/stages/7_finish.tcl): on its own extraction setup WNS is
 -1.351 ns (slow, TNS -3.7 ns) and +3.618 ns (fast), hold WNS -0.336 ns (slow,
 TNS -1.6 ns) and -0.184 ns (fast, TNS -2.5 ns). Hold buffers are 23,333 um2 of
