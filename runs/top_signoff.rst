@@ -14,8 +14,8 @@ The run was split in two so that the deck check could go on by itself:
 - ``signoff run signoff/spectrometer.toml --only drc -j 1``: the kit's deck runs
   flat on one thread over the whole strip. A run of this check on the unrepaired
   layout (a scratch finish of the detailed route) was stopped after 2 hours
-  without a result, and the run on the final GDS had not ended when this pass
-  ended. drc has no result on the top.
+  without a result, and the run on the final GDS was stopped without a result
+  after about 1.5 hours, to land this pass. drc has no result on the top.
 
 record was not run: a split run is no sign-off, so the top has no row in
 runs/signoff.csv yet.

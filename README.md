@@ -13,8 +13,8 @@ ping-pong sets of SRAM. A dump port streams each finished sub-integration to the
 The engine is routed clean, repaired on extracted parasitics and streamed to GDS (run 12). Its whole run on those
 files (SIGNOFF OPEN, 27 checks pass) now passes rtl and leaves electrical and clocks open. The top is routed, repaired on extracted parasitics and
 streamed to GDS (run 14), and has had its first sign-off run, split in two: every check but drc passed 20 and failed 9
-(slack, electrical, clocks, structure, crossings, macros, antenna, gatesim, levels), and drc had not ended when this
-pass ended. The top misses setup by 2.512 ns on one scan pass-through and hold by up to 0.237 ns. Layout figures come
+(slack, electrical, clocks, structure, crossings, macros, antenna, gatesim, levels), and drc was stopped
+without a result after about 1.5 hours. The top misses setup by 2.512 ns on one scan pass-through and hold by up to 0.237 ns. Layout figures come
 from runs 12 and 14 in [runs/](runs/index.rst) (records runs/engine_rerun.rst, runs/top_route.rst and
 runs/top_signoff.rst, commits c1f5024 and 50152b3); the sign-off figures of both levels from their runs on the working tree of
 commit 50152b3; the function figures from the sign-off tool's function
@@ -77,7 +77,7 @@ Open (each stands in signoff/pending with its figure):
   drivers on each scan_out port.
 - Top crossings (no entry yet for the engines' reset inputs), macros (the top was routed with run 8's engine abstract),
   antenna (18 nets), gatesim (the engine's RTL assertion fires from a random start at the top), levels (the engine's
-  whole run) and drc (the deck runs flat on one thread on the whole strip and had not ended in this pass).
+  whole run) and drc (the deck runs flat on one thread on the whole strip and was stopped without a result after about 1.5 hours).
 - Engine: 8 pins over the capacitance limit at the slow corner and one SRAM output at the typical one; one clock pin
   at 162.91 ps slew against 150 ps. The cell count is far over the 17,000 estimate at every lag-unit count, and it
   keeps 4 lag units against the plan's rule (runs/sizing.rst). Mutant 98 survives.
