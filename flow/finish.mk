@@ -36,8 +36,13 @@ $(ENGINE_PNR)/6_route.odb: $(ENGINE_PNR)/6_groute.odb flow/stages/6_droute.tcl
 $(ENGINE_PNR)/6_eco.odb: $(ENGINE_PNR)/6_route.odb flow/stages/6_eco.tcl flow/stages/extract.tcl flow/engine/closure.tcl
 	$(engine_run) -log $(@D)/6_eco.log flow/stages/6_eco.tcl
 
+# Last repair: drivers that the repair stage sized on wire load models, clock pin slew, hold, on
+# global-route parasitics that follow each change; the changed nets routed again
+$(ENGINE_PNR)/6_touch.odb: $(ENGINE_PNR)/6_eco.odb flow/stages/6_touch.tcl flow/stages/extract.tcl flow/engine/closure.tcl
+	$(engine_run) -log $(@D)/6_touch.log flow/stages/6_touch.tcl
+
 # Fill, the final database, DEF and netlist, then parasitics for a last timing report
-$(ENGINE_FINAL)/engine.odb: $(ENGINE_PNR)/6_eco.odb flow/stages/7_finish.tcl flow/engine/closure.tcl
+$(ENGINE_FINAL)/engine.odb: $(ENGINE_PNR)/6_touch.odb flow/stages/7_finish.tcl flow/engine/closure.tcl
 	mkdir -p $(@D)
 	FINAL=$(@D) $(engine_run) -log $(ENGINE_PNR)/7_finish.log flow/stages/7_finish.tcl
 
@@ -59,7 +64,11 @@ $(SPECTROMETER_PNR)/6_route.odb: $(SPECTROMETER_PNR)/6_groute.odb flow/stages/6_
 $(SPECTROMETER_PNR)/6_eco.odb: $(SPECTROMETER_PNR)/6_route.odb flow/stages/6_eco.tcl flow/stages/extract.tcl flow/stages/clock_balance.tcl flow/stages/clock_rebalance.tcl flow/spectrometer/closure.tcl
 	$(spectrometer_run) -log $(@D)/6_eco.log flow/stages/6_eco.tcl
 
-$(SPECTROMETER_FINAL)/spectrometer.odb: $(SPECTROMETER_PNR)/6_eco.odb flow/stages/7_finish.tcl flow/spectrometer/closure.tcl
+# Last repair, first loading the layout again under this run's engine abstract
+$(SPECTROMETER_PNR)/6_touch.odb: $(SPECTROMETER_PNR)/6_eco.odb $(ENGINE_VIEWS)/engine.lef $(ENGINE_LIBS) flow/stages/6_touch.tcl flow/stages/extract.tcl flow/spectrometer/closure.tcl
+	$(spectrometer_run) -log $(@D)/6_touch.log flow/stages/6_touch.tcl
+
+$(SPECTROMETER_FINAL)/spectrometer.odb: $(SPECTROMETER_PNR)/6_touch.odb flow/stages/7_finish.tcl flow/spectrometer/closure.tcl
 	mkdir -p $(@D)
 	FINAL=$(@D) $(spectrometer_run) -log $(SPECTROMETER_PNR)/7_finish.log flow/stages/7_finish.tcl
 

@@ -11,6 +11,12 @@ synth = "build/spectrometer/synth.v"
 odb = "build/spectrometer/final/spectrometer.odb"
 gds = "build/spectrometer/final/spectrometer.gds"
 
+# The kit's deck without its extra rules, as a release run of over 10,000 cells
+# takes it; the engine's own run keeps them, and the top's own cells are the
+# kit's standard cells
+[decks]
+extra_rules = false
+
 # Functional and scan shift modes
 [[mode]]
 name = "func"
@@ -40,7 +46,15 @@ modes = ["func"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
-# Resets
+# Resets. The engines take the raw core reset at their pins and release it through their own
+# two-flop reset synchronizers, which each engine's own run checks as a reset crossing.
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rst_core_n"]
+to = ["u_engine0.rst_core_n", "u_engine1.rst_core_n", "u_engine2.rst_core_n", "u_engine3.rst_core_n"]
+reason = "each engine's rst_core_n pin leads to the engine's own two-flop reset synchronizer (u_reset_sync), which the engine's run checks as a reset crossing"
+
 [[crossing]]
 scheme = "reset"
 modes = ["func"]

@@ -91,3 +91,23 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 proc set_clock_wire_parasitics {} {
   set_wire_rc -clock -resistance $::clock_wire_resistance -capacitance $::clock_wire_capacitance
 }
+
+# Last repair after the repair stage. Clock pins over this slew at the typical corner on the flow's
+# extraction get a larger driver or a buffer of their own: the sign-off's limit is 0.150 ns, and its
+# extraction read u_flush_ctrl/u_spill/head_real[22] at 0.163 ns in the engine.
+set touch_clock_slew_ns 0.125
+# Slew and capacitance margins on global-route parasitics in percent, and the hold margin
+set touch_slew_margin 30
+set touch_cap_margin 30
+# The standard cells' default limits at the slow corner, which the margins tighten for the search
+set touch_max_slew_ns 2.507
+set touch_max_capacitance_pf 0.3
+set touch_hold_margin 0.05
+# Antenna repair and detailed routing rounds after the changed nets are routed
+set touch_antenna_rounds 3
+# The layout is loaded again from its DEF under this run's engine abstract, so that the top is made
+# with the LEF that the sign-off reads
+set touch_reload_abstract 1
+# The deck found 3,185 places where a rail's via stack to TopMetal1 stands 0.03 um from a Metal5 strap
+# of the same net (M5.b, 0.21 um), in the first top run: the gaps are closed with the net's metal
+set touch_grid_gaps {Metal5 0.21}

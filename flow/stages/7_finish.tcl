@@ -4,7 +4,7 @@ source flow/stages/kit.tcl
 source flow/$level/closure.tcl
 
 set ::clock_tree_built 1
-read_stage 6_eco.odb {slow fast}
+read_stage 6_touch.odb {slow fast}
 set final $::env(FINAL)
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]

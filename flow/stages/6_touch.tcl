@@ -1,0 +1,416 @@
+# Last repair on the routed database, after the repair stage
+#
+# The repair stage repaired on extracted parasitics, but the nets that it changed had no parasitics
+# left to the resizer (EST-0027) and were sized on wire load models: at the top, sg13g2_buf_1 repeaters
+# came to drive up to 0.86 pF, with up to 13 ns of slew behind them, and the sign-off failed setup,
+# slew and capacitance on them. This stage:
+#   1. at the top, puts the engines on the engine abstract of this run, so that the layout is made
+#      with the same LEF as the sign-off reads;
+#   2. closes gaps under the spacing rule between shapes of one supply net (the top's rail stacks
+#      stood 0.03 um from its Metal5 straps), and takes out buffers that drive nothing (the repair stage left one on each scan_out port whose
+#      output net kept the port's name) and gives each port's net the port's name again;
+#   3. on a fresh extraction, upsizes the drivers of clock nets whose register clock pins have more
+#      slew than the target at the typical corner, or splits those pins off behind a new buffer;
+#   4. repairs slew, capacitance and hold on global-route parasitics, which the incremental global
+#      route keeps up to date for every net that the resizer changes;
+#   5. routes the changed nets again, with antenna repair rounds, and leaves unchanged cells in place.
+
+source flow/stages/kit.tcl
+source flow/$level/closure.tcl
+
+set ::clock_tree_built 1
+set source_db $pnr/6_eco.odb
+
+if {[info exists touch_reload_abstract] && $touch_reload_abstract} {
+  # In a session of its own: the engine abstract of this run read as a library of its own, each
+  # engine instance swapped to its master, and the old library taken out. A round trip through DEF
+  # would lose the flat netlist's escaped names, so the database is kept.
+  file copy -force $::env(ENGINE_VIEWS)/engine.lef $pnr/engine_abstract.lef
+  set script $pnr/6_touch_abstract.tcl
+  set file [open $script w]
+  puts $file [join [list \
+    "read_db $source_db" \
+    {set db [ord::get_db]} \
+    {set old [[$db findMaster engine] getLib]} \
+    "read_lef -library $pnr/engine_abstract.lef" \
+    {set new [[$db findLib engine_abstract] findMaster engine]} \
+    {set swapped 0} \
+    {foreach inst [[ord::get_db_block] getInsts] {if {[$inst getMaster] ne $new && [[$inst getMaster] getName] eq "engine"} {if {![$inst swapMaster $new]} {error "no swap for [$inst getName]"}; incr swapped}}} \
+    {odb::dbLib_destroy $old} \
+    {puts "$swapped engine instances on the new abstract"} \
+    "write_db $pnr/6_touch_in.odb"] "\n"]
+  close $file
+  exec openroad -no_init -exit -log $pnr/6_touch_abstract.log $script >@ stdout 2>@ stderr
+  read_stage 6_touch_in.odb {slow fast typ}
+  puts "loaded $pnr/6_touch_in.odb with $::env(ENGINE_VIEWS)/engine.lef"
+} else {
+  read_stage 6_eco.odb {slow fast typ}
+}
+apply_dont_use
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_layers
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+proc report_corners {label} {
+  foreach corner {slow fast typ} {
+    puts [format "%s %s setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f" $label $corner \
+      [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+      [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+  }
+}
+
+# Gaps under the spacing rule between shapes of one supply net, where the closure settings name a layer
+if {[info exists touch_grid_gaps]} {
+  source flow/stages/grid_gaps.tcl
+  lassign $touch_grid_gaps layer spacing
+  puts "[bridge_supply_gaps $block $layer $spacing] supply gaps on $layer closed"
+}
+
+# 2. Buffers whose output reaches no pin and no port
+set dangling {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![string match sg13g2_buf_* [$master getName]]} continue
+  set output [$inst findITerm X]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    lappend dangling [list $inst NULL]
+    continue
+  }
+  if {[llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+    lappend dangling [list $inst $net]
+  }
+}
+foreach item $dangling {
+  lassign $item inst net
+  puts "dangling buffer [$inst getName] on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} {
+      $iterm disconnect
+    }
+  }
+  odb::dbInst_destroy $inst
+  if {$net ne "NULL"} {
+    odb::dbNet_destroy $net
+  }
+}
+puts "[llength $dangling] dangling buffers taken out"
+set renamed 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  if {[$net getName] ne $name && [$block findNet $name] eq "NULL"} {
+    puts "net [$net getName] renamed $name"
+    $net rename $name
+    incr renamed
+  }
+}
+puts "$renamed port nets renamed to their ports"
+
+# Each signal net's pins and their cells' places and masters, to find what this stage changes
+proc net_signatures {block} {
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [list [$bterm getName]]
+    }
+    dict set found [$net getName] [lsort $pins]
+  }
+  return $found
+}
+set before [net_signatures $block]
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# 3. Extracted parasitics from a session of their own, and the clock nets' drivers upsized where a
+# register clock pin is over the target slew at the typical corner
+write_db $pnr/6_touch_before.odb
+exec env EXTRACT_DB=$pnr/6_touch_before.odb EXTRACT_SPEF=$pnr/6_touch_before.spef \
+  openroad -no_init -exit -log $pnr/6_touch_extract.log flow/stages/extract.tcl >@ stdout 2>@ stderr
+read_spef $pnr/6_touch_before.spef
+report_corners "extracted before repair"
+report_checks -path_delay min -scene slow -digits 3
+report_checks -path_delay max -scene slow -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Global routing follows every edit from here on
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# Register clock pins over the target slew at the typical corner, with that slew; the slow
+# corner's slew bounds the typical one and sifts the pins first
+proc clock_pins_over {target} {
+  set over {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $target} continue
+    sta::redirect_string_begin
+    report_slews -scenes typ -digits 4 $pin
+    set text [sta::redirect_string_end]
+    if {![regexp {\^ [\d.]+:([\d.]+) v [\d.]+:([\d.]+)} $text -> rise fall]} {
+      error "unread slew report for [get_full_name $pin]: $text"
+    }
+    set slew [expr {max($rise, $fall)}]
+    if {$slew > $target} {
+      lappend over [list [get_full_name $pin] $slew]
+    }
+  }
+  return $over
+}
+# Each driver of such pins takes the next size of the tree's buffers; where it has the largest
+# already, the pins over the target move behind a new leaf buffer at their centre
+set clock_upsized 0
+set clock_split 0
+for {set round 0} {$round < 2} {incr round} {
+  set drivers {}
+  foreach item [clock_pins_over $touch_clock_slew_ns] {
+    lassign $item name slew
+    set driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction==output"]
+    if {$driver eq ""} continue
+    set cell [get_cells -of_objects $driver]
+    dict lappend drivers [get_full_name $cell] $name
+    puts [format "clock pin %s %.3f ns at typ behind %s (%s)" $name $slew [get_full_name $cell] [get_property $cell ref_name]]
+  }
+  if {[dict size $drivers] == 0} break
+  dict for {name pins} $drivers {
+    set master [get_property [get_cells $name] ref_name]
+    set at [lsearch -exact $clock_buffers $master]
+    if {$at >= 0 && $at < [llength $clock_buffers] - 1} {
+      set bigger [lindex $clock_buffers [expr {$at + 1}]]
+      replace_cell [get_cells $name] $bigger
+      puts "clock driver $name $master -> $bigger"
+      incr clock_upsized
+      continue
+    }
+    set xs 0.0
+    set ys 0.0
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin [get_pins $pin]]
+      set box [[$iterm getInst] getBBox]
+      set xs [expr {$xs + ([$box xMin] + [$box xMax]) / 2.0 / $::micron}]
+      set ys [expr {$ys + ([$box yMin] + [$box yMax]) / 2.0 / $::micron}]
+    }
+    set location [list [expr {$xs / [llength $pins]}] [expr {$ys / [llength $pins]}]]
+    insert_buffer -load_pins [get_pins $pins] -buffer_cell $clock_leaf_buffer -location $location \
+      -buffer_name clock_split_$clock_split -net_name clock_split_net_$clock_split
+    # The resizer may append a number to the names given, so the new net is found from a load pin
+    set net [[sta::sta_to_db_pin [get_pins [lindex $pins 0]]] getNet]
+    $net setSigType CLOCK
+    set split [[$net getFirstOutput] getInst]
+    puts "clock driver $name ($master): [llength $pins] pins behind new buffer [$split getName] on [$net getName]"
+    incr clock_split
+  }
+}
+puts "$clock_upsized clock drivers upsized, $clock_split new leaf buffers"
+
+# 4. Slew and capacitance on the extraction, with limits tightened by the margins: a driver with a
+# larger approved size of its own kind takes it, which leaves its net and so its extracted
+# parasitics as they are. Nets whose driver can grow no more are buffered by the resizer on
+# placement estimates, with every other net held (a repair on the extraction left the nets that it
+# changed on wire load models, and one on global routes read hold 0.4 ns worse than the extraction
+# and could not build some nets' route trees, RSZ-0074).
+proc violating_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set drivers {}
+  set kind ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^max (slew|capacitance)} $line -> kind]} continue
+    if {![regexp {^(\S+)\s+[-\d.]+\s+([-\d.]+)\s+[-\d.]+ \(VIOLATED\)} $line -> name value]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {$driver eq ""} continue
+    set key [get_full_name $driver]
+    set load 0.0
+    if {$kind eq "capacitance"} {
+      set load $value
+    }
+    if {[dict exists $drivers $key]} {
+      set load [expr {max($load, [lindex [dict get $drivers $key] 1])}]
+    }
+    dict set drivers $key [list [[sta::sta_to_db_net $net] getName] $load]
+  }
+  return $drivers
+}
+# Output pins' capacitance limits of the standard cells at the slow corner, from its Liberty
+proc cell_cap_limits {file default} {
+  set limits {}
+  set handle [open $file]
+  set cell ""
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> cell]} continue
+    if {$cell ne "" && [regexp {^\s*max_capacitance\s*:\s*([\d.]+)} $line -> limit]} {
+      dict set limits $cell $limit
+    }
+  }
+  close $handle
+  return $limits
+}
+set cap_limits [cell_cap_limits $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $touch_max_capacitance_pf]
+proc cap_limit {master} {
+  if {[dict exists $::cap_limits $master]} {
+    return [dict get $::cap_limits $master]
+  }
+  return $::touch_max_capacitance_pf
+}
+# Approved sizes of a cell's kind larger than its own, smallest first
+proc larger_sizes {master} {
+  if {![regexp {^(.*_)(\d+)$} $master -> stem size]} {
+    return {}
+  }
+  set found {}
+  foreach cell [get_lib_cells -quiet */${stem}*] {
+    set name [get_name $cell]
+    if {![regexp "^${stem}(\\d+)\$" $name -> other]} continue
+    if {$other <= $size || [get_property $cell dont_use]} continue
+    dict set found $other $name
+  }
+  return [lmap size [lsort -integer [dict keys $found]] {dict get $found $size}]
+}
+set slew_limit_scale [expr {1.0 - $touch_slew_margin / 100.0}]
+set cap_limit_scale [expr {1.0 - $touch_cap_margin / 100.0}]
+# The libraries' smallest limits, tightened by the margins, find the candidates; each is then held
+# to its own cell's limit with the margin
+set_max_transition [expr {$touch_max_slew_ns * $slew_limit_scale}] [current_design]
+set_max_capacitance [expr {$touch_max_capacitance_pf * $cap_limit_scale}] [current_design]
+set upsized 0
+set to_buffer {}
+for {set round 0} {$round < 4} {incr round} {
+  set drivers [violating_drivers]
+  set changed 0
+  dict for {name item} $drivers {
+    lassign $item net load
+    if {[dict exists $to_buffer $net]} continue
+    set cell [get_cells -of_objects [get_pins $name]]
+    set master [get_property $cell ref_name]
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock] || [[$::block findNet $net] getSigType] eq "CLOCK"} {
+      dict set to_buffer $net $master
+      continue
+    }
+    # Within its own limit and not a slew miss: nothing to do
+    if {$load > 0 && $load <= [cap_limit $master] * $cap_limit_scale} continue
+    set choice ""
+    foreach bigger [larger_sizes $master] {
+      set choice $bigger
+      if {$load <= [cap_limit $bigger] * $cap_limit_scale} break
+    }
+    if {$choice eq ""} {
+      dict set to_buffer $net $master
+      continue
+    }
+    replace_cell $cell $choice
+    puts [format "driver %s %s -> %s for %s (%.3f pF)" [get_full_name $cell] $master $choice $net $load]
+    incr upsized
+    incr changed
+  }
+  puts "sizing round $round: [dict size $drivers] drivers over the smallest tightened limits, $changed upsized"
+  if {$changed == 0} break
+}
+puts "$upsized drivers upsized, [dict size $to_buffer] nets left to buffer"
+# Back to the libraries' own limits, which the resizer's margins then tighten
+set_max_transition 100 [current_design]
+set_max_capacitance 100 [current_design]
+
+# The nets left are buffered on placement estimates, every other net held
+if {[dict size $to_buffer] > 0} {
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} continue
+    if {[dict exists $to_buffer [$net getName]]} {
+      puts "net [$net getName] to buffer, driver [dict get $to_buffer [$net getName]]"
+      continue
+    }
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+  estimate_parasitics -placement
+  repair_design -slew_margin $touch_slew_margin -cap_margin $touch_cap_margin
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+  read_spef $pnr/6_touch_before.spef
+}
+report_corners "extracted after sizing"
+
+# Hold on the extraction, where a corner is under the margin
+set hold_worst [tcl::mathfunc::min {*}[lmap corner {slow fast typ} {sta::worst_slack -min -scene $corner}]]
+if {$hold_worst < $touch_hold_margin} {
+  repair_timing -hold -hold_margin $touch_hold_margin \
+    {*}[expr {[info exists hold_buffer_percent] ? [list -max_buffer_percent $hold_buffer_percent] : {}}]
+}
+report_corners "extracted after repair"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Legalize the new and resized cells around the others, which are held in place
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+check_supplies
+
+# 5. Nets whose pins, or whose cells' places or masters, changed lose their wires and are routed again
+set after [net_signatures $block]
+set changed {}
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    lappend changed $name
+  }
+}
+set new_cells 0
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]]} {
+    incr new_cells
+  }
+}
+puts "[llength $changed] nets to route again, $new_cells new cells"
+foreach name $changed {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $pnr/6_touch_drc.rpt -droute_end_iter $route_iterations -verbose 1
+
+# Rerouted nets can break antenna rules again: repair and route until none is left, a bounded
+# number of rounds
+for {set round 0} {$round < $touch_antenna_rounds} {incr round} {
+  set violations [check_antennas -report_file $pnr/6_touch_antenna.rpt]
+  puts "antenna round $round: $violations nets"
+  if {$violations == 0} break
+  repair_antennas $antenna_cell -iterations 1 -ratio_margin $antenna_margin
+  detailed_route -output_drc $pnr/6_touch_drc.rpt -droute_end_iter $route_iterations -verbose 1
+}
+puts "antenna nets left: [check_antennas -report_file $pnr/6_touch_antenna.rpt]"
+global_connect
+check_supplies
+
+write_stage 6_touch.odb
