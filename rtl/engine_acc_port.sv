@@ -64,12 +64,11 @@ module engine_acc_port
     .rdata  (read_data)
   );
 
-  // Check that a dump never meets a flush. The check is deferred to the end of each rising edge's
-  // time step, so that a simulation from a random start is judged only once the reset has acted:
-  // at the first rising edge the reset synchronizer clears rst_n, but a check at the start of that
-  // edge still read the random start.
+  // Check that a dump never meets a flush
   always_ff @(posedge clk) begin
-    assert final (!rst_n || !(dump_read && (command_enable || pending || issue)));
+    if (rst_n) begin
+      assert (!(dump_read && (command_enable || pending || issue)));
+    end
   end
 
   // Capture the macro output with no logic in front

@@ -68,10 +68,11 @@ module engine_sample_reader (
     .read_data  (read_data)
   );
 
-  // Check store port collision, deferred to the end of each rising edge's time step for the same
-  // reason as the accumulator port's check: from a random start, only once the reset has acted
+  // Check store port collision
   always_ff @(posedge clk) begin
-    assert final (!rst_n || !(write_pin && start_pin && write_addr_pin == read_addr));
+    if (rst_n) begin
+      assert (!(write_pin && start_pin && write_addr_pin == read_addr));
+    end
   end
 
   // Slot towards the binner

@@ -76,3 +76,7 @@ set touch_max_capacitance_pf 0.3
 set touch_hold_margin 0.05
 # Antenna repair and detailed routing rounds after the changed nets are routed
 set touch_antenna_rounds 3
+# SRAM input pins' slew limit at the slow corner, with its own margin: the flow's extraction read
+# 0.54 ns where the sign-off read 0.597 ns against 0.5952 on the sample store's A_DIN[21]
+set touch_macro_slew_ns {RM_IHPSG13_1P_2048x64_c2_bm_bist 0.5952 RM_IHPSG13_2P_256x32_c2_bm_bist 0.5952}
+set touch_macro_slew_margin 15

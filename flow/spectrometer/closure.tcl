@@ -111,3 +111,10 @@ set touch_reload_abstract 1
 # The deck found 3,185 places where a rail's via stack to TopMetal1 stands 0.03 um from a Metal5 strap
 # of the same net (M5.b, 0.21 um), in the first top run: the gaps are closed with the net's metal
 set touch_grid_gaps {Metal5 0.21}
+# No SRAM at the top
+set touch_macro_slew_ns {}
+set touch_macro_slew_margin 15
+# The last repair's incremental global route with the layers' full capacity: with the routing stage's
+# adjustments, 4 of the 1,584 changed nets in the south band went round engine 0 (about 3,950 um of
+# route for 500 um of pins, up to 1.54 pF) in its first run
+set touch_layer_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}

@@ -67,35 +67,41 @@ if {[info exists touch_grid_gaps]} {
   puts "[bridge_supply_gaps $block $layer $spacing] supply gaps on $layer closed"
 }
 
-# 2. Buffers whose output reaches no pin and no port
-set dangling {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || ![string match sg13g2_buf_* [$master getName]]} continue
-  set output [$inst findITerm X]
-  set net [$output getNet]
-  if {$net eq "NULL"} {
-    lappend dangling [list $inst NULL]
-    continue
-  }
-  if {[llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
-    lappend dangling [list $inst $net]
-  }
-}
-foreach item $dangling {
-  lassign $item inst net
-  puts "dangling buffer [$inst getName] on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] ni {POWER GROUND}} {
-      $iterm disconnect
+# 2. Buffers whose output reaches no pin and no port, in rounds, since taking one out can leave the
+# buffer in front of it driving nothing
+set taken 0
+while 1 {
+  set dangling {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![string match sg13g2_buf_* [$master getName]]} continue
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      lappend dangling [list $inst NULL]
+      continue
+    }
+    if {[llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+      lappend dangling [list $inst $net]
     }
   }
-  odb::dbInst_destroy $inst
-  if {$net ne "NULL"} {
-    odb::dbNet_destroy $net
+  if {[llength $dangling] == 0} break
+  foreach item $dangling {
+    lassign $item inst net
+    puts "dangling buffer [$inst getName] on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND}} {
+        $iterm disconnect
+      }
+    }
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr taken
   }
 }
-puts "[llength $dangling] dangling buffers taken out"
+puts "$taken dangling buffers taken out"
 set renamed 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -143,8 +149,9 @@ report_checks -path_delay min -scene slow -digits 3
 report_checks -path_delay max -scene slow -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# Global routing follows every edit from here on
-foreach {layer adjustment} $layer_adjustments {
+# Global routing follows every edit from here on, with the capacity that the closure settings give
+# it: the nets that change are routed among wires that already fill most of their tracks
+foreach {layer adjustment} [expr {[info exists touch_layer_adjustments] ? $touch_layer_adjustments : $layer_adjustments}] {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
@@ -236,14 +243,35 @@ proc violating_drivers {} {
     set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
     if {$driver eq ""} continue
     set key [get_full_name $driver]
+    # A slew miss makes the driver grow; a capacitance miss only past the driver's own limit
     set load 0.0
+    set forced [expr {$kind eq "slew"}]
     if {$kind eq "capacitance"} {
       set load $value
     }
     if {[dict exists $drivers $key]} {
-      set load [expr {max($load, [lindex [dict get $drivers $key] 1])}]
+      lassign [dict get $drivers $key] - other_load other_forced
+      set load [expr {max($load, $other_load)}]
+      set forced [expr {$forced || $other_forced}]
     }
-    dict set drivers $key [list [[sta::sta_to_db_net $net] getName] $load]
+    dict set drivers $key [list [[sta::sta_to_db_net $net] getName] $load $forced]
+  }
+  # Macro input pins against their own slew limits with the margin, which the design's limit above
+  # does not tighten (the engine's sign-off read an SRAM data input 2 ps over its 0.5952 ns)
+  dict for {master limit} $::touch_macro_slew_ns {
+    set limit [expr {$limit * (1.0 - $::touch_macro_slew_margin / 100.0)}]
+    set cells [get_cells -quiet -filter "ref_name == $master"]
+    if {[llength $cells] == 0} continue
+    foreach pin [get_pins -quiet -of_objects $cells -filter "direction==input"] {
+      if {[get_property $pin slew_max] <= $limit} continue
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} continue
+      set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+      if {$driver eq ""} continue
+      set key [get_full_name $driver]
+      set load [expr {[dict exists $drivers $key] ? [lindex [dict get $drivers $key] 1] : 0.0}]
+      dict set drivers $key [list [[sta::sta_to_db_net $net] getName] $load 1]
+    }
   }
   return $drivers
 }
@@ -294,7 +322,7 @@ for {set round 0} {$round < 4} {incr round} {
   set drivers [violating_drivers]
   set changed 0
   dict for {name item} $drivers {
-    lassign $item net load
+    lassign $item net load forced
     if {[dict exists $to_buffer $net]} continue
     set cell [get_cells -of_objects [get_pins $name]]
     set master [get_property $cell ref_name]
@@ -302,8 +330,8 @@ for {set round 0} {$round < 4} {incr round} {
       dict set to_buffer $net $master
       continue
     }
-    # Within its own limit and not a slew miss: nothing to do
-    if {$load > 0 && $load <= [cap_limit $master] * $cap_limit_scale} continue
+    # Within its own limit and no slew miss: nothing to do
+    if {!$forced && $load <= [cap_limit $master] * $cap_limit_scale} continue
     set choice ""
     foreach bigger [larger_sizes $master] {
       set choice $bigger
@@ -398,6 +426,42 @@ foreach name $changed {
   }
 }
 global_route -end_incremental
+
+# Nets whose new global route runs far outside their pins' box
+set detours 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set guides [$net getGuides]
+  if {[llength $guides] == 0} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  if {[llength $xs] < 4} continue
+  set gx {}
+  set gy {}
+  foreach guide $guides {
+    set box [$guide getBox]
+    lappend gx [$box xMin] [$box xMax]
+    lappend gy [$box yMin] [$box yMax]
+  }
+  set pins [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $micron}]
+  set route [expr {double([tcl::mathfunc::max {*}$gx] - [tcl::mathfunc::min {*}$gx] + [tcl::mathfunc::max {*}$gy] - [tcl::mathfunc::min {*}$gy]) / $micron}]
+  if {$route > 2.0 * $pins + 200.0} {
+    puts [format "detoured net %s: pins %.0f um, route %.0f um" [$net getName] $pins $route]
+    incr detours
+  }
+}
+puts "$detours nets detoured after the incremental global route"
+
 detailed_route -output_drc $pnr/6_touch_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
 # Rerouted nets can break antenna rules again: repair and route until none is left, a bounded
