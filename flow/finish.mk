@@ -41,10 +41,14 @@ $(ENGINE_PNR)/6_eco.odb: $(ENGINE_PNR)/6_route.odb flow/stages/6_eco.tcl flow/st
 $(ENGINE_PNR)/6_touch.odb: $(ENGINE_PNR)/6_eco.odb flow/stages/6_touch.tcl flow/stages/extract.tcl flow/engine/closure.tcl
 	$(engine_run) -log $(@D)/6_touch.log flow/stages/6_touch.tcl
 
+# A second round, for the pins that the closure settings name from the sign-off's report
+$(ENGINE_PNR)/6_touch2.odb: $(ENGINE_PNR)/6_touch.odb flow/stages/6_touch.tcl flow/stages/extract.tcl flow/engine/closure.tcl
+	TOUCH_ROUND=2 $(engine_run) -log $(@D)/6_touch2.log flow/stages/6_touch.tcl
+
 # Fill, the final database, DEF and netlist, then parasitics for a last timing report
-$(ENGINE_FINAL)/engine.odb: $(ENGINE_PNR)/6_touch.odb flow/stages/7_finish.tcl flow/engine/closure.tcl
+$(ENGINE_FINAL)/engine.odb: $(ENGINE_PNR)/6_touch2.odb flow/stages/7_finish.tcl flow/engine/closure.tcl
 	mkdir -p $(@D)
-	FINAL=$(@D) $(engine_run) -log $(ENGINE_PNR)/7_finish.log flow/stages/7_finish.tcl
+	FINISH_IN=6_touch2.odb FINAL=$(@D) $(engine_run) -log $(ENGINE_PNR)/7_finish.log flow/stages/7_finish.tcl
 
 $(ENGINE_FINAL)/engine.def $(ENGINE_FINAL)/engine.spef $(ENGINE_FINAL)/engine.v: $(ENGINE_FINAL)/engine.odb
 	test -f $@
@@ -68,9 +72,14 @@ $(SPECTROMETER_PNR)/6_eco.odb: $(SPECTROMETER_PNR)/6_route.odb flow/stages/6_eco
 $(SPECTROMETER_PNR)/6_touch.odb: $(SPECTROMETER_PNR)/6_eco.odb $(ENGINE_VIEWS)/engine.lef $(ENGINE_LIBS) flow/stages/6_touch.tcl flow/stages/extract.tcl flow/spectrometer/closure.tcl
 	$(spectrometer_run) -log $(@D)/6_touch.log flow/stages/6_touch.tcl
 
-$(SPECTROMETER_FINAL)/spectrometer.odb: $(SPECTROMETER_PNR)/6_touch.odb flow/stages/7_finish.tcl flow/spectrometer/closure.tcl
+# A second round on a new extraction: hold after routing the first round's buffers, and long nets
+# that the first round's placement estimate left unbuffered
+$(SPECTROMETER_PNR)/6_touch2.odb: $(SPECTROMETER_PNR)/6_touch.odb flow/stages/6_touch.tcl flow/stages/extract.tcl flow/spectrometer/closure.tcl
+	TOUCH_ROUND=2 $(spectrometer_run) -log $(@D)/6_touch2.log flow/stages/6_touch.tcl
+
+$(SPECTROMETER_FINAL)/spectrometer.odb: $(SPECTROMETER_PNR)/6_touch2.odb flow/stages/7_finish.tcl flow/spectrometer/closure.tcl
 	mkdir -p $(@D)
-	FINAL=$(@D) $(spectrometer_run) -log $(SPECTROMETER_PNR)/7_finish.log flow/stages/7_finish.tcl
+	FINISH_IN=6_touch2.odb FINAL=$(@D) $(spectrometer_run) -log $(SPECTROMETER_PNR)/7_finish.log flow/stages/7_finish.tcl
 
 $(SPECTROMETER_FINAL)/spectrometer.def $(SPECTROMETER_FINAL)/spectrometer.spef $(SPECTROMETER_FINAL)/spectrometer.v: $(SPECTROMETER_FINAL)/spectrometer.odb
 	test -f $@

@@ -77,6 +77,12 @@ set touch_hold_margin 0.05
 # Antenna repair and detailed routing rounds after the changed nets are routed
 set touch_antenna_rounds 3
 # SRAM input pins' slew limit at the slow corner, with its own margin: the flow's extraction read
-# 0.54 ns where the sign-off read 0.597 ns against 0.5952 on the sample store's A_DIN[21]
+# 0.54 ns where the sign-off read 0.597 ns against 0.5952 on the sample store's A_DIN[21], whose net
+# took a hold buffer in this stage; the drivers grow again after hold repair
 set touch_macro_slew_ns {RM_IHPSG13_1P_2048x64_c2_bm_bist 0.5952 RM_IHPSG13_2P_256x32_c2_bm_bist 0.5952}
-set touch_macro_slew_margin 15
+set touch_macro_slew_margin 25
+set touch_grow_after_hold 1
+# The second round grows the driver of this SRAM data input, which the sign-off read at 0.597 ns against
+# 0.5952 after the first round, while the flow's extraction read 0.54 ns and the first round's checks
+# less: the net's route after the first round's rerouting is longer than the check saw
+set touch_later_grow_pins {u_sample_reader/u_sample_ram/u_macro/A_DIN[21]}

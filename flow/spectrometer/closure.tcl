@@ -118,3 +118,6 @@ set touch_macro_slew_margin 15
 # adjustments, 4 of the 1,584 changed nets in the south band went round engine 0 (about 3,950 um of
 # route for 500 um of pins, up to 1.54 pF) in its first run
 set touch_layer_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
+# The second round bounds the wire length of the nets that it buffers: net9400 runs past three engines'
+# inputs and kept 5.4 ns of slew behind a sg13g2_buf_16 after the first round
+set touch_later_max_wire_um 800

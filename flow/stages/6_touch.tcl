@@ -19,9 +19,13 @@ source flow/stages/kit.tcl
 source flow/$level/closure.tcl
 
 set ::clock_tree_built 1
-set source_db $pnr/6_eco.odb
+# A round of this stage: the first reads the repair stage's database, a second reads the first's
+set round_name [expr {[info exists ::env(TOUCH_ROUND)] ? $::env(TOUCH_ROUND) : 1}]
+set stage_in [expr {$round_name == 1 ? "6_eco.odb" : "6_touch.odb"}]
+set stage_out [expr {$round_name == 1 ? "6_touch" : "6_touch$round_name"}]
+set source_db $pnr/$stage_in
 
-if {[info exists touch_reload_abstract] && $touch_reload_abstract} {
+if {[info exists touch_reload_abstract] && $touch_reload_abstract && $round_name == 1} {
   # In a session of its own: the engine abstract of this run read as a library of its own, each
   # engine instance swapped to its master, and the old library taken out. A round trip through DEF
   # would lose the flat netlist's escaped names, so the database is kept.
@@ -44,7 +48,8 @@ if {[info exists touch_reload_abstract] && $touch_reload_abstract} {
   read_stage 6_touch_in.odb {slow fast typ}
   puts "loaded $pnr/6_touch_in.odb with $::env(ENGINE_VIEWS)/engine.lef"
 } else {
-  read_stage 6_eco.odb {slow fast typ}
+  # A later round keeps the abstract that the first put the engines on
+  read_stage $stage_in {slow fast typ}
 }
 apply_dont_use
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_layers
@@ -140,10 +145,10 @@ foreach inst [$block getInsts] {
 
 # 3. Extracted parasitics from a session of their own, and the clock nets' drivers upsized where a
 # register clock pin is over the target slew at the typical corner
-write_db $pnr/6_touch_before.odb
-exec env EXTRACT_DB=$pnr/6_touch_before.odb EXTRACT_SPEF=$pnr/6_touch_before.spef \
-  openroad -no_init -exit -log $pnr/6_touch_extract.log flow/stages/extract.tcl >@ stdout 2>@ stderr
-read_spef $pnr/6_touch_before.spef
+write_db $pnr/${stage_out}_before.odb
+exec env EXTRACT_DB=$pnr/${stage_out}_before.odb EXTRACT_SPEF=$pnr/${stage_out}_before.spef \
+  openroad -no_init -exit -log $pnr/${stage_out}_extract.log flow/stages/extract.tcl >@ stdout 2>@ stderr
+read_spef $pnr/${stage_out}_before.spef
 report_corners "extracted before repair"
 report_checks -path_delay min -scene slow -digits 3
 report_checks -path_delay max -scene slow -digits 3
@@ -273,6 +278,19 @@ proc violating_drivers {} {
       dict set drivers $key [list [[sta::sta_to_db_net $net] getName] $load 1]
     }
   }
+  # Pins that the closure settings name for a later round, from the sign-off's report of an earlier one
+  if {$::round_name > 1 && [info exists ::touch_later_grow_pins]} {
+    foreach name $::touch_later_grow_pins {
+      set net [get_nets -quiet -of_objects [get_pins $name]]
+      set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+      if {$driver eq ""} {
+        error "no driver for $name"
+      }
+      set key [get_full_name $driver]
+      set load [expr {[dict exists $drivers $key] ? [lindex [dict get $drivers $key] 1] : 0.0}]
+      dict set drivers $key [list [[sta::sta_to_db_net $net] getName] $load 1]
+    }
+  }
   return $drivers
 }
 # Output pins' capacitance limits of the standard cells at the slow corner, from its Liberty
@@ -316,39 +334,45 @@ set cap_limit_scale [expr {1.0 - $touch_cap_margin / 100.0}]
 # to its own cell's limit with the margin
 set_max_transition [expr {$touch_max_slew_ns * $slew_limit_scale}] [current_design]
 set_max_capacitance [expr {$touch_max_capacitance_pf * $cap_limit_scale}] [current_design]
+# Grow drivers over their limits in rounds, on the parasitics loaded
+proc grow_drivers {} {
+  for {set round 0} {$round < 4} {incr round} {
+    set drivers [violating_drivers]
+    set changed 0
+    dict for {name item} $drivers {
+      lassign $item net load forced
+      if {[dict exists $::to_buffer $net]} continue
+      set cell [get_cells -of_objects [get_pins $name]]
+      set master [get_property $cell ref_name]
+      if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock] || [[$::block findNet $net] getSigType] eq "CLOCK"} {
+        dict set ::to_buffer $net $master
+        continue
+      }
+      # Within its own limit and no slew miss: nothing to do
+      if {!$forced && $load <= [cap_limit $master] * $::cap_limit_scale} continue
+      set choice ""
+      foreach bigger [larger_sizes $master] {
+        set choice $bigger
+        if {$load <= [cap_limit $bigger] * $::cap_limit_scale} break
+      }
+      if {$choice eq ""} {
+        dict set ::to_buffer $net $master
+        continue
+      }
+      replace_cell $cell $choice
+      puts [format "driver %s %s -> %s for %s (%.3f pF)" [get_full_name $cell] $master $choice $net $load]
+      incr ::upsized
+      incr changed
+    }
+    puts "sizing round $round: [dict size $drivers] drivers over the smallest tightened limits, $changed upsized"
+    # A named pin's driver grows once
+    set ::touch_later_grow_pins {}
+    if {$changed == 0} break
+  }
+}
 set upsized 0
 set to_buffer {}
-for {set round 0} {$round < 4} {incr round} {
-  set drivers [violating_drivers]
-  set changed 0
-  dict for {name item} $drivers {
-    lassign $item net load forced
-    if {[dict exists $to_buffer $net]} continue
-    set cell [get_cells -of_objects [get_pins $name]]
-    set master [get_property $cell ref_name]
-    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock] || [[$::block findNet $net] getSigType] eq "CLOCK"} {
-      dict set to_buffer $net $master
-      continue
-    }
-    # Within its own limit and no slew miss: nothing to do
-    if {!$forced && $load <= [cap_limit $master] * $cap_limit_scale} continue
-    set choice ""
-    foreach bigger [larger_sizes $master] {
-      set choice $bigger
-      if {$load <= [cap_limit $bigger] * $cap_limit_scale} break
-    }
-    if {$choice eq ""} {
-      dict set to_buffer $net $master
-      continue
-    }
-    replace_cell $cell $choice
-    puts [format "driver %s %s -> %s for %s (%.3f pF)" [get_full_name $cell] $master $choice $net $load]
-    incr upsized
-    incr changed
-  }
-  puts "sizing round $round: [dict size $drivers] drivers over the smallest tightened limits, $changed upsized"
-  if {$changed == 0} break
-}
+grow_drivers
 puts "$upsized drivers upsized, [dict size $to_buffer] nets left to buffer"
 # Back to the libraries' own limits, which the resizer's margins then tighten
 set_max_transition 100 [current_design]
@@ -367,11 +391,13 @@ if {[dict size $to_buffer] > 0} {
     lappend held_nets $net
   }
   estimate_parasitics -placement
-  repair_design -slew_margin $touch_slew_margin -cap_margin $touch_cap_margin
+  # A later round may bound the wire length, for long nets whose placement estimate hides their slew
+  set wire_bound [expr {$round_name > 1 && [info exists touch_later_max_wire_um] ? [list -max_wire_length $touch_later_max_wire_um] : {}}]
+  repair_design -slew_margin $touch_slew_margin -cap_margin $touch_cap_margin {*}$wire_bound
   foreach net $held_nets {
     $net setDoNotTouch 0
   }
-  read_spef $pnr/6_touch_before.spef
+  read_spef $pnr/${stage_out}_before.spef
 }
 report_corners "extracted after sizing"
 
@@ -382,6 +408,17 @@ if {$hold_worst < $touch_hold_margin} {
     {*}[expr {[info exists hold_buffer_percent] ? [list -max_buffer_percent $hold_buffer_percent] : {}}]
 }
 report_corners "extracted after repair"
+
+# The engine grows drivers again after hold repair, whose buffers load some nets further: an SRAM
+# data input's slew came to 0.597 ns against 0.5952 through a hold buffer on its net
+if {[info exists touch_grow_after_hold] && $touch_grow_after_hold} {
+  set_max_transition [expr {$touch_max_slew_ns * $slew_limit_scale}] [current_design]
+  set_max_capacitance [expr {$touch_max_capacitance_pf * $cap_limit_scale}] [current_design]
+  grow_drivers
+  set_max_transition 100 [current_design]
+  set_max_capacitance 100 [current_design]
+  puts "$upsized drivers upsized in all after hold repair"
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Legalize the new and resized cells around the others, which are held in place
@@ -462,19 +499,19 @@ foreach net [$block getNets] {
 }
 puts "$detours nets detoured after the incremental global route"
 
-detailed_route -output_drc $pnr/6_touch_drc.rpt -droute_end_iter $route_iterations -verbose 1
+detailed_route -output_drc $pnr/${stage_out}_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
 # Rerouted nets can break antenna rules again: repair and route until none is left, a bounded
 # number of rounds
 for {set round 0} {$round < $touch_antenna_rounds} {incr round} {
-  set violations [check_antennas -report_file $pnr/6_touch_antenna.rpt]
+  set violations [check_antennas -report_file $pnr/${stage_out}_antenna.rpt]
   puts "antenna round $round: $violations nets"
   if {$violations == 0} break
   repair_antennas $antenna_cell -iterations 1 -ratio_margin $antenna_margin
-  detailed_route -output_drc $pnr/6_touch_drc.rpt -droute_end_iter $route_iterations -verbose 1
+  detailed_route -output_drc $pnr/${stage_out}_drc.rpt -droute_end_iter $route_iterations -verbose 1
 }
-puts "antenna nets left: [check_antennas -report_file $pnr/6_touch_antenna.rpt]"
+puts "antenna nets left: [check_antennas -report_file $pnr/${stage_out}_antenna.rpt]"
 global_connect
 check_supplies
 
-write_stage 6_touch.odb
+write_stage $stage_out.odb

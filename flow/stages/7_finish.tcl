@@ -4,7 +4,8 @@ source flow/stages/kit.tcl
 source flow/$level/closure.tcl
 
 set ::clock_tree_built 1
-read_stage 6_touch.odb {slow fast}
+# The last repair's last round: the top takes a second round
+read_stage [expr {[info exists ::env(FINISH_IN)] ? $::env(FINISH_IN) : "6_touch.odb"}] {slow fast}
 set final $::env(FINAL)
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
