@@ -64,3 +64,83 @@ What the stage does
 
 A second round (TOUCH_ROUND=2, written as 6_touch2.odb) starts from the first
 round's database on a new extraction.
+
+Stage figures
+-------------
+
+From each round's own log (build/LEVEL/pnr/6_touch*.log); slack on the flow's
+own extraction, slow setup and slow and fast hold, in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Before
+     - Edits
+     - After, before routing
+     - Routed again
+   * - engine, 1
+     - setup +1.689, hold +0.095 / +0.022
+     - 1 clock pin behind a new leaf buffer (u_flush_ctrl/u_spill/head_real[22]),
+       26 drivers upsized, 1 buffer on the sample store's B_DOUT[26] net,
+       38 hold buffers
+     - setup +1.689, hold +0.107 / +0.050
+     - 315 nets, 106 new cells; 1 net detoured (648 um for 222 um of pins);
+       0 router violations; antenna 2 nets, then 0
+   * - engine, 2
+     - setup +1.687, hold +0.097 / +0.032
+     - 3 drivers upsized (both SRAM data inputs' buffers over the margin,
+       A_DIN[21]'s among them)
+     - setup +1.687, hold +0.101 / +0.050
+     - 12 nets, 1 new cell; 0 violations; no antenna
+   * - top, 1
+     - setup -0.704, hold -0.313 / -0.172
+     - engines on the rebuilt abstract, 3,336 Metal5 gaps closed, 273 dangling
+       buffers taken out in rounds and 32 port nets renamed, 5 clock drivers
+       upsized and 2 new leaf buffers, 189 drivers upsized, 3 nets buffered,
+       593 hold buffers
+     - setup +0.064, hold +0.059 / +0.050
+     - 1,588 nets, 598 new cells; no detour; 0 violations; antenna 41, 4, then
+       0 nets
+   * - top, 2
+     - setup +0.116, hold -0.313 / -0.075
+     - 1 new leaf buffer, 25 drivers upsized, 2 long nets buffered (4
+       buffers), 24 hold buffers
+     - setup +0.116, hold +0.053 / +0.050
+     - 233 nets, 84 new cells; no detour; 0 violations; antenna 5, then 0 nets
+
+The first top round was run three times before these figures. Its first run
+loaded the layout through DEF (see above). Its second, with the routing stage's
+layer adjustments for the incremental route, sent 4 of the changed nets in the
+south band round engine 0 (about 3,950 um of route for 500 um of pins, up to
+1.54 pF), and its finished database missed setup by 2.543 ns: the top's
+incremental route now has the layers' full capacity and reports detours. Hold
+after the first round's routing read -0.311 ns (slow) on the flow's own
+extraction, from the first round's buffers routed on wires that the repair had
+not seen; the second round repairs it.
+
+Finishing stage (own extraction): engine setup +1.688 ns, hold +0.097 ns
+(slow) and +0.032 ns (fast), hold buffers 1.73% of cell area; top setup
++0.141 ns, hold +0.023 ns (slow) and +0.026 ns (fast), hold buffers 6.25% of
+cell area (28,221 of 451,359 um2), no antenna violation. The top's report still
+shows block_diode_824/A at 5.39 ns of slew: net9400 carries scan_mode to all
+four engines along the south band, and neither round buffered it.
+
+Engine sign-off (run 15)
+------------------------
+
+``signoff run signoff/engine.toml -j 9 --record`` on run 15's engine files
+(build/engine/final), whole, with the kit's deck and its extra rules: 58
+minutes, **SIGNOFF PASS**, 29 checks passed (frozen, rebuilt, levels, faults and
+record not applicable; record wrote 14 figures to runs/signoff.csv). Figures of
+the run:
+
+- setup +1.727 ns (slow), +4.183 ns (typ), +4.691 ns (fast) in func; +0.763 ns
+  in shift at the slow corner; hold +0.160 ns (slow), +0.108 ns (typ), +0.058 ns
+  (fast);
+- register clock slew at most 106.97 ps at the typical corner (limit 150); no
+  slew, capacitance or fanout miss;
+- power 33.48 mW in the workload run; static drop 0.0998% (1.20 mV);
+- 42,967 placed cells, cell area 756,882 um2, 2.073 m of wire, 0 router
+  violations, drc 0 markers (3,473 s), lvs, rtl, equiv, gatesim (24 of 24),
+  mutants (93.3% and 80.0%) and coverage (100% lines, 99.3% branches) pass.

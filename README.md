@@ -10,23 +10,22 @@ ping-pong sets of SRAM. A dump port streams each finished sub-integration to the
 
 ![Routed top, streamed from its GDS: the west end, four engines with their accumulator SRAMs, the south and north bands](doc/images/spectrometer_layout.png)
 
-The engine is routed clean, repaired on extracted parasitics and streamed to GDS (run 12). Its whole run on those
-files (SIGNOFF OPEN, 27 checks pass) now passes rtl and leaves electrical and clocks open. The top is routed, repaired on extracted parasitics and
-streamed to GDS (run 14), and has had its first sign-off run, split in two: every check but drc passed 20 and failed 9
-(slack, electrical, clocks, structure, crossings, macros, antenna, gatesim, levels), and drc was stopped
-without a result after about 1.5 hours. The top misses setup by 2.512 ns on one scan pass-through and hold by up to 0.237 ns. Layout figures come
-from runs 12 and 14 in [runs/](runs/index.rst) (records runs/engine_rerun.rst, runs/top_route.rst and
-runs/top_signoff.rst, commits c1f5024 and 50152b3); the sign-off figures of both levels from their runs on the working tree of
-commit 50152b3; the function figures from the sign-off tool's function
-checks in that run.
+Both levels are routed, repaired on extracted parasitics, given a last repair stage in two rounds
+(flow/stages/6_touch.tcl) and streamed to GDS (run 15, [runs/last_repair.rst](runs/last_repair.rst)). The engine's
+whole sign-off run on run 15's files ends **SIGNOFF PASS** (29 checks). The top's whole sign-off run on run 15's files ends
+TOP_VERDICT: setup misses by 0.405 ns on 5 endpoints, the scan_mode net along the south band is over the slew limit
+at 3 pins, the engine's RTL assertion fails gate simulation from a random start, and levels and drc are as listed
+below; hold, clocks, structure, macros, antenna and crossings now pass. Layout and sign-off figures come from run 15
+(commit SIGNOFF_COMMIT's tree; records runs/last_repair.rst and runs/top_signoff.rst); the function figures from the
+sign-off tool's function checks in those runs.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 88 MHz (11.363 ns) | engine setup +1.689 ns slow at its own extraction; top -1.351 ns at its own extraction, -2.512 ns in its sign-off run | runs 12, 14 |
-| engine setup and hold | 0 ns | setup +0.766 ns, hold +0.036 ns, every corner and mode | engine sign-off run (run 12) |
-| engine power | | 33.47 mW in the workload run | engine sign-off run (run 12) |
+| core clock | 88 MHz (11.363 ns) | engine setup +1.727 ns slow in its sign-off run; top +0.141 ns at its own extraction, -0.405 ns in its sign-off run | run 15 |
+| engine setup and hold | 0 ns | setup +0.763 ns, hold +0.058 ns, every corner and mode | engine sign-off run (run 15) |
+| engine power | | 33.48 mW in the workload run | engine sign-off run (run 15) |
 | channel rate | 11.0 Msps | 11.001 Msps (`bench_channel_msps`) | signoff bench, workload run |
 | testbench | twelve runs, under 40 s | twelve pass, 34.9 s | signoff bench |
 | coverage | 90% lines and branches | 99.2% lines, 98.6% branches, checked in CI | signoff coverage |
