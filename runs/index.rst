@@ -177,6 +177,28 @@ DRC counts are the detailed router's own.
      - 0 after detailed route and after the repair stage
      - 449,628
      - :doc:`top_route`, :doc:`top_signoff`
+   * - 15
+     - 05fc77b to d6e07b9
+     - engine
+     - last repair stage in two rounds, GDS, whole sign-off run: SIGNOFF PASS
+     - +1.688 (stage), +0.763 (sign-off, shift), +1.727 (sign-off, func)
+     - 0
+     - +0.032 (fast), +0.097 (slow) at the stage; +0.058 (fast), +0.160 (slow) in the sign-off run
+     - 0
+     - 0 after each round
+     - 756,882
+     - :doc:`last_repair`
+   * - 15
+     - 05fc77b to d6e07b9
+     - spectrometer
+     - last repair stage in two rounds, GDS, whole sign-off run
+     - +0.141 (stage), -0.405 (sign-off)
+     - 0 (stage)
+     - +0.026 (fast), +0.023 (slow) at the stage; passes at every corner in the sign-off run
+     - 0
+     - 0 after each round; 1 Metal1 minimum-area marker in the sign-off's check
+     - 451,359
+     - :doc:`last_repair`, :doc:`top_signoff`
 
-Sign-off: :doc:`engine_signoff` (run 8), :doc:`engine_rerun` (run 12) and :doc:`top_signoff` (run 14). Other records: :doc:`sizing` (lag units and cell counts) and :doc:`bench_mutants`
+Sign-off: :doc:`engine_signoff` (run 8), :doc:`engine_rerun` (run 12), :doc:`last_repair` (run 15, engine) and :doc:`top_signoff` (runs 14 and 15). Other records: :doc:`sizing` (lag units and cell counts) and :doc:`bench_mutants`
 (the testbench, coverage and mutants).

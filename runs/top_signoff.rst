@@ -203,3 +203,51 @@ From timing/func/slow_1p08V_125C/hold.rpt, with the same stages left out:
                                           -8.1665   data arrival time
    -------------------------------------------------------------------------------------
                                           -0.2366   slack (VIOLATED)
+
+Run 15: the top after the last repair stage
+===========================================
+
+``signoff run signoff/spectrometer.toml -j 6`` on run 15's top files
+(build/spectrometer/final) and run 15's engine views and GDS, whole, with the
+kit's deck without its extra rules ([decks] extra_rules = false, as a release
+run of over 10,000 cells takes it; the engine's own run keeps them). It ran
+beside the engine's whole run, which empties build/signoff/engine while it
+runs, so lvs, which looks there for the engine's passing run, stopped with an
+error (see below). The pending rows were those of run 14, so the checks that
+now pass (structure, antenna, macros, clocks) failed only on "nothing fails
+under the pending row: remove the row"; the rows are gone now.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - What it found
+   * - lock, design, size, grid, placement, equiv, crossings, coverage,
+       parasitics, corners, bench, constrained, exceptions, sdc, power, ir,
+       rtl, mutants
+     - PASS
+     - crossings with the new entry for the engines' reset pins; ir 2 of 2
+   * - structure, antenna, macros, clocks
+     - pass, failed only on their stale pending rows
+     - no dangling scan_out repeater, no antenna violation, the engines on
+       the abstract that the sign-off reads, no clock pin over 150 ps
+   * - slack
+     - OPEN
+     - setup -0.405 ns at slow_1p08V_125C in func, u_north3.status_ready to
+       u_reg_file.read_data[0] (5 of 8,168 endpoints, 1.207 ns in all); hold
+       passes at every corner in both modes
+   * - electrical
+     - OPEN
+     - 3 pins over the slew limit at every corner, worst block_diode_824/A at
+       5.99 ns (slow): net9400, scan_mode to all four engines
+   * - routing
+     - FAIL
+     - one Metal1 minimum-area marker on net7392 at (569.28, 402.78) um
+   * - gatesim
+     - OPEN
+     - 0 of 24: the engine's RTL assertion from a random start
+   * - lvs
+     - ERROR
+     - inside/engine: no passing engine run was there while the engine's own
+       run was going on

@@ -13,7 +13,7 @@ ping-pong sets of SRAM. A dump port streams each finished sub-integration to the
 Both levels are routed, repaired on extracted parasitics, given a last repair stage in two rounds
 (flow/stages/6_touch.tcl) and streamed to GDS (run 15, [runs/last_repair.rst](runs/last_repair.rst)). The engine's
 whole sign-off run on run 15's files ends **SIGNOFF PASS** (29 checks). The top's whole sign-off run on run 15's files ends
-TOP_VERDICT: setup misses by 0.405 ns on 5 endpoints, the scan_mode net along the south band is over the slew limit
+without a verdict yet at this commit (see below): setup misses by 0.405 ns on 5 endpoints, the scan_mode net along the south band is over the slew limit
 at 3 pins, the engine's RTL assertion fails gate simulation from a random start, and levels and drc are as listed
 below; hold, clocks, structure, macros, antenna and crossings now pass. Layout and sign-off figures come from run 15
 (commit SIGNOFF_COMMIT's tree; records runs/last_repair.rst and runs/top_signoff.rst); the function figures from the
@@ -35,12 +35,12 @@ sign-off tool's function checks in those runs.
 | channels between engines | at most 40 um | 40.00 um | targets script |
 | engine outline | follows from 52% | 1870.56 x 1833.30 um, die 3.4293 mm2 | targets script |
 | top outline | 4:1 strip | 8309.28 x 2131.92 um, 3.90:1, die 17.71 mm2 | run 10 floorplan |
-| top setup and hold | 0 ns | setup -2.512 ns (slow), hold -0.237 ns (slow), -0.174 ns (typ), -0.209 ns (fast) | top sign-off run (run 14) |
+| top setup and hold | 0 ns | setup -0.405 ns (slow, 5 endpoints), hold met at every corner | top sign-off run (run 15) |
 | top power | | 152.43 mW in the workload run, 133.88 mW of it in the engines | top sign-off run (run 14) |
-| hold buffers | under 10% of cell area | engine 1.63% (12,338 of 756,002 um2), top 5.19% (23,333 of 449,628 um2) | targets script, runs 12 and 14 |
-| approved cells | no removed cell | none in both levels' synthesized and final netlists and databases (6 files in the targets script, 35 in check-cells) | targets script, check-cells, run 14 |
-| phase latency | 4 cycles, equal | 4 cycles at every engine on the final netlists | targets script, run 14 |
-| scan shift | every chain | engine 8 of 8, top 38 of 38 chains on the final netlists | scan shift script, run 14 |
+| hold buffers | under 10% of cell area | engine 1.73% (13,100 of 756,882 um2), top 6.25% (28,221 of 451,359 um2) | targets script, run 15 |
+| approved cells | no removed cell | none in both levels' synthesized and final netlists and databases (6 files in the targets script, 48 in check-cells) | targets script, check-cells, run 15 |
+| phase latency | 4 cycles, equal | 4 cycles at every engine on the final netlists | targets script, run 15 |
+| scan shift | every chain | engine 8 of 8, top 38 of 38 chains on the final netlists | scan shift script, run 15 |
 | static IR drop | 2.0% engine, 1.0% top | engine 0.0955% (VDD) and 0.0999% (VSS), top 0.128% and 0.115%, 0.224% in all | targets script from both sign-off runs |
 | sign-off | SIGNOFF PASS at both levels | engine SIGNOFF OPEN: 27 pass, electrical and clocks open; top SIGNOFF FAIL without drc: 20 pass, 9 fail (runs/top_signoff.rst), drc without a result | engine run on run 12's files (commit 50152b3's tree), top run on run 14 |
 
@@ -54,33 +54,32 @@ mm2, 3.90:1) with 40 um channels, a 700 um west end, a 180 um south band and a 1
 
 Closed: the specification, interface and review table; the reference model; the RTL of both levels; the testbench,
 coverage (in CI) and mutants; the approved-cell script and check; constraints for both modes at both levels; both
-levels through placement with their checks; the engine's clock tree, global and detailed routes, repair stage, GDS
-and views written from the routed engine one corner per session; the top's trunks and balanced clock tree, its
-detailed route, its repair stage on extracted parasitics (a detoured clock net routed anew, early clock groups padded,
-setup and hold repaired; runs/top_route.rst, review row L9), its GDS and layout picture; the project's own scripts
-(flat timing, scan shift, four-state simulation, targets, approved cells), each seen to fail on its planted fault and
-each run on both levels' final files.
+levels through placement with their checks; the clock trees, global and detailed routes, repair stages, the last
+repair stage in two rounds (runs/last_repair.rst), GDS and views written from the routed engine one corner per
+session; the project's own scripts (flat timing, scan shift, four-state simulation, targets, approved cells), each
+seen to fail on its planted fault and each run on both levels' run 15 files. **The engine signs off: SIGNOFF PASS**
+on run 15's files, whole, with the kit's deck and its extra rules.
 
-The top's first sign-off run (runs/top_signoff.rst) passed lock, design, size, equiv, grid, placement, bench,
-parasitics, corners, coverage, exceptions, constrained, sdc, routing, power (152.43 mW), rtl, ir (0.128%), mutants,
-lvs and goals. On the same files scan shift passes on 38 of 38 chains, the four-state run passes and every file holds
-only approved cells; flat timing fails with the misses below.
+The top's run 15 sign-off run (runs/top_signoff.rst) passed lock, design, size, grid, placement, equiv, crossings,
+coverage, parasitics, corners, bench, constrained, exceptions, sdc, power, ir, rtl and mutants; structure, antenna,
+macros and clocks found nothing and failed only on their stale pending rows, which are gone. On the same files scan
+shift passes on 38 of 38 top chains and 8 of 8 engine chains, the four-state run passes and 48 files hold only
+approved cells; flat timing meets setup and misses hold (below).
 
 Open (each stands in signoff/pending with its figure):
-- Top timing: setup -2.512 ns (scan_in[28] to engine 3, through two sg13g2_buf_1 repeaters that the repair stage
-  sized on wire load models), hold -0.237 ns (slow) and -0.209 ns (fast); flat timing -1.570 ns setup and -0.429 ns
-  hold.
-- Top electrical and clocks: 78 slew and 52 capacitance misses at the slow corner from the same repeaters and
-  diodes on their nets; 10 register clock pins over 150 ps at the typical corner.
-- Top structure: 32 dangling scan_out repeaters whose nets carry the ports' names, so the written netlist has two
-  drivers on each scan_out port.
-- Top crossings (no entry yet for the engines' reset inputs), macros (the top was routed with run 8's engine abstract),
-  antenna (18 nets), gatesim (the engine's RTL assertion fires from a random start at the top), levels (the engine's
-  whole run) and drc (the deck runs flat on one thread on the whole strip and was stopped without a result after about 1.5 hours).
-- Engine: 8 pins over the capacitance limit at the slow corner and one SRAM output at the typical one; one clock pin
-  at 162.91 ps slew against 150 ps. The cell count is far over the 17,000 estimate at every lag-unit count, and it
-  keeps 4 lag units against the plan's rule (runs/sizing.rst). Mutant 98 survives.
-- `make signoff` has not run whole from a clean checkout: run 14 reused runs 12 and 13.
+- Top slack: setup -0.405 ns at the slow corner on 5 endpoints from the east end of the north band to the register
+  file at the west end (the flow's own extraction read +0.141 ns). Hold passes at every corner.
+- Top electrical: the scan_mode net runs 6.5 mm along the south band to all four engines behind one buffer, 5.99 ns
+  of slew at its far end against 2.507; neither round of the last repair stage buffered it.
+- Top routing: one Metal1 minimum-area marker on net7392.
+- Top gatesim: the engine's RTL assertion judges the random start before reset; the falling-edge and deferred forms
+  tried do not wait for the reset in Verilator, so the frozen check stays.
+- Top levels, lvs and drc: see the status above.
+- Flat timing: hold -0.381 ns (slow) and -0.049 ns (fast).
+- `make signoff` has not run whole from a clean checkout: run 15 reused the stages before the last repair stage,
+  and ran that stage's rounds from copies of its file (runs/last_repair.rst).
+- Engine: the cell count is far over the 17,000 estimate at every lag-unit count, and it keeps 4 lag units against
+  the plan's rule (runs/sizing.rst). Mutant 98 survives.
 
 ## Tools
 
