@@ -251,3 +251,7 @@ under the pending row: remove the row"; the rows are gone now.
      - ERROR
      - inside/engine: no passing engine run was there while the engine's own
        run was going on
+   * - drc, levels
+     - no result
+     - the run was stopped before its deck check ended, to land this stop; a
+       separate lvs run (--only lvs) was stopped too

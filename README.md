@@ -16,7 +16,7 @@ whole sign-off run on run 15's files ends **SIGNOFF PASS** (29 checks). The top'
 without a verdict yet at this commit (see below): setup misses by 0.405 ns on 5 endpoints, the scan_mode net along the south band is over the slew limit
 at 3 pins, the engine's RTL assertion fails gate simulation from a random start, and levels and drc are as listed
 below; hold, clocks, structure, macros, antenna and crossings now pass. Layout and sign-off figures come from run 15
-(commit SIGNOFF_COMMIT's tree; records runs/last_repair.rst and runs/top_signoff.rst); the function figures from the
+(commit a3ff066's tree; records runs/last_repair.rst and runs/top_signoff.rst); the function figures from the
 sign-off tool's function checks in those runs.
 
 ## Targets and results
@@ -74,7 +74,7 @@ Open (each stands in signoff/pending with its figure):
 - Top routing: one Metal1 minimum-area marker on net7392.
 - Top gatesim: the engine's RTL assertion judges the random start before reset; the falling-edge and deferred forms
   tried do not wait for the reset in Verilator, so the frozen check stays.
-- Top levels, lvs and drc: see the status above.
+- Top lvs, drc and levels: no result. lvs stopped with an error because the engine's own run was going on beside it. drc, without its extra rules, and a separate lvs rerun were stopped without a result to land this stop. drc had run 52 minutes of CPU on its back-end and well decks.
 - Flat timing: hold -0.381 ns (slow) and -0.049 ns (fast).
 - `make signoff` has not run whole from a clean checkout: run 15 reused the stages before the last repair stage,
   and ran that stage's rounds from copies of its file (runs/last_repair.rst).
