@@ -6,9 +6,9 @@ FLAT_FOLDER ?= build/flat
 
 # Final netlists and parasitics, a % in a SPEF path standing for the corner
 FLAT_TOP_NETLIST ?= build/spectrometer/final/spectrometer.v
-FLAT_TOP_SPEF ?= build/spectrometer/final/spectrometer.spef
+FLAT_TOP_SPEF ?= build/spectrometer/final/spectrometer_%.spef
 FLAT_ENGINE_NETLIST ?= build/engine/final/engine.v
-FLAT_ENGINE_SPEF ?= build/engine/final/engine.spef
+FLAT_ENGINE_SPEF ?= build/engine/final/engine_%.spef
 
 # Extracted parasitics and propagated clocks are the check, anything else an estimate
 FLAT_PARASITICS ?= extracted

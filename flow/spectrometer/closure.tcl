@@ -81,8 +81,11 @@ set eco_detour_slack 200.0
 set eco_clock_layers Metal3-TopMetal1
 # Detailed routing iterations. The engine reached 31 violations at the 7th and kept them through the 20th.
 set route_iterations 10
-# Setup slack at global route below which detailed routing does not start
-set route_setup_floor -0.1
+# Setup slack at global route below which detailed routing does not start. Global routes read setup
+# worse than the extraction after routing: run 15's route had +0.141 ns on its own extraction where its
+# global route had read +0.037 ns, and the release run at commit 8c26951 read -0.304 ns (TNS -0.527 ns)
+# at global route on run 15's engine views, with no overflow, and stopped there at -0.1
+set route_setup_floor -0.35
 
 # Finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -121,3 +124,7 @@ set touch_layer_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0 TopMeta
 # The second round bounds the wire length of the nets that it buffers: net9400 runs past three engines'
 # inputs and kept 5.4 ns of slew behind a sg13g2_buf_16 after the first round
 set touch_later_max_wire_um 800
+# The second round lifts the constraints' case analysis from the scan ports while it sizes, with the
+# value that stands again before hold repair: the sign-off read the scan_mode net at 5.99 ns of slew
+# after run 15's rounds, which the resizer had left unbuffered while the net was held constant
+set touch_later_free_ports {scan_enable 0 scan_mode 0}

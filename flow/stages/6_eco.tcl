@@ -194,7 +194,7 @@ if {[info exists eco_detour_factor]} {
 write_db $pnr/6_eco_before.odb
 exec env EXTRACT_DB=$pnr/6_eco_before.odb EXTRACT_SPEF=$pnr/6_eco_before.spef \
   openroad -no_init -exit -log $pnr/6_eco_extract.log flow/stages/extract.tcl >@ stdout 2>@ stderr
-read_spef $pnr/6_eco_before.spef
+read_extraction $pnr/6_eco_before.spef
 foreach corner {slow fast} {
   puts [format "routed before repair %s setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f" $corner \
     [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \

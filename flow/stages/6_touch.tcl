@@ -148,7 +148,7 @@ foreach inst [$block getInsts] {
 write_db $pnr/${stage_out}_before.odb
 exec env EXTRACT_DB=$pnr/${stage_out}_before.odb EXTRACT_SPEF=$pnr/${stage_out}_before.spef \
   openroad -no_init -exit -log $pnr/${stage_out}_extract.log flow/stages/extract.tcl >@ stdout 2>@ stderr
-read_spef $pnr/${stage_out}_before.spef
+read_extraction $pnr/${stage_out}_before.spef
 report_corners "extracted before repair"
 report_checks -path_delay min -scene slow -digits 3
 report_checks -path_delay max -scene slow -digits 3
@@ -372,6 +372,16 @@ proc grow_drivers {} {
 }
 set upsized 0
 set to_buffer {}
+# A later round may lift the constraints' case analysis from the ports that the closure settings
+# name, so that their nets are sized and buffered like any other: while the constraints held it
+# constant, the resizer left the top's scan_mode net unbuffered in both rounds of run 15 (6.5 mm behind
+# one buffer, 5.99 ns of slew at its far end in the sign-off). The case analysis stands again before
+# hold repair.
+set freed_ports [expr {$round_name > 1 && [info exists touch_later_free_ports] ? $touch_later_free_ports : {}}]
+foreach {port value} $freed_ports {
+  unset_case_analysis [get_ports $port]
+  puts "case analysis lifted from $port for sizing"
+}
 grow_drivers
 puts "$upsized drivers upsized, [dict size $to_buffer] nets left to buffer"
 # Back to the libraries' own limits, which the resizer's margins then tighten
@@ -397,7 +407,10 @@ if {[dict size $to_buffer] > 0} {
   foreach net $held_nets {
     $net setDoNotTouch 0
   }
-  read_spef $pnr/${stage_out}_before.spef
+  read_extraction $pnr/${stage_out}_before.spef
+}
+foreach {port value} $freed_ports {
+  set_case_analysis $value [get_ports $port]
 }
 report_corners "extracted after sizing"
 

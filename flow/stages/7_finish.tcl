@@ -23,10 +23,8 @@ write_verilog $final/$level.v
 puts "wrote $final/$level.odb, $final/$level.def and $final/$level.v"
 
 # Extract the routed wires
-define_process_corner -ext_model_index 0 routed
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-write_spef $final/$level.spef
-read_spef $final/$level.spef
+extract_corners $final/$level.spef
+read_extraction $final/$level.spef
 
 # Report routed timing at each corner
 report_clock_skew -digits 3

@@ -41,6 +41,7 @@ proc read_physical {} {
 # Load the given corners, or all three
 proc read_timing {{names {slow fast typ}}} {
   define_corners {*}$names
+  set ::loaded_corners $names
   foreach {name cells srams} $::corners {
     if {$name ni $names} continue
     read_liberty -corner $name $::kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
@@ -86,6 +87,62 @@ proc set_wire_parasitics {} {
   set_layer_rc -via TopVia2 -resistance 0.22E-3
   set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.73072E-04
   set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.44812E-04
+}
+
+# Extraction as the sign-off takes it. The kit's extraction rules are nominal; the sign-off scales
+# the capacitance to 1.12 times at the slow corner (max RC) and 0.88 times at the fast one (min RC),
+# and takes each cut's resistance from the technology LEF (20 ohms a Via1 to Via4 cut), where the
+# database holds the estimate's values that set_layer_rc wrote into it (2 ohms). With the nominal
+# capacitance and the estimate's cuts, the flow read the top's setup 0.55 ns better than the sign-off.
+set extraction_cap_scales {slow 1.12 fast 0.88 typ 1.0}
+
+# Cut resistances of the technology LEF into the loaded database
+proc set_lef_cut_resistances {} {
+  set file [open $::tech_lef]
+  set text [read $file]
+  close $file
+  set set 0
+  foreach {- name body} [regexp -all -inline -line -- {^LAYER (\S+)\s*\n((?:(?!^END ).*\n)*?)^END \1} $text] {
+    if {![regexp {TYPE\s+CUT} $body] || ![regexp -line {^\s*RESISTANCE\s+([\d.eE+-]+)} $body -> ohms]} continue
+    [[ord::get_db_tech] findLayer $name] setResistance $ohms
+    incr set
+  }
+  if {$set == 0} {
+    error "no cut resistance read from $::tech_lef"
+  }
+  puts "$set cut layers take the technology LEF's resistance"
+}
+
+# Each corner's parasitics beside a nominal SPEF: the same extraction with its capacitance unit scaled
+proc corner_spef {spef corner} {
+  return "[file rootname $spef]_$corner.spef"
+}
+
+# Extract the loaded database's routed wires into a nominal SPEF and one for each corner
+proc extract_corners {spef} {
+  set_lef_cut_resistances
+  define_process_corner -ext_model_index 0 routed
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+  write_spef $spef
+  set file [open $spef]
+  set text [read $file]
+  close $file
+  if {[string first "*C_UNIT 1 PF" $text] < 0} {
+    error "$spef has no *C_UNIT 1 PF line to scale"
+  }
+  dict for {corner scale} $::extraction_cap_scales {
+    set file [open [corner_spef $spef $corner] w]
+    puts -nonewline $file [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
+    close $file
+  }
+  puts "wrote $spef and its corners' copies"
+}
+
+# Read each loaded corner's parasitics
+proc read_extraction {spef} {
+  foreach corner $::loaded_corners {
+    read_spef -corner $corner [corner_spef $spef $corner]
+  }
 }
 
 # Metal1 to Metal5 tracks on the cells' grid, since the kit's pitches miss it

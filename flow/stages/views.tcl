@@ -28,7 +28,7 @@ if {$tree_built} {
   # Propagated clock through the built tree
   set_propagated_clock [all_clocks]
   if {[info exists ::env(VIEW_SPEF)]} {
-    read_spef $::env(VIEW_SPEF)
+    read_extraction $::env(VIEW_SPEF)
   } else {
     estimate_parasitics -placement
   }
