@@ -128,3 +128,7 @@ set touch_later_max_wire_um 800
 # value that stands again before hold repair: the sign-off read the scan_mode net at 5.99 ns of slew
 # after run 15's rounds, which the resizer had left unbuffered while the net was held constant
 set touch_later_free_ports {scan_enable 0 scan_mode 0}
+# The second round repairs setup with this margin on the extraction: on the extraction as the sign-off
+# takes it, run 17's first round left -0.808 ns (slow) after sizing, where the repair stage had left
+# buffers that it sized on wire load models
+set touch_later_setup_margin 0.05

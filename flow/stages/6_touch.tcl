@@ -414,6 +414,16 @@ foreach {port value} $freed_ports {
 }
 report_corners "extracted after sizing"
 
+# Setup on the extraction in a later round, where the closure settings give a margin: the repair
+# stage's setup repair sized the nets that it changed on wire load models
+if {$round_name > 1 && [info exists touch_later_setup_margin]} {
+  if {[sta::worst_slack -max -scene slow] < $touch_later_setup_margin} {
+    report_checks -path_delay max -scene slow -digits 3 -group_path_count 3
+    repair_timing -setup -setup_margin $touch_later_setup_margin -skip_gate_cloning -skip_buffer_removal
+  }
+  report_corners "extracted after setup repair"
+}
+
 # Hold on the extraction, where a corner is under the margin
 set hold_worst [tcl::mathfunc::min {*}[lmap corner {slow fast typ} {sta::worst_slack -min -scene $corner}]]
 if {$hold_worst < $touch_hold_margin} {
