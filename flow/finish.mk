@@ -69,15 +69,15 @@ $(SPECTROMETER_PNR)/6_eco.odb: $(SPECTROMETER_PNR)/6_route.odb flow/stages/6_eco
 	$(spectrometer_run) -log $(@D)/6_eco.log flow/stages/6_eco.tcl
 
 # Last repair, first loading the layout again under this run's engine abstract
-$(SPECTROMETER_PNR)/6_touch.odb: $(SPECTROMETER_PNR)/6_eco.odb $(ENGINE_VIEWS)/engine.lef $(ENGINE_LIBS) flow/stages/6_touch.tcl flow/stages/extract.tcl flow/spectrometer/closure.tcl
+$(SPECTROMETER_PNR)/6_touch.odb: $(SPECTROMETER_PNR)/6_eco.odb $(ENGINE_VIEWS)/engine.lef $(ENGINE_LIBS) flow/stages/6_touch.tcl flow/stages/grid_gaps.tcl flow/stages/extract.tcl flow/spectrometer/closure.tcl
 	$(spectrometer_run) -log $(@D)/6_touch.log flow/stages/6_touch.tcl
 
 # A second round on a new extraction: hold after routing the first round's buffers, and long nets
 # that the first round's placement estimate left unbuffered
-$(SPECTROMETER_PNR)/6_touch2.odb: $(SPECTROMETER_PNR)/6_touch.odb flow/stages/6_touch.tcl flow/stages/extract.tcl flow/spectrometer/closure.tcl
+$(SPECTROMETER_PNR)/6_touch2.odb: $(SPECTROMETER_PNR)/6_touch.odb flow/stages/6_touch.tcl flow/stages/grid_gaps.tcl flow/stages/extract.tcl flow/spectrometer/closure.tcl
 	TOUCH_ROUND=2 $(spectrometer_run) -log $(@D)/6_touch2.log flow/stages/6_touch.tcl
 
-$(SPECTROMETER_FINAL)/spectrometer.odb: $(SPECTROMETER_PNR)/6_touch2.odb flow/stages/7_finish.tcl flow/spectrometer/closure.tcl
+$(SPECTROMETER_FINAL)/spectrometer.odb: $(SPECTROMETER_PNR)/6_touch2.odb flow/stages/7_finish.tcl flow/stages/grid_gaps.tcl flow/spectrometer/closure.tcl
 	mkdir -p $(@D)
 	FINISH_IN=6_touch2.odb FINAL=$(@D) $(spectrometer_run) -log $(SPECTROMETER_PNR)/7_finish.log flow/stages/7_finish.tcl
 

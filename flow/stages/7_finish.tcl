@@ -10,6 +10,13 @@ set final $::env(FINAL)
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
+# Supply vias under the spacing from another supply net's shapes, where the closure settings name a layer
+if {[info exists finish_crowded_vias]} {
+  source flow/stages/grid_gaps.tcl
+  lassign $finish_crowded_vias layer spacing
+  remove_crowded_supply_vias $block $layer $spacing
+}
+
 # Fill the rows
 filler_placement $fill_cells
 check_placement -verbose
