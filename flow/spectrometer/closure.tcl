@@ -88,10 +88,11 @@ set route_iterations 10
 set route_setup_floor -0.35
 
 # Finish
-# Run 17's deck found 1,517 places where a VDD via stack from Metal4 to TopMetal1 stands 0.03 um from a
-# VSS Metal5 strap (M5.b, 0.21 um), in the bands and the west end: the finishing stage takes those stacks
-# out, since the grid reaches each strap through its other stacks. The grid stage should place them clear.
-set finish_crowded_vias {Metal5 0.21}
+# Run 17's deck found 1,517 places where the Metal5 pad of a VDD via stack from Metal4 to TopMetal1 stands
+# 0.03 um from a VSS Metal5 strap (M5.b, 0.21 um), in the bands and the west end: the finishing stage cuts
+# the strap back round each such pad. Taking the stacks out instead cut 2,000 cell supply pins off VDD.
+# The grid stage should place them clear.
+set finish_via_clearance {Metal5 0.21}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Clock wire estimate on the clock layers

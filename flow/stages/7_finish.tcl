@@ -10,11 +10,11 @@ set final $::env(FINAL)
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
-# Supply vias under the spacing from another supply net's shapes, where the closure settings name a layer
-if {[info exists finish_crowded_vias]} {
+# Supply wires under the spacing from another supply net's via pads, where the closure settings name a layer
+if {[info exists finish_via_clearance]} {
   source flow/stages/grid_gaps.tcl
-  lassign $finish_crowded_vias layer spacing
-  remove_crowded_supply_vias $block $layer $spacing
+  lassign $finish_via_clearance layer spacing
+  clear_supply_via_pads $block $layer $spacing
 }
 
 # Fill the rows

@@ -100,16 +100,19 @@ proc bridge_supply_gaps {block layer_name spacing_um} {
   return $added
 }
 
-# Supply via stacks whose pad on the layer stands under the spacing from a shape of another supply net
-# on that layer. In the top's bands and west end, pdngen put each VDD stack from Metal4 to TopMetal1
-# 0.03 um from the edge of a VSS Metal5 strap (the kit's deck, M5.b: 0.21 um). Each such via is taken
-# out, with the vias of the same net whose pads on the layer lie inside its pad, since those would be
-# left as islands. Returns the number of vias taken out.
-proc remove_crowded_supply_vias {block layer_name spacing_um} {
+# Supply wires of one net that stand under the spacing from a via pad of another supply net on the
+# layer. In the top's bands and west end, pdngen put each VDD stack from Metal4 to TopMetal1 with its
+# Metal5 pad 0.03 um from the edge of a VSS Metal5 strap (the kit's deck, M5.b: 0.21 um). The stack is
+# the only way from the rails to TopMetal1 there (taking the stacks out cut 2,000 cell supply pins off
+# VDD in run 17), so the strap gives way instead: each wire loses the pad's box grown by the spacing,
+# and is left as the pieces around it. Returns the number of pads cleared.
+proc clear_supply_via_pads {block layer_name spacing_um} {
   set micron [$block getDbUnitsPerMicron]
   set spacing [expr {round($spacing_um * $micron)}]
   set bucket [expr {20 * $micron}]
-  # Every supply shape on the layer: {x0 y0 x1 y1 net box via}
+  set layer [[[$block getDataBase] getTech] findLayer $layer_name]
+  set min_width [$layer getWidth]
+  # Via pads and wires of every supply net on the layer: {x0 y0 x1 y1 net box via}
   set shapes {}
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} continue
@@ -122,8 +125,8 @@ proc remove_crowded_supply_vias {block layer_name spacing_um} {
           }
           lassign [$box getViaXY] x y
           foreach part [$via getBoxes] {
-            set layer [$part getTechLayer]
-            if {$layer eq "NULL" || [$layer getName] ne $layer_name} continue
+            set part_layer [$part getTechLayer]
+            if {$part_layer eq "NULL" || [$part_layer getName] ne $layer_name} continue
             lappend shapes [list [expr {$x + [$part xMin]}] [expr {$y + [$part yMin]}] \
               [expr {$x + [$part xMax]}] [expr {$y + [$part yMax]}] $net $box 1]
           }
@@ -144,51 +147,67 @@ proc remove_crowded_supply_vias {block layer_name spacing_um} {
     }
     incr index
   }
-  # Vias too close to another net's shape
-  set crowded {}
+  # Each wire and the pads of other nets under the spacing from it, as keep-out boxes
+  set keepouts {}
+  set pads {}
   dict for {key members} $grid {
     foreach a $members {
       lassign [lindex $shapes $a] ax0 ay0 ax1 ay1 anet abox avia
-      if {!$avia || [dict exists $crowded $a]} continue
+      if {!$avia} continue
       foreach b $members {
-        lassign [lindex $shapes $b] bx0 by0 bx1 by1 bnet
+        lassign [lindex $shapes $b] bx0 by0 bx1 by1 bnet bbox bvia
         if {$bnet eq $anet} continue
         set dx [expr {max($bx0 - $ax1, $ax0 - $bx1, 0)}]
         set dy [expr {max($by0 - $ay1, $ay0 - $by1, 0)}]
         if {$dx == 0 && $dy == 0} {
           error "supply shapes of [$anet getName] and [$bnet getName] overlap on $layer_name at [expr {$ax0 / double($micron)}] [expr {$ay0 / double($micron)}]"
         }
-        if {$dx * $dx + $dy * $dy < $spacing * $spacing} {
-          dict set crowded $a 1
-          break
+        if {$dx * $dx + $dy * $dy >= $spacing * $spacing} continue
+        if {$bvia} {
+          error "supply via pads of [$anet getName] and [$bnet getName] under the spacing on $layer_name at [expr {$ax0 / double($micron)}] [expr {$ay0 / double($micron)}]"
         }
+        set keepout [list [expr {$ax0 - $spacing}] [expr {$ay0 - $spacing}] [expr {$ax1 + $spacing}] [expr {$ay1 + $spacing}]]
+        if {[dict exists $keepouts $b] && $keepout in [dict get $keepouts $b]} continue
+        dict lappend keepouts $b $keepout
+        dict set pads $a 1
       }
     }
   }
-  # Same-net vias whose pads lie inside a crowded via's pad
-  set taken {}
-  dict for {a -} $crowded {
-    lassign [lindex $shapes $a] ax0 ay0 ax1 ay1 anet abox
-    dict set taken $abox 1
-    set near {}
-    for {set bx [expr {$ax0 / $bucket}]} {$bx <= $ax1 / $bucket} {incr bx} {
-      for {set by [expr {$ay0 / $bucket}]} {$by <= $ay1 / $bucket} {incr by} {
-        if {[dict exists $grid "$bx,$by"]} {
-          lappend near {*}[dict get $grid "$bx,$by"]
+  # Each such wire becomes its pieces outside the keep-out boxes
+  dict for {b boxes} $keepouts {
+    lassign [lindex $shapes $b] x0 y0 x1 y1 net box
+    set pieces [list [list $x0 $y0 $x1 $y1]]
+    foreach keepout $boxes {
+      lassign $keepout kx0 ky0 kx1 ky1
+      set next {}
+      foreach piece $pieces {
+        lassign $piece px0 py0 px1 py1
+        if {$kx0 >= $px1 || $kx1 <= $px0 || $ky0 >= $py1 || $ky1 <= $py0} {
+          lappend next $piece
+          continue
         }
+        set ix0 [expr {max($px0, $kx0)}]
+        set ix1 [expr {min($px1, $kx1)}]
+        if {$kx0 > $px0} { lappend next [list $px0 $py0 $kx0 $py1] }
+        if {$kx1 < $px1} { lappend next [list $kx1 $py0 $px1 $py1] }
+        if {$ky0 > $py0} { lappend next [list $ix0 $py0 $ix1 $ky0] }
+        if {$ky1 < $py1} { lappend next [list $ix0 $ky1 $ix1 $py1] }
+      }
+      set pieces $next
+    }
+    foreach piece $pieces {
+      lassign $piece px0 py0 px1 py1
+      if {min($px1 - $px0, $py1 - $py0) < $min_width} {
+        error "[$net getName] wire on $layer_name would keep a piece narrower than its width at [expr {$px0 / double($micron)}] [expr {$py0 / double($micron)}]"
       }
     }
-    foreach c [lsort -unique -integer $near] {
-      lassign [lindex $shapes $c] cx0 cy0 cx1 cy1 cnet cbox cvia
-      if {!$cvia || $cnet ne $anet || $c == $a} continue
-      if {$cx0 >= $ax0 && $cy0 >= $ay0 && $cx1 <= $ax1 && $cy1 <= $ay1} {
-        dict set taken $cbox 1
-      }
-    }
-  }
-  dict for {box -} $taken {
+    set swire [$box getSWire]
+    set type [$box getWireShapeType]
     odb::dbSBox_destroy $box
+    foreach piece $pieces {
+      odb::dbSBox_create $swire $layer {*}$piece $type
+    }
   }
-  puts "[dict size $crowded] supply vias crowded on $layer_name, [dict size $taken] vias taken out"
-  return [dict size $taken]
+  puts "[dict size $pads] supply via pads cleared on $layer_name, [dict size $keepouts] wires cut back"
+  return [dict size $pads]
 }
