@@ -199,6 +199,50 @@ DRC counts are the detailed router's own.
      - 0 after each round; 1 Metal1 minimum-area marker in the sign-off's check
      - 451,359
      - :doc:`last_repair`, :doc:`top_signoff`
+   * - 16
+     - 8c26951
+     - engine
+     - ``make signoff`` from a clean checkout: GDS, views, whole sign-off run: SIGNOFF PASS
+     - +1.688 (stage), +0.763 (sign-off, shift)
+     - 0
+     - +0.032 (fast), +0.097 (slow) at the stage; +0.058 in the sign-off run
+     - 0
+     - 0
+     - 756,882
+     - :doc:`release_run`
+   * - 16
+     - 8c26951
+     - spectrometer
+     - ``make signoff`` from a clean checkout: stopped at the global-route floor
+     - -0.304 (global route)
+     - -0.527
+     - not repaired at global route
+     - 0
+     - not routed
+     - not measured
+     - :doc:`release_run`
+   * - 17
+     - 61c0cd2
+     - engine
+     - run 16's last repair database through the finishing stage and views on the extraction as the sign-off takes it; whole sign-off run: SIGNOFF PASS
+     - +1.696 (stage), +0.763 (sign-off, shift)
+     - 0
+     - +0.022 (fast), +0.100 (slow) at the stage; +0.058 in the sign-off run
+     - 0
+     - 0
+     - 756,882
+     - :doc:`release_run`
+   * - 17
+     - 61c0cd2 to e7d40f4
+     - spectrometer
+     - run 16's global route through detailed route, repair, last repair in two rounds, GDS, whole sign-off run: SIGNOFF OPEN (gatesim)
+     - +0.107 (stage, on the extraction as the sign-off takes it), +0.204 (sign-off)
+     - 0
+     - +0.035 (fast), +0.088 (slow) at the stage; +0.067 (fast) in the sign-off run
+     - 0
+     - 0 after each stage
+     - 432,112
+     - :doc:`release_run`
 
-Sign-off: :doc:`engine_signoff` (run 8), :doc:`engine_rerun` (run 12), :doc:`last_repair` (run 15, engine) and :doc:`top_signoff` (runs 14 and 15). Other records: :doc:`sizing` (lag units and cell counts) and :doc:`bench_mutants`
+Sign-off: :doc:`engine_signoff` (run 8), :doc:`engine_rerun` (run 12), :doc:`last_repair` (run 15, engine) and :doc:`top_signoff` (runs 14 and 15), :doc:`release_run` (runs 16 and 17). Other records: :doc:`sizing` (lag units and cell counts) and :doc:`bench_mutants`
 (the testbench, coverage and mutants).
