@@ -243,6 +243,17 @@ DRC counts are the detailed router's own.
      - 0 after each stage
      - 432,112
      - :doc:`release_run`
+   * - 18
+     - dec3de0
+     - spectrometer
+     - make from the top's synthesis on run 17's engine views: stopped at the global-route floor
+     - -0.613 (global route)
+     - -10.0
+     - not repaired at global route
+     - 0
+     - not routed by make
+     - not measured
+     - :doc:`release_run`
 
 Sign-off: :doc:`engine_signoff` (run 8), :doc:`engine_rerun` (run 12), :doc:`last_repair` (run 15, engine) and :doc:`top_signoff` (runs 14 and 15), :doc:`release_run` (runs 16 and 17). Other records: :doc:`sizing` (lag units and cell counts) and :doc:`bench_mutants`
 (the testbench, coverage and mutants).

@@ -263,3 +263,30 @@ The project's scripts on run 17's files
   at the registers, which in the flat session likely takes in the engines'
   26,744 registers too. This was not analysed further; the miss stands in
   signoff/pending.
+
+Run 18: the top with make on this commit's files
+------------------------------------------------
+
+To see whether ``make`` now takes the top through, the top was made with
+``make ENGINE_VIEWS=build/engine/final ... -o build/engine/final/engine.odb
+gds-spectrometer`` at commit dec3de0, in a build folder that held only run
+17's engine (its final database, GDS and SPEFs). make wrote the engine's views
+again, synthesized the top and ran the top's stages from the floorplan. The
+global-route stage stopped on its floor: setup WNS -12.504 ns before repair,
+-0.613 ns (TNS -10.0 ns) after it, against -0.35 ns, with no overflow; the setup repair's last
+pass read -0.394 ns on u_predictor.phase_high[28]. So ``make signoff`` on this
+commit stops at the same place as run 16, and the top's global-route stage
+needs work of its own: the stage's timing or its floor, judged from its paths.
+
+Past the floor, the later stages were run one by one on that global route, as
+in run 17 (6_droute, 6_eco, both rounds of 6_touch and 7_finish, about 40
+minutes): 0 routing violations; the repair stage's setup repair reached
++0.056 ns on its own timing, with 1,722 hold buffers; the first last-repair
+round read -3.944 ns before and -0.319 ns after sizing; the second read
++0.208 ns and left +0.205 ns; no antenna net left; 1,517 via pads cleared. The
+finishing stage's own extraction read setup +0.149 ns (slow) and +3.950 ns
+(fast), hold +0.039 ns (slow) and -0.090 ns at the fast corner (TNS -0.090 ns,
+one endpoint), hold buffers 4.74% of 432,956 um2. No sign-off run was made on
+these files and they are not the figures of this README; the fast hold miss
+after the second round's rerouting is one more reason the top's stages need
+another pass.

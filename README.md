@@ -78,7 +78,10 @@ Open (each stands in signoff/pending with its figure):
 - `make signoff` ran whole from a clean checkout once, at commit 8c26951 (run 16): the engine signed off, and the
   top stopped at its global-route floor (-0.304 ns against -0.100 ns), so the top's sign-off and the scripts had no
   layout. The floor, the extraction, the last repair round and the finishing stage changed after it; run 17 ran
-  the top's stages after the global route one by one, from run 16's files. It has not run whole on this commit.
+  the top's stages after the global route one by one, from run 16's files. Run 18 made the top with `make` from its
+  synthesis on this commit's files and run 17's engine views: its global-route stage stopped at -0.613 ns (TNS
+  -10.0 ns) against the floor of -0.35 ns, so `make signoff` on this commit stops there too. It has not run whole on
+  this commit.
 - Flat timing: setup met (+0.107 ns), hold met across the engines' edges, and hold missed by 0.055 ns (slow) and
   0.047 ns (fast) on 3 and 2 paths from the input ports scan_in[33], scan_in[35] and dump_ready to top registers.
   The top's own sign-off, with the engines as views, passes these paths. Their input delays count from the mean clock
@@ -120,7 +123,8 @@ corner a session), runs `signoff run` on the engine beside the top's layout, the
 scripts: `flat-timing`, `scan-shift`, `fourstate`, `targets` and `check-cells`, each of which has a `-selftest`
 target that must see it fail on a planted fault. The step results land in build/signoff_steps/. It ran whole from a
 clean checkout at commit 8c26951 (run 16, 1 hour 48 minutes): the engine signed off and the top stopped at its
-global-route floor, which has changed since (runs/release_run.rst); it has not run whole on this commit.
+global-route floor, which has changed since (runs/release_run.rst). It has not run whole on this commit, and run 18
+shows that the top's global-route stage on this commit's files still stops at its floor (-0.613 ns against -0.35).
 
 ## Layout of the repository
 
