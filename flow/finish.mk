@@ -77,9 +77,17 @@ $(SPECTROMETER_PNR)/6_touch.odb: $(SPECTROMETER_PNR)/6_eco.odb $(ENGINE_VIEWS)/e
 $(SPECTROMETER_PNR)/6_touch2.odb: $(SPECTROMETER_PNR)/6_touch.odb flow/stages/6_touch.tcl flow/stages/grid_gaps.tcl flow/stages/extract.tcl flow/spectrometer/closure.tcl
 	TOUCH_ROUND=2 $(spectrometer_run) -log $(@D)/6_touch2.log flow/stages/6_touch.tcl
 
-$(SPECTROMETER_FINAL)/spectrometer.odb: $(SPECTROMETER_PNR)/6_touch2.odb flow/stages/7_finish.tcl flow/stages/grid_gaps.tcl flow/spectrometer/closure.tcl
+# A third and a fourth round repair hold alone, each on the extraction of the round before: a
+# round's hold repair reads a net that its own edits split with the net's old extracted wire
+$(SPECTROMETER_PNR)/6_touch3.odb: $(SPECTROMETER_PNR)/6_touch2.odb flow/stages/6_touch.tcl flow/stages/grid_gaps.tcl flow/stages/extract.tcl flow/spectrometer/closure.tcl
+	TOUCH_ROUND=3 $(spectrometer_run) -log $(@D)/6_touch3.log flow/stages/6_touch.tcl
+
+$(SPECTROMETER_PNR)/6_touch4.odb: $(SPECTROMETER_PNR)/6_touch3.odb flow/stages/6_touch.tcl flow/stages/grid_gaps.tcl flow/stages/extract.tcl flow/spectrometer/closure.tcl
+	TOUCH_ROUND=4 $(spectrometer_run) -log $(@D)/6_touch4.log flow/stages/6_touch.tcl
+
+$(SPECTROMETER_FINAL)/spectrometer.odb: $(SPECTROMETER_PNR)/6_touch4.odb flow/stages/7_finish.tcl flow/stages/grid_gaps.tcl flow/spectrometer/closure.tcl
 	mkdir -p $(@D)
-	FINISH_IN=6_touch2.odb FINAL=$(@D) $(spectrometer_run) -log $(SPECTROMETER_PNR)/7_finish.log flow/stages/7_finish.tcl
+	FINISH_IN=6_touch4.odb FINAL=$(@D) $(spectrometer_run) -log $(SPECTROMETER_PNR)/7_finish.log flow/stages/7_finish.tcl
 
 $(SPECTROMETER_FINAL)/spectrometer.def $(SPECTROMETER_FINAL)/spectrometer.spef $(SPECTROMETER_FINAL)/spectrometer.v: $(SPECTROMETER_FINAL)/spectrometer.odb
 	test -f $@

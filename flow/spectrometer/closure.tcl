@@ -81,11 +81,12 @@ set eco_detour_slack 200.0
 set eco_clock_layers Metal3-TopMetal1
 # Detailed routing iterations. The engine reached 31 violations at the 7th and kept them through the 20th.
 set route_iterations 10
-# Setup slack at global route below which detailed routing does not start. Global routes read setup
-# worse than the extraction after routing: run 15's route had +0.141 ns on its own extraction where its
-# global route had read +0.037 ns, and the release run at commit 8c26951 read -0.304 ns (TNS -0.527 ns)
-# at global route on run 15's engine views, with no overflow, and stopped there at -0.1
-set route_setup_floor -0.35
+# Setup slack at global route below which detailed routing does not start: a global route whose
+# repair has failed outright, as the first top's -21 ns did. The stages after routing repair setup on
+# the extraction: run 18's global route read -0.613 ns (TNS -10.0 ns, no overflow), its routed database
+# -2.662 ns before the repair stage, and its finishing stage +0.149 ns; run 16's global route read
+# -0.304 ns and run 17 took it to +0.204 ns at the sign-off
+set route_setup_floor -1.0
 
 # Finish
 # Run 17's deck found 1,517 places where the Metal5 pad of a VDD via stack from Metal4 to TopMetal1 stands
@@ -137,3 +138,10 @@ set touch_later_free_ports {scan_enable 0 scan_mode 0}
 # takes it, run 17's first round left -0.808 ns (slow) after sizing, where the repair stage had left
 # buffers that it sized on wire load models
 set touch_later_setup_margin 0.05
+# The third and fourth rounds repair hold alone. In run 18 the second round buffered the output net of
+# u_reg_file.gen_offset[2].channel_offset[1] (0.345 pF on the extraction), whose scan path to
+# gen_offset[3].channel_offset[25] then read +0.05 ns of hold at the fast corner on the old extracted
+# wire and -0.090 ns once routed and extracted again. On run 18's database (run 19), the third round's
+# hold buffers left u_north0.return_data[8]'s other loads at +0.007 ns once routed, the fourth round
+# took the fast corner to +0.052 ns, with 9 nets routed again
+set touch_hold_only_rounds {3 4}

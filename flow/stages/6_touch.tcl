@@ -11,18 +11,30 @@
 #      output net kept the port's name) and gives each port's net the port's name again;
 #   3. on a fresh extraction, upsizes the drivers of clock nets whose register clock pins have more
 #      slew than the target at the typical corner, or splits those pins off behind a new buffer;
-#   4. repairs slew, capacitance and hold on global-route parasitics, which the incremental global
-#      route keeps up to date for every net that the resizer changes;
+#   4. on the extraction, grows the drivers of nets over the tightened slew and capacitance limits
+#      and buffers the nets left on placement estimates; then, on the extraction read again, repairs
+#      setup (later rounds) and hold. A net that the buffering split still reads its old extracted
+#      wire there, so a round that the closure settings name repairs hold alone afterwards;
 #   5. routes the changed nets again, with antenna repair rounds, and leaves unchanged cells in place.
 
 source flow/stages/kit.tcl
 source flow/$level/closure.tcl
 
 set ::clock_tree_built 1
-# A round of this stage: the first reads the repair stage's database, a second reads the first's
+# A round of this stage: the first reads the repair stage's database, each later one the round's before
 set round_name [expr {[info exists ::env(TOUCH_ROUND)] ? $::env(TOUCH_ROUND) : 1}]
-set stage_in [expr {$round_name == 1 ? "6_eco.odb" : "6_touch.odb"}]
-set stage_out [expr {$round_name == 1 ? "6_touch" : "6_touch$round_name"}]
+proc touch_round_out {round} {
+  return [expr {$round == 1 ? "6_touch" : "6_touch$round"}]
+}
+set stage_in [expr {$round_name == 1 ? "6_eco.odb" : "[touch_round_out [expr {$round_name - 1}]].odb"}]
+set stage_out [touch_round_out $round_name]
+# A round that the closure settings name repairs hold alone on the new extraction: no clock driver,
+# no sizing or buffering, and no setup repair, so that every net that it routes again is a hold
+# buffer's or one that a hold buffer split
+set hold_only [expr {[info exists touch_hold_only_rounds] && $round_name in $touch_hold_only_rounds}]
+if {$hold_only} {
+  puts "round $round_name repairs hold alone"
+}
 set source_db $pnr/$stage_in
 
 if {[info exists touch_reload_abstract] && $touch_reload_abstract && $round_name == 1} {
@@ -184,7 +196,7 @@ proc clock_pins_over {target} {
 # already, the pins over the target move behind a new leaf buffer at their centre
 set clock_upsized 0
 set clock_split 0
-for {set round 0} {$round < 2} {incr round} {
+for {set round 0} {$round < ($hold_only ? 0 : 2)} {incr round} {
   set drivers {}
   foreach item [clock_pins_over $touch_clock_slew_ns] {
     lassign $item name slew
@@ -377,12 +389,14 @@ set to_buffer {}
 # constant, the resizer left the top's scan_mode net unbuffered in both rounds of run 15 (6.5 mm behind
 # one buffer, 5.99 ns of slew at its far end in the sign-off). The case analysis stands again before
 # hold repair.
-set freed_ports [expr {$round_name > 1 && [info exists touch_later_free_ports] ? $touch_later_free_ports : {}}]
+set freed_ports [expr {$round_name > 1 && !$hold_only && [info exists touch_later_free_ports] ? $touch_later_free_ports : {}}]
 foreach {port value} $freed_ports {
   unset_case_analysis [get_ports $port]
   puts "case analysis lifted from $port for sizing"
 }
-grow_drivers
+if {!$hold_only} {
+  grow_drivers
+}
 puts "$upsized drivers upsized, [dict size $to_buffer] nets left to buffer"
 # Back to the libraries' own limits, which the resizer's margins then tighten
 set_max_transition 100 [current_design]
@@ -416,7 +430,7 @@ report_corners "extracted after sizing"
 
 # Setup on the extraction in a later round, where the closure settings give a margin: the repair
 # stage's setup repair sized the nets that it changed on wire load models
-if {$round_name > 1 && [info exists touch_later_setup_margin]} {
+if {$round_name > 1 && !$hold_only && [info exists touch_later_setup_margin]} {
   if {[sta::worst_slack -max -scene slow] < $touch_later_setup_margin} {
     report_checks -path_delay max -scene slow -digits 3 -group_path_count 3
     repair_timing -setup -setup_margin $touch_later_setup_margin -skip_gate_cloning -skip_buffer_removal
