@@ -125,4 +125,15 @@ flat-timing-selftest:
 	fi
 	grep "FAIL slow func: unparsed summary line: hold_wns about zero" $(FLAT_SELFTEST)/unparsed.log
 
+	@echo "self-test 5: a port reference left to every register of the flat design, from a sourced file"
+	echo 'set planted_reference [at_mean_arrival clk_core]' > $(FLAT_SELFTEST)/planted_reference.tcl
+	cp $(FLAT_SDC_func) $(FLAT_SELFTEST)/reference_func.sdc
+	echo 'source $(FLAT_SELFTEST)/planted_reference.tcl' >> $(FLAT_SELFTEST)/reference_func.sdc
+	$(MAKE) --no-print-directory flat-session-slow-func FLAT_FOLDER=$(FLAT_SELFTEST)/reference \
+	  FLAT_SDC_func=$(FLAT_SELFTEST)/reference_func.sdc
+	@if $(TCLSH) scripts/flat_timing/table.tcl $(FLAT_SELFTEST)/reference/slow-func > $(FLAT_SELFTEST)/reference.log; then \
+	  cat $(FLAT_SELFTEST)/reference.log; echo "FAIL: the flat run passed a port reference over every register"; exit 1; \
+	fi
+	grep "FAIL slow func: Error: .*at_mean_arrival was called outside the constraints' copy" $(FLAT_SELFTEST)/reference.log
+
 	@echo "PASS: the flat timing check failed on each bad input for the expected reason"

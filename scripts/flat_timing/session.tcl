@@ -162,13 +162,63 @@ record partial $partial
 
 # Read the mode's constraints, with the clock tree built unless clocks stay ideal
 #
-# Port budgets count from the mean clock arrival, which here takes every register
-# of the flat design, the engines' and the memories' included. Top-level port
-# slack can therefore differ from the top's own sign-off by the engines' offset.
+# The constraints give each port's delay against the register nearest the mean clock arrival
+# (at_mean_arrival). The ports are the top's, and the top's own timing finds that register among
+# the top's registers, with the engines as blocks. Here the engines' registers are leaves as well,
+# and their mean lies earlier: run 17's flat session took an engine register 1.4 ns before the top's
+# mean (slow corner) and read hold misses from scan_in[33] that the top's own timing passes. So the
+# constraints are read from a copy in which each such call takes the top's registers alone: the
+# register nearest the mean of the midway (early and late) rising arrival at the top's registers,
+# clock gates left out.
 if {$clocks eq "propagated"} {
   set ::clock_tree_built 1
 }
-read_sdc $sdc
+proc flat_top_reference {clock_name} {
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    return [list -clock $clock_name]
+  }
+  set_propagated_clock [all_clocks]
+  set times {}
+  foreach pin [all_registers -clock $clock_name -clock_pins] {
+    set name [get_full_name $pin]
+    set inside 0
+    foreach engine $::engines {
+      if {[string match $engine/* $name]} {
+        set inside 1
+      }
+    }
+    if {$inside || [string match *lgcp* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e20} {
+      error "no clock arrival at $name for the port reference"
+    }
+    lappend times [list $name [expr {($early + $late) / 2.0}] $pin]
+  }
+  if {![llength $times]} {
+    error "no top register of $clock_name for the port reference"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap item $times {lindex $item 1}]] / [llength $times]}]
+  set ranked [lmap item $times {list [expr {abs([lindex $item 1] - $mean)}] [lindex $item 0] [lindex $item 2]}]
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off chosen pin
+  record port_reference $clock_name $chosen [format %.3f $mean]
+  return [list -clock $clock_name -reference_pin $pin]
+}
+set sdc_file [open $sdc]
+set sdc_text [read $sdc_file]
+close $sdc_file
+set calls [regsub -all {\[\s*at_mean_arrival\s} $sdc_text {[flat_top_reference } sdc_text]
+record port_reference_calls $calls
+set sdc_copy $out/constraints.sdc
+set sdc_file [open $sdc_copy w]
+puts -nonewline $sdc_file "# Written by scripts/flat_timing/session.tcl from $sdc, each at_mean_arrival call taking the top's registers alone\n$sdc_text"
+close $sdc_file
+read_sdc $sdc_copy
+# A call that the copy did not take, from a file that the constraints source, would count from
+# every register of the flat design: sign-off's helper names the registers that it chose
+if {[array exists ::clock_arrival::chosen] && [array size ::clock_arrival::chosen] > 0} {
+  error "at_mean_arrival was called outside the constraints' copy, for [lsort [array names ::clock_arrival::chosen]]"
+}
 if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
 }

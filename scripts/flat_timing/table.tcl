@@ -5,11 +5,12 @@ set arity {
   session 2 parasitics 1 clocks 1 liberty 2 unlinked 1 instances 1 unannotated 1 partial 1
   derate 2 unconstrained 1 max_only 1 setup_wns 1 setup_tns 1 setup_violations 1 hold_wns 1 hold_tns 1
   hold_violations 1 boundary_setup_in 1 boundary_setup_out 1 boundary_hold_in 1 boundary_hold_out 1
-  seconds 1 complete 0
+  seconds 1 complete 0 port_reference_calls 1
 }
 set numbers {
   unlinked instances unannotated partial unconstrained max_only setup_wns setup_tns setup_violations hold_wns
   hold_tns hold_violations boundary_setup_in boundary_setup_out boundary_hold_in boundary_hold_out seconds
+  port_reference_calls
 }
 
 # Warnings that a flat session is known to give
@@ -30,6 +31,7 @@ set notes {}
 set estimates 0
 set rows {}
 set latency_rows {}
+set reference_rows {}
 
 proc fail {session text} {
   lappend ::failures "FAIL $session: $text"
@@ -116,6 +118,11 @@ proc read_session {folder} {
         }
       }
       lappend latencies $values
+    } elseif {$key eq "port_reference" && [llength $values] == 3} {
+      if {![string is double -strict [lindex $values 2]]} {
+        fail $session "unparsed summary line: $line"
+      }
+      lappend ::reference_rows [list {*}[split $session " "] {*}$values]
     } elseif {[dict exists $::arity $key] && [llength $values] == [dict get $::arity $key]} {
       if {$key in $::numbers && ![string is double -strict [lindex $values 0]]} {
         fail $session "unparsed summary line: $line"
@@ -264,6 +271,10 @@ proc print_table {header rows} {
 
 puts "\nFlat timing, slack in ns, TNS summed over endpoints, time in seconds"
 print_table {corner mode parasitics clocks "setup WNS" TNS "hold WNS" TNS "violating setup/hold" "boundary setup" "boundary hold" time} $rows
+if {[llength $reference_rows]} {
+  puts "\nPort delays' reference register, nearest the mean midway arrival (ns) at the top's own registers"
+  print_table {corner mode clock register mean} $reference_rows
+}
 if {[llength $latency_rows]} {
   puts "\nClock latency at the registers in ns (late arrival), and the mean against the top's flops"
   print_table {corner mode clock level cells count min mean max "against top"} $latency_rows
