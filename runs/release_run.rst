@@ -290,3 +290,102 @@ one endpoint), hold buffers 4.74% of 432,956 um2. No sign-off run was made on
 these files and they are not the figures of this README; the fast hold miss
 after the second round's rerouting is one more reason the top's stages need
 another pass.
+
+Run 19: hold-only last-repair rounds and flat timing on run 18's database
+-------------------------------------------------------------------------
+
+Run 18's fast hold miss was read on its finishing database, one corner loaded,
+with its extraction: u_reg_file.gen_offset[2].channel_offset[1] to the scan
+input of gen_offset[3].channel_offset[25], -0.090 ns, a path between two gated
+branches of the register file with no cell between the two registers. Before
+the second last-repair round the same path read +0.068 ns: the launching
+register's output net then carried 0.345 pF, and the round's sizing put a
+buffer in front of its other loads. The round's hold repair then read the
+extraction again, in which that net still had its old, long wire, so the
+register looked slow; once routed and extracted, its output net carried 0.120
+pF and the path lost 0.158 ns.
+
+So the top now has two more rounds of the last repair stage that repair hold
+alone (``touch_hold_only_rounds``): each reads the routes of the round before,
+extracts, repairs hold and routes the changed nets, with no sizing, buffering
+or setup repair. Run 19 ran them by hand on run 18's second-round database with
+commit 284e898's files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (slow)
+     - Hold (slow)
+     - Hold (fast)
+     - Nets routed again
+   * - third round, extracted before repair
+     - +0.149
+     - +0.038
+     - -0.090
+     -
+   * - third round, after hold repair
+     - +0.149
+     - +0.065
+     - +0.051
+     - 45 (27 new cells)
+   * - finishing stage after the third round
+     - +0.150
+     - +0.069
+     - +0.007
+     -
+   * - fourth round, after hold repair
+     - +0.150
+     - +0.069
+     - +0.051
+     - 9 (5 new cells)
+   * - finishing stage after the fourth round
+     - +0.150
+     - +0.069
+     - +0.052
+     -
+
+The third round's hold buffers split u_north0.return_data[8]'s net, whose other
+loads then read +0.007 ns: the same effect, 0.044 ns this time; the fourth round
+left 9 nets to route and no loss. Hold buffers are 4.79% of 433,188 um2. No
+antenna net is left after either round. The global-route floor is now -1.0 ns
+(flow/spectrometer/closure.tcl): run 18's global route at -0.613 ns ended at
++0.150 ns after the stages that repair setup on the extraction.
+
+The flat timing script's port delays now count from the top's own registers
+(scripts/flat_timing/session.tcl). In run 17's flat session, scan_in[33]'s
+input delay counted from u_engine1/u_sample_reader/write_addr_pin[1], the
+register nearest the mean arrival over all of about 30,000 registers (7.358 ns at the
+slow corner), where the top's own timing counts from a top register near
+8.8 ns; the capturing register's clock came at 8.775 ns, so the flat run read a
+hold miss that the top's own sign-off does not. On run 19's files (the top after
+the fourth round, run 17's engine views and final engine) the four flat sessions
+pass (FLAT TIMING PASS, 4 minutes): setup +0.150 ns (slow, func), +1.361 ns
+(slow, shift); hold +0.069 ns (slow) and +0.018 ns (fast); hold across the
+engines' edges +0.180 ns (slow) and +0.018 ns (fast). The references chosen:
+u_predictor.freq0[9] (slow, mean 8.298 ns) and u_distributor.drops[20] (fast,
+3.498 ns) for clk_core. Self-test 5, a sourced file that calls at_mean_arrival
+past the copy, fails the session as it must; the four older self-tests still
+fail for their own reasons.
+
+The top's gate simulation: the bench holds the design's checks off until the resets have acted
+---------------------------------------------------------------------------------------------
+
+The top's gate simulation runs the engine from its RTL, and the engine's two
+RTL checks fired from the random start: at the top, the top's reset
+synchronizer can start at 0, so the engine's core reset never falls and the
+engine's own synchronizer keeps its random 1 until its first clock edge, over
+random state. The testbench now calls ``$assertoff`` before anything else and
+``$asserton`` once the second reset pulse has been low for 1 us, when every
+synchronizer has seen a falling edge and its clock; the RTL is unchanged.
+``signoff run signoff/spectrometer.toml --only gatesim`` on run 19's files and
+the top's synthesized netlist: 24 of 24 runs pass (the pending row was then the
+only failure, since nothing failed under it). The engine's design, bench and
+coverage checks pass with the new bench (bench 15 of 15, 11.001 Msps).
+
+Before that, a simulation-only guard in the two RTL checks was tried: a flag
+set by the synchronized reset, behind ``ifndef SYNTHESIS`` with the directives
+at line ends and SYNTHESIS defined for synthesis, so that the engine's
+synthesized netlist stayed byte for byte the same. Its 24 runs passed too, but
+the sign-off's design check fails any text that one tool reads and another
+does not (rtl/tool_switches, six places), so it was not taken.

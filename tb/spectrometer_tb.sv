@@ -685,6 +685,8 @@ module spectrometer_tb;
     rst_link_n = 0;
     rst_reg_n = 0;
     #1000;
+    // Every synchronizer has seen a falling edge and its clock by now
+    $asserton;
     @(negedge clk_reg);
     rst_core_n = 1;
     rst_link_n = 1;
@@ -1631,6 +1633,10 @@ module spectrometer_tb;
     real core_start;
     real link_start;
     real register_start;
+
+    // The design's own checks judge nothing until the resets have reached every synchronizer: from a
+    // random start, an engine's synchronized reset can stand high over random state until then
+    $assertoff;
 
     // Quiet inputs, resets asserted
     rst_core_n = 0;
