@@ -254,6 +254,50 @@ DRC counts are the detailed router's own.
      - not routed by make
      - not measured
      - :doc:`release_run`
+   * - 19
+     - 284e898 to 051d70e
+     - spectrometer
+     - run 18's second last-repair round through two hold-only rounds (by hand) and the finishing stage; flat timing; the top's gate simulation with the new bench (--only gatesim)
+     - +0.150 (finishing stage)
+     - 0
+     - +0.052 (fast), +0.069 (slow) at the finishing stage
+     - 0
+     - 0
+     - 433,188
+     - :doc:`release_run`
+   * - 20
+     - 051d70e
+     - engine
+     - make signoff from a clean checkout: engine to GDS and views, whole sign-off run: SIGNOFF PASS
+     - +1.710 (stage), +0.735 (sign-off)
+     - 0
+     - +0.042 (fast), +0.091 (slow) at the stage; +0.068 in the sign-off run
+     - 0
+     - 0
+     - 757,810
+     - :doc:`release_run`
+   * - 20
+     - 051d70e
+     - spectrometer
+     - make signoff: stopped in the global-route stage (GRT-0116, congestion in the incremental route after repair)
+     - -7.345 (global route, after repair)
+     - -307.8
+     - -9.392 (slow, global route before repair)
+     - congestion after repair
+     - not routed
+     - not measured
+     - :doc:`release_run`
+   * - 21
+     - 051d70e
+     - spectrometer
+     - run 19's layout with net9413 routed again (ECO), finishing stage, GDS; whole sign-off run: SIGNOFF PASS; engine sign-off again on run 17's engine: SIGNOFF PASS
+     - +0.150 (stage), +0.270 (sign-off)
+     - 0
+     - +0.052 (fast), +0.069 (slow) at the stage; +0.053 (fast) in the sign-off run
+     - 0
+     - 0 after the ECO
+     - 433,188
+     - :doc:`release_run`
 
-Sign-off: :doc:`engine_signoff` (run 8), :doc:`engine_rerun` (run 12), :doc:`last_repair` (run 15, engine) and :doc:`top_signoff` (runs 14 and 15), :doc:`release_run` (runs 16 and 17). Other records: :doc:`sizing` (lag units and cell counts) and :doc:`bench_mutants`
+Sign-off: :doc:`engine_signoff` (run 8), :doc:`engine_rerun` (run 12), :doc:`last_repair` (run 15, engine) and :doc:`top_signoff` (runs 14 and 15), :doc:`release_run` (runs 16 to 21). Other records: :doc:`sizing` (lag units and cell counts) and :doc:`bench_mutants`
 (the testbench, coverage and mutants).

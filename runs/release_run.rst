@@ -1,5 +1,5 @@
-Release run from a clean checkout (run 16) and the top on the sign-off's extraction (run 17)
-============================================================================================
+Release runs from a clean checkout (runs 16 and 20) and the top's sign-off runs (17 and 21)
+===========================================================================================
 
 Run 16: ``make signoff`` from a clean checkout
 ----------------------------------------------
@@ -389,3 +389,176 @@ at line ends and SYNTHESIS defined for synthesis, so that the engine's
 synthesized netlist stayed byte for byte the same. Its 24 runs passed too, but
 the sign-off's design check fails any text that one tool reads and another
 does not (rtl/tool_switches, six places), so it was not taken.
+
+Run 20: ``make signoff`` from a clean checkout at commit 051d70e
+----------------------------------------------------------------
+
+A clean clone of main with an empty build folder. ``make gds-engine`` started at
+08:16 on commit f7d6a69; the checkout moved to 284e898, be98a8c and 051d70e while
+it ran, each time before the engine reached a stage whose files the commit
+changed (the last-repair stage file changed in 284e898 and was pulled while the
+engine was routing; the later commits touch the flat timing script, the
+testbench and records), so the engine was made with commit 051d70e's stage
+files. ``make signoff`` then ran at 051d70e from 09:39 to 11:09 and found the
+engine's layout up to date. Four threads a stage, the sign-off runs at ``-j 4``.
+Step results, from build/signoff_steps/status:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Exit status
+     - What it gave
+   * - engine layout and views
+     - 0
+     - synthesis 29,672 cells (28,119 without buffers and ties); global route
+       +1.463 ns (slow) after repair; finishing stage setup +1.710 ns, hold
+       +0.091 ns (slow) and +0.042 ns (fast); hold buffers 13,949 of 757,810
+       um2 (1.84%). These differ from run 16's engine (+1.688, +0.097, +0.032),
+       since the repair stage and both last-repair rounds now read the
+       extraction as the sign-off takes it.
+   * - signoff-engine
+     - 0
+     - **SIGNOFF PASS**, 29 checks passed (lock, frozen, rebuilt, levels and
+       faults not applicable; lock because the clone has no copy of the
+       specification's lock folder beside it): setup +0.735 ns, hold +0.068
+       ns, 33.489 mW, 27,929 timed endpoints, 40 minutes
+   * - layout-spectrometer
+     - 2
+     - the top's global-route stage stopped with GRT-0116 (global routing
+       finished with congestion) in its incremental route after repair, with
+       setup at -7.345 ns after the repair's last pass (242 endpoints,
+       u_predictor.phase_high[30]); before repair the global route read
+       -27.907 ns (slow) and hold -9.392 ns
+   * - signoff-spectrometer
+     - 1
+     - no top layout: SIGNOFF FAIL on missing files
+   * - flat-timing, scan-shift, fourstate, targets
+     - 2
+     - no top layout to read
+   * - check-cells
+     - 0
+     - the files that exist hold only approved cells
+
+The top's synthesized netlist equals run 18's byte for byte, and the engine's
+abstract LEF equals run 17's; the engine's timing views differ slightly (the
+latency inside the engine reads 3.0807 ns slow against 3.0872 ns), and the
+top's placement differs from run 18's. Its clock-tree stage then went wrong:
+2,222 balancing buffers against run 18's 1,101, and hold at -3.566 ns (slow)
+after the tree against -1.148 ns. The tree's report names the cause:
+clkbuf_3_0_0 of u_reg_file.gen_register_gate[4] has 5.03 ns of slew at its
+input (limit 2.51). That net joins one sg13g2_buf_16 to eight sg13g2_buf_8
+within 400 x 70 um of the south band, but the global route that the tree stage
+times its clock nets on runs 8,993 um of guides over x = 655 to 2,599 um and y
+= 0 to 2,074 um: round engine 0 through the north band and back. The register
+file's branch under it came to 11.97 ns of latency, and the balancing padded the
+rest of the tree round it. The repair stage after routing already moves a
+detoured clock net's loads behind a new buffer and routes it anew
+(``eco_detour_factor``); the tree stage has no such step, so a top whose
+placement moves slightly can lose its tree. This is open.
+
+Run 21: the top's sign-off on run 19's layout, with one net routed again
+------------------------------------------------------------------------
+
+Since run 20's top stopped at its global route, the top's sign-off ran on run
+19's layout: run 18's top (made with ``make`` from its synthesis on run 17's
+engine views, its stages after the global route run one by one), its two
+hold-only last-repair rounds and the finishing stage, with run 17's engine. All
+at commit 051d70e, in a build folder holding those files, with ``signoff run``
+at ``-j 8``.
+
+1. First run, on the finishing stage's database after the fourth round:
+   SIGNOFF FAIL, 29 checks passed; routing failed on one Metal1 minimum-area
+   violation on net9413 at (417.120, 164.640) um, which the flow's own detailed
+   routes had not reported (the rounds' DRC reports are empty), and record
+   failed since excepted endpoints went from 5,928 to 5,978 against
+   runs/signoff.csv. gatesim passed 24 of 24 with the new bench.
+2. A metal-only ECO on the fourth round's database (flow/stages/eco_reroute.tcl,
+   written for this run and committed with this record;
+   ``ECO_IN=6_touch4.odb ECO_OUT=6_eco_reroute.odb ECO_NETS=net9413``): the
+   net's wire taken out and routed again on its 109 guides, 0 violations after
+   the router's last iteration, no antenna net; then the finishing stage
+   (``FINISH_IN=6_eco_reroute.odb``) and GDS. The finishing stage read setup
+   +0.150 ns (slow), hold +0.069 ns (slow) and +0.052 ns (fast), 4.79% hold
+   buffers, as before the ECO.
+3. Second run, with ``--record``: **SIGNOFF PASS**, 30 checks passed (frozen,
+   rebuilt, faults and record not applicable), 25 minutes. Its summary, copied
+   from its output (the last column is the time from the run's start):
+
+   ::
+
+       PASS  lock         2 of 2 items passed, 0 s
+       PASS  design       14 of 14 items passed, 1 s
+       PASS  size         2 of 2 items passed, 3 s
+       PASS  structure    6 of 6 items passed, 20 s
+       PASS  antenna      1 of 1 items passed, 40 s
+       PASS  equiv        6 of 6 items passed, 42 s
+       PASS  crossings    10 of 10 items passed, 46 s
+       PASS  placement    3 of 3 items passed, 213 s
+       PASS  parasitics   3 of 3 items passed, 221 s
+       PASS  electrical   19 of 19 items passed, 223 s
+       PASS  slack        39 of 39 items passed, 224 s
+       PASS  corners      12 of 12 items passed, 226 s
+       PASS  grid         7 of 7 items passed, 228 s
+       PASS  coverage     3 of 3 items passed, 280 s
+       PASS  constrained  19 of 19 items passed, 466 s
+       PASS  clocks       22 of 22 items passed, 467 s
+       PASS  exceptions   3 of 3 items passed, 470 s
+       PASS  sdc          22 of 22 items passed, 470 s
+       PASS  bench        17 of 17 items passed, 828 s
+       PASS  power        5 of 5 items passed, 844 s
+       PASS  routing      6 of 6 items passed, 1064 s
+       PASS  gatesim      24 of 24 items passed, 1066 s
+       PASS  macros       7 of 7 items passed, 1071 s
+       PASS  ir           2 of 2 items passed, 1187 s
+       PASS  lvs          10 of 10 items passed, 1343 s
+       PASS  drc          3 of 3 items passed, 1367 s
+       PASS  rtl          6 of 6 items passed, 1378 s
+       PASS  mutants      2 of 2 items passed, 1521 s
+       PASS  levels       1 of 1 items passed, 0 s
+       PASS  goals        1 of 1 items passed, 0 s
+       SIGNOFF PASS spectrometer: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Worst paths, from the run's items: setup at slow_1p08V_125C in func, +0.270 ns,
+u_north3.status_ready to u_reg_file.read_data[0]; recovery +1.579 ns,
+u_reset_core.stage2 to u_reg_file.gen_offset[1].channel_offset[13]/RESET_B;
+hold at fast_1p32V_m40C, +0.053 ns, link_data[2] to u_link_rx.data_pin[2]; hold
+at slow_1p08V_125C, +0.114 ns, u_reg_file.phase_low_written[1] to the scan
+input of u_reg_file.freq1_written[9]; output hold +0.194 ns (fast), reg_rdata[15].
+Worst data slew 2.139 ns against 2.507 (place5536/A, slow); clock pin slew at
+most 120.07 ps at the typical corner (150); port registers within 0.369 ns of
+the mean clock arrival (slow, clk_core, limit 0.5). Power 150.82 mW in the
+workload run. Static drop 0.084% (VDD) and 0.093% (VSS). 433,188 um2 of cell
+area, 3.554 m of wire, 21,964 timed endpoints. The figures went to
+runs/signoff.csv.
+
+The top's levels and lvs checks read the engine's run 17 sign-off report, on the
+same engine files. The engine's sign-off ran again on those files at commit
+051d70e (``signoff run signoff/engine.toml -j 4`` with its own output folder):
+**SIGNOFF PASS**, 30 checks passed (frozen, rebuilt, levels and faults not
+applicable), setup +0.763 ns, hold +0.058 ns, 33.475 mW, 27,929 timed
+endpoints, the same figures as run 17.
+
+The project's scripts on run 21's files, at commit 051d70e, with the engine's
+final files as views (``make ENGINE_VIEWS=build/engine/final ...``):
+
+- flat timing: FLAT TIMING PASS. Setup +0.150 ns (slow, func), +1.362 ns (slow,
+  shift), +3.910 ns (fast, func); hold +0.069 ns (slow) and +0.018 ns (fast);
+  across the engines' edges setup +2.330 ns and hold +0.180 ns (slow), +0.018
+  ns (fast).
+- scan shift: SCAN SHIFT PASS, 8 of 8 engine chains and 38 of 38 top chains
+  (93 s).
+- four-state: FOURSTATE PASS (45 s).
+- targets: TARGETS PASS, 19 rows: engine utilization 52.37%, channels 40.00
+  um, hold buffers 1.73% (engine) and 4.79% (top, 2,855 cells), phase latency
+  4 cycles at every engine, static drop 0.0955% and 0.0998% (engine), 0.0842%
+  and 0.0927% (top), 0.18% and 0.192% in all.
+- approved cells: 28 files hold only approved cells.
+
+What this run is not: the top's layout was not made by one ``make`` from a clean
+checkout. Its stages up to the second last-repair round ran at commit dec3de0
+(make to the global route, then one by one), the two hold-only rounds, the
+finishing stage and the ECO by hand at 284e898 to 051d70e, whose stage files for
+those stages are the ones committed. ``make`` would not rebuild this layout: run
+20 shows that the top's clock-tree stage on the rebuilt engine's views loses its
+tree to a detoured clock route.
