@@ -54,10 +54,10 @@ $(ENGINE_FINAL)/engine.def $(ENGINE_FINAL)/engine.spef $(ENGINE_FINAL)/engine.v:
 	test -f $@
 
 # Top
-$(SPECTROMETER_PNR)/5_cts.odb: $(SPECTROMETER_PNR)/4_place.odb $(DONT_USE) flow/stages/5_cts.tcl flow/stages/clock_balance.tcl flow/spectrometer/closure.tcl
+$(SPECTROMETER_PNR)/5_cts.odb: $(SPECTROMETER_PNR)/4_place.odb $(DONT_USE) flow/stages/5_cts.tcl flow/stages/clock_balance.tcl flow/stages/clock_detours.tcl flow/spectrometer/closure.tcl
 	$(spectrometer_run) -log $(@D)/5_cts.log flow/stages/5_cts.tcl
 
-$(SPECTROMETER_PNR)/6_groute.odb: $(SPECTROMETER_PNR)/5_cts.odb flow/stages/6_groute.tcl flow/spectrometer/closure.tcl
+$(SPECTROMETER_PNR)/6_groute.odb: $(SPECTROMETER_PNR)/5_cts.odb flow/stages/6_groute.tcl flow/stages/clock_detours.tcl flow/spectrometer/closure.tcl
 	$(spectrometer_run) -log $(@D)/6_groute.log flow/stages/6_groute.tcl
 
 $(SPECTROMETER_PNR)/6_route.odb: $(SPECTROMETER_PNR)/6_groute.odb flow/stages/6_droute.tcl
@@ -65,7 +65,7 @@ $(SPECTROMETER_PNR)/6_route.odb: $(SPECTROMETER_PNR)/6_groute.odb flow/stages/6_
 
 # Supply stacks that the router shorted to, out of the grid; pads in front of early clock groups;
 # slew, capacitance and hold repair on extracted parasitics, and the changed nets routed again
-$(SPECTROMETER_PNR)/6_eco.odb: $(SPECTROMETER_PNR)/6_route.odb flow/stages/6_eco.tcl flow/stages/extract.tcl flow/stages/clock_balance.tcl flow/stages/clock_rebalance.tcl flow/spectrometer/closure.tcl
+$(SPECTROMETER_PNR)/6_eco.odb: $(SPECTROMETER_PNR)/6_route.odb flow/stages/6_eco.tcl flow/stages/extract.tcl flow/stages/clock_balance.tcl flow/stages/clock_rebalance.tcl flow/stages/clock_detours.tcl flow/spectrometer/closure.tcl
 	$(spectrometer_run) -log $(@D)/6_eco.log flow/stages/6_eco.tcl
 
 # Last repair, first loading the layout again under this run's engine abstract

@@ -73,12 +73,15 @@ set hold_buffer_percent 60
 # Setup repair on extracted parasitics, since routing took setup from +0.037 to -0.760 ns (slow)
 set eco_setup_repair 1
 # A clock net whose global route spans more than twice its pins' half perimeter plus 200 um has its
-# loads moved behind a new buffer at its driver, and that net is routed anew before extraction, with
-# TopMetal1 open to clock nets. One clock net of the register
-# file's tree ran round engine 0 (3,931 um of route for 453 um of pins, 1.38 pF, 4 ns at the fast corner).
-set eco_detour_factor 2.0
-set eco_detour_slack 200.0
-set eco_clock_layers Metal3-TopMetal1
+# loads moved behind a new buffer at its driver, and that net is routed anew with TopMetal1 open to
+# clock nets: in the clock-tree stage before the balancing, after the global route, and in the repair
+# stage before extraction. One clock net of the register file's tree ran round engine 0 after routing
+# in an earlier run (3,931 um of route for 453 um of pins, 1.38 pF, 4 ns at the fast corner), and in
+# run 20 another (gen_register_gate[4]'s first tree net, 8,993 um of guides for 8 loads within 400 um)
+# in the clock-tree stage, whose balancing then padded the other branches to its 11.97 ns.
+set clock_detour_factor 2.0
+set clock_detour_slack 200.0
+set clock_detour_layers Metal3-TopMetal1
 # Detailed routing iterations. The engine reached 31 violations at the 7th and kept them through the 20th.
 set route_iterations 10
 # Setup slack at global route below which detailed routing does not start: a global route whose

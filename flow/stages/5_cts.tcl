@@ -432,6 +432,12 @@ if {$clock_balance} {
     }
   }
   global_route -congestion_iterations 50
+  # Detoured tree nets are routed anew before the balancing reads their latency
+  if {[info exists clock_detour_factor]} {
+    source flow/stages/clock_detours.tcl
+    reroute_clock_detours $block $clock_detour_factor $clock_detour_slack $clock_detour_layers clock_detour_cts \
+      $clock_layers $layer_adjustments
+  }
   estimate_parasitics -global_routing
   if {[info exists clock_regions] && $clock_regions} {
     balance_regions $block [macro_offsets] $balance_buffer $balance_step_fast $balance_step_slow $balance_max_stages

@@ -90,100 +90,14 @@ if {[info exists eco_repair] && !$eco_repair} {
   return
 }
 
-# Clock nets whose global route runs far outside their pins' box, with that box's and the route's
-# half perimeters in um
-proc detoured_clock_nets {block factor slack} {
-  set micron [$block getDbUnitsPerMicron]
-  set found {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set guides [$net getGuides]
-    if {[llength $guides] == 0} continue
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      set box [$iterm getBBox]
-      lappend xs [$box xMin] [$box xMax]
-      lappend ys [$box yMin] [$box yMax]
-    }
-    set gx {}
-    set gy {}
-    foreach guide $guides {
-      set box [$guide getBox]
-      lappend gx [$box xMin] [$box xMax]
-      lappend gy [$box yMin] [$box yMax]
-    }
-    set pins [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $micron}]
-    set route [expr {double([tcl::mathfunc::max {*}$gx] - [tcl::mathfunc::min {*}$gx] + [tcl::mathfunc::max {*}$gy] - [tcl::mathfunc::min {*}$gy]) / $micron}]
-    if {$route > $factor * $pins + $slack} {
-      lappend found [list [$net getName] $pins $route]
-    }
-  }
-  return $found
-}
-
 # Route detoured clock nets again first, so that the clock arrivals that the rebalancing reads are
-# those of the final tree. Global routing takes no new route for a net edited from Tcl, so each
-# detoured net's loads move to a new net behind a buffer at its driver, which the router routes anew
-# with TopMetal1 open to clock nets and no capacity held back.
-if {[info exists eco_detour_factor]} {
-  set detoured [detoured_clock_nets $block $eco_detour_factor $eco_detour_slack]
-  foreach item $detoured {
-    puts [format "detoured clock net %s: pins %.0f um, route %.0f um" {*}$item]
-  }
-  if {[llength $detoured] > 0} {
-    set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $eco_clock_layers
-    foreach {layer adjustment} $layer_adjustments {
-      set_global_routing_layer_adjustment $layer 0.0
-    }
-    global_route -start_incremental
-    set index 0
-    foreach item $detoured {
-      set net [$block findNet [lindex $item 0]]
-      set driver [$net getFirstOutput]
-      set loads {}
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-          lappend loads [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
-        }
-      }
-      set box [$driver getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
-      insert_buffer -load_pins $loads -buffer_cell [[[$driver getInst] getMaster] getName] -location [list $x $y] \
-        -buffer_name clock_detour_$index -net_name clock_detour_net_$index
-      incr index
-    }
-    foreach net [$block getNets] {
-      if {[string match clock_detour_net_* [$net getName]]} {
-        $net setSigType CLOCK
-      }
-    }
-
-    # Legalize the new buffers around the placed cells, and drop the old wires
-    set held {}
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED" && ![string match clock_detour_* [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-      }
-    }
-    detailed_placement
-    foreach inst $held {
-      $inst setPlacementStatus PLACED
-    }
-    foreach item $detoured {
-      set wire [[$block findNet [lindex $item 0]] getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-    global_route -end_incremental
-    set after [detoured_clock_nets $block $eco_detour_factor $eco_detour_slack]
-    foreach item $after {
-      puts [format "still detoured %s: pins %.0f um, route %.0f um" {*}$item]
-    }
-    puts "[llength $after] clock nets still detoured after routing them anew"
+# those of the final tree: with TopMetal1 open to clock nets and no capacity held back, then routed
+# in detail
+if {[info exists clock_detour_factor]} {
+  source flow/stages/clock_detours.tcl
+  set rerouted [reroute_clock_detours $block $clock_detour_factor $clock_detour_slack $clock_detour_layers \
+    clock_detour_eco $clock_layers $layer_adjustments]
+  if {$rerouted > 0} {
     detailed_route -output_drc $pnr/6_eco_clock_drc.rpt -droute_end_iter $route_iterations -verbose 1
     global_connect
   }

@@ -52,6 +52,12 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_iterations 50 -congestion_report_file $pnr/6_congestion.rpt -verbose
+# Detoured clock nets are routed anew before timing is read and repaired
+if {[info exists clock_detour_factor]} {
+  source flow/stages/clock_detours.tcl
+  reroute_clock_detours [ord::get_db_block] $clock_detour_factor $clock_detour_slack $clock_detour_layers \
+    clock_detour_groute $clock_layers $layer_adjustments
+}
 estimate_parasitics -global_routing
 
 # Report timing on the global routes
