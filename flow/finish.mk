@@ -85,9 +85,13 @@ $(SPECTROMETER_PNR)/6_touch3.odb: $(SPECTROMETER_PNR)/6_touch2.odb flow/stages/6
 $(SPECTROMETER_PNR)/6_touch4.odb: $(SPECTROMETER_PNR)/6_touch3.odb flow/stages/6_touch.tcl flow/stages/grid_gaps.tcl flow/stages/extract.tcl flow/spectrometer/closure.tcl
 	TOUCH_ROUND=4 $(spectrometer_run) -log $(@D)/6_touch4.log flow/stages/6_touch.tcl
 
-$(SPECTROMETER_FINAL)/spectrometer.odb: $(SPECTROMETER_PNR)/6_touch4.odb flow/stages/7_finish.tcl flow/stages/grid_gaps.tcl flow/spectrometer/closure.tcl
+# A fifth round repairs slew and capacitance alone, buffering heavy nets at their drivers
+$(SPECTROMETER_PNR)/6_touch5.odb: $(SPECTROMETER_PNR)/6_touch4.odb flow/stages/6_touch.tcl flow/stages/grid_gaps.tcl flow/stages/extract.tcl flow/spectrometer/closure.tcl
+	TOUCH_ROUND=5 $(spectrometer_run) -log $(@D)/6_touch5.log flow/stages/6_touch.tcl
+
+$(SPECTROMETER_FINAL)/spectrometer.odb: $(SPECTROMETER_PNR)/6_touch5.odb flow/stages/7_finish.tcl flow/stages/grid_gaps.tcl flow/spectrometer/closure.tcl
 	mkdir -p $(@D)
-	FINISH_IN=6_touch4.odb FINAL=$(@D) $(spectrometer_run) -log $(SPECTROMETER_PNR)/7_finish.log flow/stages/7_finish.tcl
+	FINISH_IN=6_touch5.odb FINAL=$(@D) $(spectrometer_run) -log $(SPECTROMETER_PNR)/7_finish.log flow/stages/7_finish.tcl
 
 $(SPECTROMETER_FINAL)/spectrometer.def $(SPECTROMETER_FINAL)/spectrometer.spef $(SPECTROMETER_FINAL)/spectrometer.v: $(SPECTROMETER_FINAL)/spectrometer.odb
 	test -f $@

@@ -148,3 +148,10 @@ set touch_later_setup_margin 0.05
 # hold buffers left u_north0.return_data[8]'s other loads at +0.007 ns once routed, the fourth round
 # took the fast corner to +0.052 ns, with 9 nets routed again
 set touch_hold_only_rounds {3 4}
+# A fifth round repairs slew and capacitance alone, after the hold-only rounds, and buffers each net
+# left over the slow corner's limit less 10% at its driver. Run 22's sign-off read two pins of
+# u_reg_file.read_word[12] at 2.589 ns against 2.507, which every round had left to the resizer's
+# buffering on placement estimates.
+set touch_slew_rounds {5}
+set touch_driver_buffer sg13g2_buf_8
+set touch_driver_buffer_margin 10

@@ -35,6 +35,12 @@ set hold_only [expr {[info exists touch_hold_only_rounds] && $round_name in $tou
 if {$hold_only} {
   puts "round $round_name repairs hold alone"
 }
+# A slew round that the closure settings name sizes and buffers for slew and capacitance alone, with
+# no setup or hold repair
+set slew_only [expr {[info exists touch_slew_rounds] && $round_name in $touch_slew_rounds}]
+if {$slew_only} {
+  puts "round $round_name repairs slew and capacitance alone"
+}
 set source_db $pnr/$stage_in
 
 if {[info exists touch_reload_abstract] && $touch_reload_abstract && $round_name == 1} {
@@ -402,6 +408,46 @@ puts "$upsized drivers upsized, [dict size $to_buffer] nets left to buffer"
 set_max_transition 100 [current_design]
 set_max_capacitance 100 [current_design]
 
+# In a slew round, each net left whose extracted slew is over the library limit less the margin gets a
+# buffer at its standard-cell driver, which then drives only that short stub: the resizer's buffering on
+# placement estimates left u_reg_file.read_word[12] (a sg13g2_nand3_1 on 515 um of wire) at 2.589 ns
+# against 2.507 in run 22's sign-off
+if {$slew_only} {
+  set_max_transition [expr {$touch_max_slew_ns * (1.0 - $touch_driver_buffer_margin / 100.0)}] [current_design]
+  set heavy {}
+  dict for {name item} [violating_drivers] {
+    set net [lindex $item 0]
+    if {[dict exists $to_buffer $net]} {
+      dict set heavy $net $name
+    }
+  }
+  set_max_transition 100 [current_design]
+  set driver_buffers 0
+  dict for {net name} $heavy {
+    set db_net [$block findNet $net]
+    set driver [$db_net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock] || [$db_net getSigType] eq "CLOCK" || [llength [$db_net getBTerms]] > 0} {
+      puts "net $net over the slew limit less the margin is left as it is"
+      continue
+    }
+    set loads {}
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+      }
+    }
+    set box [[$driver getInst] getBBox]
+    insert_buffer -load_pins $loads -buffer_cell $touch_driver_buffer \
+      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]] \
+      -buffer_name touch_driver_${round_name}_$driver_buffers -net_name touch_driver_net_${round_name}_$driver_buffers
+    puts "net $net: $touch_driver_buffer at its driver $name"
+    dict unset to_buffer $net
+    incr driver_buffers
+  }
+  puts "$driver_buffers buffers at drivers, [dict size $to_buffer] nets left as they are"
+  set to_buffer {}
+}
+
 # The nets left are buffered on placement estimates, every other net held
 if {[dict size $to_buffer] > 0} {
   set held_nets {}
@@ -430,7 +476,7 @@ report_corners "extracted after sizing"
 
 # Setup on the extraction in a later round, where the closure settings give a margin: the repair
 # stage's setup repair sized the nets that it changed on wire load models
-if {$round_name > 1 && !$hold_only && [info exists touch_later_setup_margin]} {
+if {$round_name > 1 && !$hold_only && !$slew_only && [info exists touch_later_setup_margin]} {
   if {[sta::worst_slack -max -scene slow] < $touch_later_setup_margin} {
     report_checks -path_delay max -scene slow -digits 3 -group_path_count 3
     repair_timing -setup -setup_margin $touch_later_setup_margin -skip_gate_cloning -skip_buffer_removal
@@ -440,7 +486,7 @@ if {$round_name > 1 && !$hold_only && [info exists touch_later_setup_margin]} {
 
 # Hold on the extraction, where a corner is under the margin
 set hold_worst [tcl::mathfunc::min {*}[lmap corner {slow fast typ} {sta::worst_slack -min -scene $corner}]]
-if {$hold_worst < $touch_hold_margin} {
+if {!$slew_only && $hold_worst < $touch_hold_margin} {
   repair_timing -hold -hold_margin $touch_hold_margin \
     {*}[expr {[info exists hold_buffer_percent] ? [list -max_buffer_percent $hold_buffer_percent] : {}}]
 }
