@@ -44,6 +44,9 @@ module spectrometer_tb;
   // Slot length against the 8 cycles of four lag units
   localparam real SLOT_RATIO = real'(cs_pkg::SLOT_CYCLES) / 8.0;
 
+  // Reset delay into a flush
+  localparam int SATURATING_FLUSH_RESET_CYCLES = 25;
+
   // Link patterns, valid cycles of clk_link
   // The nominal rate is 44 Msps x 8 / SLOT_CYCLES, which keeps pace with the engines, and the fast one is 1% above it.
   localparam int LINK_NUMERATOR = 22 * 8;
@@ -1039,12 +1042,51 @@ module spectrometer_tb;
   endtask
 
   task automatic test_saturation();
-    watchdog_us = 8000.0 * SLOT_RATIO;
+    watchdog_us = 14000.0 * SLOT_RATIO;
     run_exact_case_writing("saturation", 1);
     expect_status(STATUS_SATURATED, 1, "saturation");
     check(model.saturated, "saturation: the bench model saw no clamp");
     clear_sticky(STATUS_SATURATED);
     expect_clean_status("saturation");
+    core_reset_in_saturating_flush();
+  endtask
+
+  // Core reset in a saturating flush
+  // The case run ends with rotation 260 in set B. With the full-scale stream every rotation adds 2^23 to lag 0, so
+  // the transfer at the start of rotation 516 is the first to clamp set B. Rotation 516 is held back until 515 has
+  // been issued, so that it starts about 20 cycles after its last link sample and transfers at its slot 0. Its flush
+  // then adds for about 34 cycles, so a 200 ns reset from 25 cycles after the last sample ends before the last adds.
+  task automatic core_reset_in_saturating_flush();
+    logic [31:0] slots;
+    logic [31:0] status;
+    say("set B filled up to its clamp, 255 more rotations");
+    start_link(255);
+    wait_link_stopped();
+    drain(2);
+    read_register(REGISTER_SLOTS, slots);
+    check(slots == 32'(256 * 516), $sformatf("saturating flush: SLOTS %0d before rotation 516, expected %0d", slots, 256 * 516));
+    expect_clean_status("set B before its clamp");
+    expect_status(STATUS_SATURATED, 0, "set B before its clamp");
+
+    // Reset in the flush
+    say($sformatf("rotation 516, core reset %0d cycles after its last sample", SATURATING_FLUSH_RESET_CYCLES));
+    dump_allowed = 0;
+    start_link(1);
+    step_name = "last sample of rotation 516";
+    wait (link_rotations_sent == 1);
+    @(posedge clk_link);
+    wait_core(SATURATING_FLUSH_RESET_CYCLES);
+    rst_core_n = 0;
+    #200;
+    rst_core_n = 1;
+    say("core reset ended, registers read back");
+
+    // Registers at their reset values
+    wait_status(STATUS_READY, 1, 100.0);
+    read_register(REGISTER_STATUS, status);
+    check(status == (32'd1 << STATUS_READY), $sformatf("core reset in a saturating flush: STATUS %08h, expected READY alone", status));
+    expect_register(REGISTER_CTRL, 0, "CTRL after a core reset in a saturating flush");
+    expect_register(REGISTER_SLOTS, 0, "SLOTS after a core reset in a saturating flush");
   endtask
 
   // Burst, then link reset

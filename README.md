@@ -18,7 +18,9 @@ repair rounds, and one net routed again by a metal-only ECO. `make signoff` itse
 In run 20 the top's clock-tree stage timed one register-file clock net on a global route round engine 0, and the
 global-route stage then stopped ([runs/release_run.rst](runs/release_run.rst)). Layout and sign-off figures come from
 run 21 (top, with run 17's engine) and run 20 (the rebuilt engine), all at commit 051d70e; the function figures come
-from the sign-off tool's function checks in run 21.
+from the sign-off tool's function checks in run 21, except the testbench and mutant rows. Those come from the bench and
+mutants checks after the saturation run gained a core reset in a saturating flush. The gate simulation has not been
+run on that bench ([runs/bench_mutants.rst](runs/bench_mutants.rst)).
 
 ## Targets and results
 
@@ -28,9 +30,9 @@ from the sign-off tool's function checks in run 21.
 | engine setup and hold | 0 ns | setup +0.763 ns, hold +0.058 ns, every corner and mode (the rebuilt engine of run 20: +0.735 ns, +0.068 ns) | engine sign-off runs 21 and 20 |
 | engine power | | 33.48 mW in the workload run | engine sign-off run (run 21) |
 | channel rate | 11.0 Msps | 11.001 Msps (`bench_channel_msps`) | signoff bench, workload run |
-| testbench | twelve runs, under 40 s | twelve pass, 34.9 s | signoff bench |
+| testbench | twelve runs, under 40 s | twelve pass in 43.1 and 49.9 s of CPU on a shared machine (25.0 and 29.3 s before the saturation run's core reset), over the aim, which the check notes | signoff bench |
 | coverage | 90% lines and branches | 99.2% lines, 98.6% branches, checked in CI | signoff coverage |
-| mutants | 85% of 30, 70% of 20 in control | 93.3%, 90.0% (four survivors, runs/bench_mutants.rst) | signoff mutants |
+| mutants | 85% of 30, 70% of 20 in control | 93.3%, 95.0% (three survivors, runs/bench_mutants.rst) | signoff mutants |
 | engine cells | 17,000 estimate, 34,000 ceiling | 29,672 synthesized (28,119 without buffers and ties), 39,100 placed with 7,769 tie cells | runs/sizing.rst |
 | engine utilization | 52% | 52.37% (701,868 of 1,340,086 um2) | targets script, run 21 |
 | channels between engines | at most 40 um | 40.00 um | targets script, run 21 |
@@ -86,7 +88,7 @@ Open (each stands in signoff/pending with its figure):
   repair stage after routing already mends such detours; the clock-tree stage needs the same step. Until then
   `make` does not rebuild the signed-off top.
 - Engine: the cell count is far over the 17,000 estimate at every lag-unit count, and it keeps 4 lag units against
-  the plan's rule (runs/sizing.rst). Mutant 98 survives.
+  the plan's rule (runs/sizing.rst).
 
 Noticed and not fixed:
 - The grid stage places each VDD via stack in the bands and the west end 0.03 um from a VSS Metal5 strap; the
