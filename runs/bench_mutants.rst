@@ -104,5 +104,7 @@ to run:
 
 The two checks that were run a minute apart gave 29.3 s and 43.1 s. Above 40 s
 the bench check adds a note that the gate simulation and the mutants check get
-slower, and fails nothing. The gate simulation was not run on the new bench,
-and neither was the engine's mutants check, whose draw does not hold mutant 98.
+slower, and fails nothing. The gate simulation then ran on the new bench in
+run 24 (runs/release_run.rst): 24 of 24 at the top in its whole sign-off run,
+whose mutants check caught mutant 98 as well, and 24 of 24 in the engine's
+whole sign-off run on run 23's engine files, which passed all 30 checks

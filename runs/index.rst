@@ -298,6 +298,39 @@ DRC counts are the detailed router's own.
      - 0 after the ECO
      - 433,188
      - :doc:`release_run`
+   * - 22
+     - b73d828
+     - spectrometer
+     - run 20's placement with the tree and global-route stages' detour repair, to GDS; sign-off: SIGNOFF FAIL (electrical, 2 pins over the slew limit)
+     - -0.538 (global route, after repair), +0.050 (finishing stage), +0.144 (sign-off)
+     - 0
+     - +0.051 (fast) at the stage; +0.065 (fast) in the sign-off run
+     - 0
+     - 0
+     - 429,485
+     - :doc:`release_run`
+   * - 23
+     - b73d828
+     - both
+     - make signoff from a clean checkout: every step; engine SIGNOFF PASS; top SIGNOFF FAIL (electrical, 2 pins; record); scripts pass
+     - engine +1.710 (stage), +0.735 (sign-off); top +0.050 (stage), +0.144 (sign-off)
+     - 0
+     - engine +0.042 (fast) at the stage; top +0.051 (fast) at the stage, +0.065 (fast) in the sign-off run
+     - 0
+     - 0
+     - 757,810 (engine), 429,485 (top)
+     - :doc:`release_run`
+   * - 24
+     - 4c4697a
+     - spectrometer
+     - fifth last-repair round (slew) on run 22's layout, finishing stage, GDS; whole sign-off run: SIGNOFF PASS
+     - +0.050 (stage), +0.144 (sign-off)
+     - 0
+     - +0.051 (fast) at the stage; +0.065 (fast) in the sign-off run
+     - 0
+     - 0
+     - 429,514
+     - :doc:`release_run`
 
-Sign-off: :doc:`engine_signoff` (run 8), :doc:`engine_rerun` (run 12), :doc:`last_repair` (run 15, engine) and :doc:`top_signoff` (runs 14 and 15), :doc:`release_run` (runs 16 to 21). Other records: :doc:`sizing` (lag units and cell counts) and :doc:`bench_mutants`
+Sign-off: :doc:`engine_signoff` (run 8), :doc:`engine_rerun` (run 12), :doc:`last_repair` (run 15, engine) and :doc:`top_signoff` (runs 14 and 15), :doc:`release_run` (runs 16 to 24). Other records: :doc:`sizing` (lag units and cell counts) and :doc:`bench_mutants`
 (the testbench, coverage and mutants).

@@ -1,5 +1,5 @@
-Release runs from a clean checkout (runs 16 and 20) and the top's sign-off runs (17 and 21)
-===========================================================================================
+Release runs from a clean checkout (runs 16, 20 and 23) and the top's sign-off runs (17, 21, 22 and 24)
+=======================================================================================================
 
 Run 16: ``make signoff`` from a clean checkout
 ----------------------------------------------
@@ -562,3 +562,248 @@ finishing stage and the ECO by hand at 284e898 to 051d70e, whose stage files for
 those stages are the ones committed. ``make`` would not rebuild this layout: run
 20 shows that the top's clock-tree stage on the rebuilt engine's views loses its
 tree to a detoured clock route.
+
+Run 22: the tree and global-route stages route detoured clock nets anew
+-----------------------------------------------------------------------
+
+Run 20's top lost its tree to one clock net that the tree stage's global route
+took round engine 0. The repair stage after routing already moved a detoured
+clock net's loads behind a copy of its driver and routed that net anew with
+TopMetal1 open to clock nets. Commit b73d828 moves that step into
+flow/stages/clock_detours.tcl and runs it in the tree stage, before the
+balancing reads the branches' latency, and in the global-route stage, before it
+times and repairs. A clock net is taken as detoured when its route's half
+perimeter is over twice its pins' plus 200 um (``clock_detour_factor`` and
+``clock_detour_slack`` in the top's closure settings).
+
+The run used run 20's build folder up to the top's placement (run 20's engine,
+views and top synthesis, all made by ``make signoff`` from a clean checkout) in
+a worktree at b73d828. The tree and global-route stages ran with the make
+recipes' commands, the later ones with ``make ... gds-spectrometer``, with
+``-o`` on the files copied from run 20. Four threads a stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 18 (same synthesis, run 17's engine)
+     - Run 20
+     - Run 22
+   * - tree: detoured clock nets routed anew
+     - (no such step)
+     - (no such step)
+     - clknet_0 of u_reg_file.gen_register_gate[4] (467 um of pins, 3,859 um of route)
+   * - tree: balancing target, fast and slow (ns)
+     - 3.584, 7.642
+     - 3.897, 6.109
+     - 3.588, 7.630
+   * - tree: sg13g2_buf_4 on clock nets
+     - 2,568
+     - 4,810
+     - 2,538
+   * - tree: hold after repair, slow and fast (ns)
+     - -1.148, -0.579
+     - -3.566, -1.444
+     - -1.059, -0.570
+   * - global route: detoured clock nets routed anew
+     - (no such step)
+     - (no such step)
+     - clknet_1_0_2 of u_reg_file.clk_active (453 um, 3,931 um)
+   * - global route: setup after repair, slow (ns)
+     - -0.613 (TNS -10.0)
+     - -7.345, congestion
+     - -0.538 (TNS -0.624)
+   * - finishing stage: setup slow, hold slow and fast (ns)
+     - +0.149, +0.039, -0.090
+     - not reached
+     - +0.050, +0.108, +0.051
+
+Detailed routing left no violation. The repair stage found no clock net
+detoured. The first last-repair round reported one signal net detoured after its
+incremental route (net10002, 4,651 um for 1,409 um of pins), which the later
+rounds left as it was. Hold buffers came to 18,861 of 429,485 um2 (4.39%). The
+stages from the tree to the GDS took 69 minutes (14:00 to 15:09).
+
+The top's sign-off on these files (``signoff run signoff/spectrometer.toml -j 8
+--record``, with run 20's engine sign-off report) gave **SIGNOFF FAIL**, 29
+checks passed, electrical failed:
+
+::
+
+    FAIL  electrical   17 of 19 items passed, 222 s
+            fail slew/func/slow_1p08V_125C: 2 pins over; worst place5543/A 2.589 ns (at most 2.507), _11520_/Y 2.584 ns (at most 2.507)
+
+Both pins are on u_reg_file.read_word[12], a sg13g2_nand3_1 that drives 515 um
+of wire to a placement buffer in the south band. The approved list has no larger
+nand3, so every last-repair round put the net on its list to buffer, and the
+resizer's buffering on placement estimates did not see the slew. The flow's own
+extraction read 2.59 ns on it from the first round on. Setup was +0.144 ns and
+hold +0.065 ns (fast), gatesim passed 24 of 24.
+
+Run 23: ``make signoff`` from a clean checkout at commit b73d828
+----------------------------------------------------------------
+
+A clean clone of main at b73d828 with an empty build folder inside it.
+``make signoff`` ran from 14:16 to 17:56 (3 hours 40 minutes), at four threads a stage and ``-j 4``
+for the sign-off runs, while other runs shared the machine. Step results, from
+build/signoff_steps/status:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Exit status
+     - What it gave
+   * - engine layout and views
+     - 0
+     - 14:16 to 15:49. Synthesis 29,667 cells; finishing stage setup +1.710 ns,
+       hold +0.091 ns (slow) and +0.042 ns (fast), hold buffers 13,949 of
+       757,810 um2 (1.84%), as in run 20. The engine's final database,
+       abstract and three timing views equal run 20's byte for byte.
+   * - signoff-engine
+     - 0
+     - **SIGNOFF PASS**, 29 checks passed (lock, frozen, rebuilt, levels and
+       faults not applicable; lock because the clone has no copy of the
+       specification's lock folder beside it): setup +0.735 ns, hold +0.068
+       ns, 33.489 mW, 27,929 timed endpoints, 45 minutes
+   * - layout-spectrometer
+     - 0
+     - 15:49 to 17:07. The tree stage and the global-route stage each routed one
+       detoured clock net anew, as in run 22. The fourth last-repair round's
+       database and the final DEF equal run 22's byte for byte: setup +0.050
+       ns (slow), hold +0.108 ns (slow) and +0.051 ns (fast) at the finishing
+       stage.
+   * - signoff-spectrometer
+     - 1
+     - **SIGNOFF FAIL**, 28 checks passed (lock, frozen, rebuilt and faults not
+       applicable). electrical failed on the two pins of run 22
+       (place5543/A 2.589 ns and _11520_/Y 2.584 ns against 2.507 at
+       slow_1p08V_125C, both modes), and record on excepted endpoints (5,898
+       against run 21's 5,978 in runs/signoff.csv, which run 24's ``--record``
+       has since renewed). Setup +0.144 ns, hold +0.065 ns, 150.82 mW, gatesim
+       24 of 24; the mutants check passed with mutant 98 among its survivors,
+       since this commit holds the old bench. 49 minutes.
+   * - flat-timing
+     - 0
+     - FLAT TIMING PASS: setup +0.050 ns (slow, func), hold +0.091 ns (slow)
+       and +0.015 ns (fast), as in run 24
+   * - scan-shift
+     - 0
+     - 8 of 8 engine chains and 38 of 38 top chains (101 s)
+   * - fourstate
+     - 0
+     - FOURSTATE PASS
+   * - targets
+     - 0
+     - TARGETS PASS, 19 rows; hold buffers 1.84% (engine) and 4.39% (top),
+       static drop 0.191% (VDD) and 0.197% (VSS) in all
+   * - check-cells
+     - 0
+     - 41 files hold only approved cells
+
+So ``make`` now takes the top from a clean checkout to its sign-off, and the
+top's layout repeats exactly at four threads. The misses are run 22's two pins of
+u_reg_file.read_word[12] over the slew limit, which run 24 takes out, and the
+record of the top's figures, which run 24 renewed.
+
+Run 24: a fifth last-repair round for slew, on run 22's layout
+--------------------------------------------------------------
+
+Commit bab2d10 lets the closure settings name a slew round
+(``touch_slew_rounds``). It grows drivers as the other rounds do, and then puts
+a buffer (``touch_driver_buffer``, sg13g2_buf_8) at the standard-cell driver of
+each net on the list to buffer whose extracted slew is over the slow corner's
+limit less ``touch_driver_buffer_margin`` (10%), so that the weak driver sees
+only a short stub. It repairs neither setup nor hold. The top runs it as round
+5, after the hold-only rounds, and its finishing stage reads 6_touch5.odb. The
+engine names no slew round.
+
+The round ran in run 22's build folder with ``make ... gds-spectrometer``,
+with ``-o`` on every file up to the fourth round, whose content the commit does
+not change. It upsized three drivers, put one sg13g2_buf_8 at _11520_ on
+u_reg_file.read_word[12], left 22 nets on the list below the margin, and routed
+12 nets again with no violation and no antenna net left (2.5 minutes). The
+finishing stage read setup +0.050 ns (slow) and hold +0.108 ns (slow) and
++0.051 ns (fast), as after the fourth round, with 18,861 of 429,514 um2 of hold
+buffers (4.39%).
+
+The sign-off ran at commit 4c4697a, which also holds the testbench's new core
+reset in a saturating flush (runs/bench_mutants.rst), with ``-j 8 --record``:
+**SIGNOFF PASS**, 30 checks passed (frozen, rebuilt, faults and record not
+applicable), 30 minutes. Its summary, from its output:
+
+::
+
+       PASS  lock         2 of 2 items passed, 0 s
+       PASS  design       14 of 14 items passed, 2 s
+       PASS  size         2 of 2 items passed, 3 s
+       PASS  structure    6 of 6 items passed, 23 s
+       PASS  equiv        6 of 6 items passed, 41 s
+       PASS  antenna      1 of 1 items passed, 183 s
+       PASS  placement    3 of 3 items passed, 224 s
+       PASS  crossings    10 of 10 items passed, 227 s
+       PASS  grid         7 of 7 items passed, 229 s
+       PASS  bench        17 of 17 items passed, 240 s
+       PASS  macros       7 of 7 items passed, 261 s
+       PASS  parasitics   3 of 3 items passed, 262 s
+       PASS  electrical   19 of 19 items passed, 263 s
+       PASS  slack        39 of 39 items passed, 267 s
+       PASS  corners      12 of 12 items passed, 270 s
+       PASS  coverage     3 of 3 items passed, 315 s
+       PASS  routing      6 of 6 items passed, 512 s
+       PASS  constrained  19 of 19 items passed, 522 s
+       PASS  clocks       22 of 22 items passed, 522 s
+       PASS  exceptions   3 of 3 items passed, 523 s
+       PASS  sdc          22 of 22 items passed, 524 s
+       PASS  power        5 of 5 items passed, 1253 s
+       PASS  gatesim      24 of 24 items passed, 1272 s
+       PASS  ir           2 of 2 items passed, 1446 s
+       PASS  lvs          10 of 10 items passed, 1564 s
+       PASS  drc          3 of 3 items passed, 1623 s
+       PASS  rtl          6 of 6 items passed, 1628 s
+       PASS  mutants      2 of 2 items passed, 1803 s
+       PASS  levels       1 of 1 items passed, 0 s
+       PASS  goals        1 of 1 items passed, 0 s
+       SIGNOFF PASS spectrometer: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Worst paths, from the run's items: setup at slow_1p08V_125C in func, +0.144 ns,
+u_reg_file.access to u_reg_file.sticky[1]; recovery +2.263 ns,
+u_reset_core.stage2 to u_predictor.jump_high[21]/RESET_B; hold at
+fast_1p32V_m40C, +0.065 ns, the first to the second stage of
+u_sample_fifo.gen_write_pointer_sync[2]; hold at slow_1p08V_125C, +0.157 ns,
+u_predictor.phase_frac[15] to u_broadcast.phase_frac[15]; output hold +0.196
+ns (fast), reg_ack. Worst data slew 2.069 ns against 2.507 (place5522/A, slow);
+clock pin slew at most 122.02 ps at the typical corner (150); port registers
+within 0.344 ns of the mean clock arrival (slow, clk_core, limit 0.5). Power
+150.82 mW in the workload run. Static drop 0.0958% (VDD) and 0.0974% (VSS).
+429,514 um2 of cell area, 3.543 m of wire, 21,924 timed endpoints. The figures
+went to runs/signoff.csv. The mutants check caught mutant 98 in this run;
+survivors 17, 26 and 101 stand as before.
+
+The top's levels and lvs checks read run 20's engine sign-off report, on the
+same engine files (run 23's engine, made again from a clean checkout, has the
+same database, abstract and timing views byte for byte). The project's scripts
+on run 24's files, with the engine's final files as views:
+
+- flat timing: FLAT TIMING PASS. Setup +0.050 ns (slow, func), +1.197 ns (slow,
+  shift), +3.927 ns (fast, func); hold +0.091 ns (slow) and +0.015 ns (fast);
+  across the engines' edges setup +1.611 ns and hold +0.173 ns (slow), +0.015
+  ns (fast).
+- scan shift: SCAN SHIFT PASS, 8 of 8 engine chains and 38 of 38 top chains
+  (107 s).
+- four-state: FOURSTATE PASS.
+- targets: TARGETS PASS, 19 rows: engine utilization 52.37%, channels 40.00
+  um, hold buffers 1.84% (engine, 1,922 cells) and 4.39% (top, 2,592 cells),
+  phase latency 4 cycles at every engine, static drop 0.0955% and 0.0998%
+  (engine), 0.0958% and 0.0974% (top), 0.191% and 0.197% in all.
+- approved cells: 45 files hold only approved cells (the build folder also
+  holds run 22's final files).
+
+The engine's sign-off ran whole again on the new testbench, on run 23's engine
+files at commit 4c4697a with its own output folder (``signoff run
+signoff/engine.toml -j 4 --out build/signoff_engine_full``): **SIGNOFF PASS**,
+30 checks passed (frozen, rebuilt, levels and faults not applicable; lock
+passed), setup +0.735 ns, hold +0.068 ns, 33.489 mW, bench 15 of 15, gatesim
+24 of 24, 49 minutes. An earlier gatesim-only run of the engine had stopped on
+a missing synthesized netlist in the build folder (12 of 13 items passed, the
+error on files.synth); the netlist was then copied in from run 20's folder.

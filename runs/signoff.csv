@@ -14,16 +14,16 @@ engine,synth_cells,29667
 engine,timed_endpoints,27929
 engine,wire_length_um,2.07315e+06
 spectrometer,bench_channel_msps,11.0006
-spectrometer,cell_area_um2,433188
+spectrometer,cell_area_um2,429514
 spectrometer,core_area_um2,1.76376e+07
 spectrometer,die_area_um2,1.77147e+07
-spectrometer,excepted_endpoints,5978
+spectrometer,excepted_endpoints,5898
 spectrometer,exceptions,15
-spectrometer,hold_slack_ns,0.053312
+spectrometer,hold_slack_ns,0.064527
 spectrometer,max_delays_ns,26.363
 spectrometer,period_ns,11.363
 spectrometer,power_mw,150.82
-spectrometer,setup_slack_ns,0.269509
+spectrometer,setup_slack_ns,0.144098
 spectrometer,synth_cells,11985
-spectrometer,timed_endpoints,21964
-spectrometer,wire_length_um,3.55435e+06
+spectrometer,timed_endpoints,21924
+spectrometer,wire_length_um,3.54289e+06
