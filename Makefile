@@ -13,6 +13,7 @@ help:
 	@echo "make cases        regenerate tests/cases from the reference model"
 	@echo "make place-engine engine through placement; place-spectrometer for the top"
 	@echo "make signoff      both levels to GDS and the sign-off runs"
+	@echo "make antenna-strict  the strict antenna reading on both levels' GDS (not part of make signoff)"
 
 include model/model.mk
 include tb/bench.mk
@@ -23,13 +24,14 @@ include flow/flat.mk
 include flow/targets.mk
 include flow/scan_shift.mk
 include tb/fourstate.mk
+include flow/antenna.mk
 
 # Sign-off function group on the RTL, mutants and coverage included
 ci-function:
 	$(SIGNOFF) run signoff/spectrometer.toml --only lock,design,bench,coverage,mutants -j 8
 
 # Both levels through placement with the project's own checks
-ci-flow: check-cells-selftest check-flow-selftest check-floorplan-broken
+ci-flow: check-cells-selftest check-flow-selftest check-floorplan-broken antenna-strict-selftest
 	$(MAKE) check-flow-engine check-floorplan-engine check-flow-spectrometer check-floorplan-spectrometer
 	$(MAKE) check-cells
 

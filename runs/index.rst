@@ -331,6 +331,17 @@ DRC counts are the detailed router's own.
      - 0
      - 429,514
      - :doc:`release_run`
+   * - 26
+     - the commit that adds it
+     - both
+     - strict antenna reading (make antenna-strict) on run 20's engine GDS and run 24's top GDS: PASS, worst ratio 213.6 against 200, within the tolerance of 220
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`strict_antenna`
 
-Sign-off: :doc:`engine_signoff` (run 8), :doc:`engine_rerun` (run 12), :doc:`last_repair` (run 15, engine) and :doc:`top_signoff` (runs 14 and 15), :doc:`release_run` (runs 16 to 24). Other records: :doc:`sizing` (lag units and cell counts) and :doc:`bench_mutants`
+Sign-off: :doc:`engine_signoff` (run 8), :doc:`engine_rerun` (run 12), :doc:`last_repair` (run 15, engine) and :doc:`top_signoff` (runs 14 and 15), :doc:`release_run` (runs 16 to 24), :doc:`strict_antenna` (run 26). Other records: :doc:`sizing` (lag units and cell counts) and :doc:`bench_mutants`
 (the testbench, coverage and mutants).

@@ -78,6 +78,11 @@ net had gone round engine 0 in the tree stage's global route and cost the top it
 stages found one such net, and the top went from a clean checkout through every stage to its sign-off. Its layout
 repeats exactly: run 22 and run 23 gave the same databases byte for byte.
 
+A strict reading of the kit's antenna deck, which the sign-off does not make, passes on both levels' GDS
+(`make antenna-strict`, run 26, [runs/strict_antenna.rst](runs/strict_antenna.rst)): the worst ratio is 213.6 against
+the kit's limit of 200, within the 220 that the sign-off tool's notes on closing allow under that reading. It is not
+part of `make signoff`; its self-test is part of `make ci`.
+
 Open (each stands in signoff/pending with its figure):
 - `make signoff` has not run whole on the commit that holds the fifth round. Run 23 (commit b73d828) failed the top's
   electrical check on two pins of u_reg_file.read_word[12] (2.589 and 2.584 ns against 2.507 at the slow corner),
@@ -101,6 +106,10 @@ Noticed and not fixed:
 - The first last-repair round at the top reports one signal net detoured after its incremental route (net10002, 4,651
   um of route for 1,409 um of pins in runs 22 and 23); the later rounds leave it, and timing met on it.
 - The flow's own report counts place7102's antenna diodes as fanout (24 against 8); the sign-off counts 7 loads.
+- Under the strict antenna reading, two gates are over the kit's limit of 200 and within the tolerance: an input
+  of the sample store's SRAM under its A_DIN[29] pin in every engine (213.6; its net reaches its driver only through
+  Metal5) and the input of place7752 at the top (200.4). A diode at the SRAM pin would mend the first at the cost
+  of a new engine layout.
 - The fifth round's buffer at a driver serves nets whose driver has no larger size; the rounds before it still buffer
   such nets on placement estimates, which is where read_word[12] was missed.
 
@@ -115,8 +124,8 @@ pytest, and the IHP SG13G2 kit with its SRAMs.
     make ci
 
 This runs the model's tests, the sign-off tool's function checks (lock, design, bench, coverage, mutants), both
-levels through placement with the floorplan, scan, flow-log and approved-cell checks and their failure tests, and the
-tool's early run on both placed databases.
+levels through placement with the floorplan, scan, flow-log and approved-cell checks and their failure tests, the
+strict antenna check's self-test, and the tool's early run on both placed databases.
 
 ## Sign-off
 
@@ -137,7 +146,7 @@ its electrical check, which the fifth last-repair round of the next commit mends
 | tb/ | the self-checking top-level testbench and the four-state reset simulation |
 | model/ | the reference model and the generator of tests/cases/ |
 | flow/ | synthesis settings, constraints and the floorplan, scan, power-grid, placement, clock-tree, routing and finishing stages |
-| scripts/ | the approved-cell script and the project's own checks: flat timing, scan shift, targets |
+| scripts/ | the approved-cell script and the project's own checks: flat timing, scan shift, targets, strict antenna |
 | signoff/ | sign-off configurations and the specification's locked limits |
 | doc/ | specification, interface, design review and integration notes |
 | runs/ | the table of runs and their records |
