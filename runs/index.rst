@@ -331,8 +331,19 @@ DRC counts are the detailed router's own.
      - 0
      - 429,514
      - :doc:`release_run`
+   * - 25
+     - c31e64d
+     - both
+     - make signoff from a clean checkout: every step passes; engine SIGNOFF PASS, top SIGNOFF PASS; layouts equal runs 23 and 24
+     - engine +1.710 (stage), +0.735 (sign-off); top +0.050 (stage), +0.144 (sign-off)
+     - 0
+     - engine +0.042 (fast) at the stage; top +0.051 (fast) at the stage, +0.065 (fast) in the sign-off run
+     - 0
+     - 0
+     - 757,810 (engine), 429,514 (top)
+     - :doc:`release_run`
    * - 26
-     - the commit that adds it
+     - 0209c52
      - both
      - strict antenna reading (make antenna-strict) on run 20's engine GDS and run 24's top GDS: PASS, worst ratio 213.6 against 200, within the tolerance of 220
      - n/a
@@ -343,5 +354,5 @@ DRC counts are the detailed router's own.
      - n/a
      - :doc:`strict_antenna`
 
-Sign-off: :doc:`engine_signoff` (run 8), :doc:`engine_rerun` (run 12), :doc:`last_repair` (run 15, engine) and :doc:`top_signoff` (runs 14 and 15), :doc:`release_run` (runs 16 to 24), :doc:`strict_antenna` (run 26). Other records: :doc:`sizing` (lag units and cell counts) and :doc:`bench_mutants`
+Sign-off: :doc:`engine_signoff` (run 8), :doc:`engine_rerun` (run 12), :doc:`last_repair` (run 15, engine) and :doc:`top_signoff` (runs 14 and 15), :doc:`release_run` (runs 16 to 25), :doc:`strict_antenna` (run 26). Other records: :doc:`sizing` (lag units and cell counts) and :doc:`bench_mutants`
 (the testbench, coverage and mutants).

@@ -1,5 +1,5 @@
-Release runs from a clean checkout (runs 16, 20 and 23) and the top's sign-off runs (17, 21, 22 and 24)
-=======================================================================================================
+Release runs from a clean checkout (runs 16, 20, 23 and 25) and the top's sign-off runs (17, 21, 22 and 24)
+===========================================================================================================
 
 Run 16: ``make signoff`` from a clean checkout
 ----------------------------------------------
@@ -807,3 +807,118 @@ passed), setup +0.735 ns, hold +0.068 ns, 33.489 mW, bench 15 of 15, gatesim
 24 of 24, 49 minutes. An earlier gatesim-only run of the engine had stopped on
 a missing synthesized netlist in the build folder (12 of 13 items passed, the
 error on files.synth); the netlist was then copied in from run 20's folder.
+
+Run 25: ``make signoff`` from a clean checkout at commit c31e64d
+----------------------------------------------------------------
+
+A clean clone of main at c31e64d, which holds the fifth last-repair round and the
+new testbench, with an empty build folder inside it. ``make signoff`` ran from
+18:32 to 22:23 (3 hours 51 minutes), at four threads a stage and ``-j 4`` for the
+sign-off runs; for about 45 minutes of it, two single-thread KLayout runs (run
+26) and a CI run shared the machine. Step results, from
+build/signoff_steps/status:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Exit status
+     - What it gave
+   * - engine layout and views
+     - 0
+     - 18:32 to 20:06. The engine's final database, DEF, netlist, abstract and
+       three timing views equal run 23's (and run 20's) byte for byte; its GDS
+       and SPEF differ from run 23's only in their dates. Finishing stage setup
+       +1.710 ns, hold +0.091 ns (slow) and +0.042 ns (fast), hold buffers
+       13,949 of 757,810 um2 (1.84%).
+   * - signoff-engine
+     - 0
+     - **SIGNOFF PASS**, 29 checks passed (lock, frozen, rebuilt, levels and
+       faults not applicable; lock because the clone has no copy of the
+       specification's lock folder beside it): setup +0.735 ns, hold +0.068
+       ns, 33.489 mW, 27,929 timed endpoints, 55 minutes
+   * - layout-spectrometer
+     - 0
+     - 20:06 to 21:30. The placement differs from run 23's in the mirroring of
+       two cells in their rows (place7233 and
+       u_sample_fifo.gen_entry[8].entry_word[4], S against FS in the DEF); the
+       tree stage's database and every later one that was compared (global
+       route, repair stage, each last-repair round) equal run 23's byte for
+       byte, and the fifth round's and the final database, DEF and netlist
+       equal run 24's; the GDS differs from run 24's only in its dates. Finishing stage setup +0.050 ns (slow), hold +0.108 ns (slow) and
+       +0.051 ns (fast).
+   * - signoff-spectrometer
+     - 0
+     - **SIGNOFF PASS**, 30 checks passed (lock, frozen, rebuilt and faults not
+       applicable), record passed against run 24's figures: setup +0.144 ns,
+       hold +0.065 ns, 150.82 mW, 21,924 timed endpoints, 5,898 excepted
+       endpoints; gatesim 24 of 24; mutants passed with survivors 17, 26 and
+       101. 43 minutes.
+   * - flat-timing
+     - 0
+     - FLAT TIMING PASS: setup +0.050 ns (slow, func), +1.197 ns (slow, shift),
+       +3.927 ns (fast, func); hold +0.091 ns (slow) and +0.015 ns (fast);
+       across the engines' edges setup +1.611 ns and hold +0.173 ns (slow)
+   * - scan-shift
+     - 0
+     - 8 of 8 engine chains and 38 of 38 top chains (102 s)
+   * - fourstate
+     - 0
+     - FOURSTATE PASS (46 s)
+   * - targets
+     - 0
+     - TARGETS PASS, 19 rows: engine utilization 52.37%, channels 40.00 um,
+       hold buffers 1.84% (engine) and 4.39% (top), phase latency 4 cycles at
+       every engine, static drop 0.0955% and 0.0998% (engine), 0.0958% and
+       0.0974% (top), 0.191% and 0.197% in all
+   * - check-cells
+     - 0
+     - 43 files hold only approved cells
+
+The top's sign-off summary, from its output (the last column is the time from
+the run's start):
+
+::
+
+       N/A   rebuilt      no [[rebuilt]] view is listed
+       N/A   frozen       the configuration freezes nothing
+       N/A   lock         there is no ../shared/lock, so nothing was compared
+       PASS  design       14 of 14 items passed, 2 s
+       PASS  size         2 of 2 items passed, 2 s
+       PASS  structure    6 of 6 items passed, 21 s
+       PASS  equiv        6 of 6 items passed, 219 s
+       PASS  antenna      1 of 1 items passed, 382 s
+       PASS  grid         7 of 7 items passed, 392 s
+       PASS  placement    3 of 3 items passed, 489 s
+       PASS  crossings    10 of 10 items passed, 888 s
+       PASS  bench        17 of 17 items passed, 938 s
+       PASS  parasitics   3 of 3 items passed, 939 s
+       PASS  macros       7 of 7 items passed, 1130 s
+       PASS  electrical   19 of 19 items passed, 1134 s
+       PASS  slack        39 of 39 items passed, 1136 s
+       PASS  corners      12 of 12 items passed, 1139 s
+       PASS  power        5 of 5 items passed, 1139 s
+       PASS  routing      6 of 6 items passed, 1148 s
+       PASS  clocks       22 of 22 items passed, 1206 s
+       PASS  constrained  19 of 19 items passed, 1206 s
+       PASS  exceptions   3 of 3 items passed, 1206 s
+       PASS  sdc          22 of 22 items passed, 1206 s
+       PASS  lvs          10 of 10 items passed, 1443 s
+       PASS  coverage     3 of 3 items passed, 1444 s
+       PASS  drc          3 of 3 items passed, 1741 s
+       PASS  ir           2 of 2 items passed, 1897 s
+       PASS  gatesim      24 of 24 items passed, 2120 s
+       PASS  rtl          6 of 6 items passed, 2155 s
+       PASS  mutants      2 of 2 items passed, 2565 s
+       PASS  levels       1 of 1 items passed, 0 s
+       PASS  goals        1 of 1 items passed, 0 s
+       N/A   faults       no [[fault]] is listed for this run
+       PASS  record       16 of 16 items passed, 0 s
+       SIGNOFF PASS spectrometer: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+So ``make signoff`` takes both levels from a clean checkout of c31e64d through
+every stage, both sign-off runs and the project's scripts, and every step passes.
+Both layouts repeat the earlier runs' exactly at four threads, so the worst
+paths of run 24 above stand for this run. The lock check, not applicable in a
+clone without the lock folder beside it, passed on the same engine files at
+commit 4c4697a and on the same top files in run 24.

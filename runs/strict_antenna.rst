@@ -33,9 +33,10 @@ expected result when it was run at this commit.
 Run 26: run 24's GDS files
 --------------------------
 
-``make antenna-strict`` at the commit that adds the check, on the engine GDS of
-run 20 (the same, apart from its dates, as runs 23 and 25 rebuilt) and the top
-GDS of run 24. Engine 9 minutes, top 22 minutes, one thread each, side by side.
+``make antenna-strict`` at commit 0209c52, which adds the check, on the engine
+GDS of run 20 and the top GDS of run 24. Runs 23 and 25 rebuilt the same engine
+GDS, and run 25 the same top GDS, apart from their dates, so the result stands
+for run 25's files. Engine 9 minutes, top 22 minutes, one thread each, side by side.
 
 ::
 

@@ -11,40 +11,43 @@ ping-pong sets of SRAM. A dump port streams each finished sub-integration to the
 ![Routed top, streamed from its GDS: the west end, four engines with their accumulator SRAMs, the south and north bands](doc/images/spectrometer_layout.png)
 
 Both levels are routed, repaired on extracted parasitics, given a last repair stage in rounds
-(flow/stages/6_touch.tcl) and streamed to GDS. **Both levels sign off: SIGNOFF PASS.** Run 23 ran `make signoff`
-whole from a clean checkout at commit b73d828 and took both levels to GDS and sign-off. The engine passed there. The
-top failed one check, electrical, on two pins of one net over the slew limit by 0.08 ns. Commit bab2d10 adds a fifth
-last-repair round for slew, which ran on run 22's layout, the same as run 23's, and the top's sign-off then passed
-all 30 checks (run 24). `make signoff` has not yet run whole on that commit ([runs/release_run.rst](runs/release_run.rst)).
-Layout and sign-off figures come from run 24 (top, at commit 4c4697a) and run 23 (engine, at b73d828). The function
-figures come from the sign-off tool's function checks in run 24, on the testbench whose saturation run gained a core
-reset in a saturating flush ([runs/bench_mutants.rst](runs/bench_mutants.rst)).
+(flow/stages/6_touch.tcl) and streamed to GDS. **Both levels sign off: SIGNOFF PASS.** Run 25 ran `make signoff`
+whole from a clean checkout at commit c31e64d, in 3 hours 51 minutes: both levels went to GDS, both sign-off runs
+passed (engine 29 checks, top 30) and so did every one of the project's scripts
+([runs/release_run.rst](runs/release_run.rst)). Both layouts repeat the earlier runs' exactly: the engine's files equal
+runs 20 and 23's, and the top's final files equal run 24's, apart from the dates in the GDS and SPEF (the top's
+placement differed from run 23's in the mirroring of two cells; every database from the tree stage on was the same).
+Layout, sign-off and script figures come from run 25 (commit c31e64d); the worst paths quoted in runs/release_run.rst
+come from run 24, on the same top files. The function figures come from the sign-off tool's function checks in run
+25, on the testbench whose saturation run gained a core reset in a saturating flush
+([runs/bench_mutants.rst](runs/bench_mutants.rst)).
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 88 MHz (11.363 ns) | engine setup +0.735 ns (slow) in its sign-off run; top +0.144 ns (worst setup or recovery, slow) in its sign-off run, +0.050 ns on the flow's own extraction | runs 23 and 24 |
-| engine setup and hold | 0 ns | setup +0.735 ns, hold +0.068 ns, every corner and mode | engine sign-off, run 23 |
-| engine power | | 33.49 mW in the workload run | engine sign-off, run 23 |
+| core clock | 88 MHz (11.363 ns) | engine setup +0.735 ns (slow) in its sign-off run; top +0.144 ns (worst setup or recovery, slow) in its sign-off run, +0.050 ns on the flow's own extraction | run 25 |
+| engine setup and hold | 0 ns | setup +0.735 ns, hold +0.068 ns, every corner and mode | engine sign-off, run 25 |
+| engine power | | 33.49 mW in the workload run | engine sign-off, run 25 |
 | channel rate | 11.0 Msps | 11.001 Msps (`bench_channel_msps`) | signoff bench, workload run |
-| testbench | twelve runs, under 40 s | twelve pass in 43.1 and 49.9 s of CPU on a shared machine (25.0 and 29.3 s before the saturation run's core reset), over the aim, which the check notes | signoff bench |
+| testbench | twelve runs, under 40 s | twelve pass in 38.8 s (top run) and 36.5 s (engine run) of simulation CPU, with no note from the check; run 24 read 43.1 and 49.9 s on a more loaded machine (25.0 and 29.3 s before the saturation run's core reset) | signoff bench, run 25 |
 | coverage | 90% lines and branches | 99.2% lines, 98.6% branches, checked in CI | signoff coverage |
 | mutants | 85% of 30, 70% of 20 in control | 93.3%, 95.0% (three survivors, runs/bench_mutants.rst) | signoff mutants |
 | engine cells | 17,000 estimate, 34,000 ceiling | 29,672 synthesized (28,119 without buffers and ties), 39,100 placed with 7,769 tie cells | runs/sizing.rst |
-| engine utilization | 52% | 52.37% (701,868 of 1,340,086 um2) | targets script, run 24 |
-| channels between engines | at most 40 um | 40.00 um | targets script, run 24 |
-| engine outline | follows from 52% | 1870.56 x 1833.30 um, die 3.4293 mm2 | targets script, run 24 |
+| engine utilization | 52% | 52.37% (701,868 of 1,340,086 um2) | targets script, run 25 |
+| channels between engines | at most 40 um | 40.00 um | targets script, run 25 |
+| engine outline | follows from 52% | 1870.56 x 1833.30 um, die 3.4293 mm2 | targets script, run 25 |
 | top outline | 4:1 strip | 8309.28 x 2131.92 um, 3.90:1, die 17.71 mm2 | run 10 floorplan |
-| top setup and hold | 0 ns | setup +0.144 ns (slow), hold +0.065 ns (fast), in both modes | top sign-off run (run 24) |
-| top power | | 150.82 mW in the workload run, each engine counted with its own 33.49 mW | top sign-off run (run 24) |
-| hold buffers | under 10% of cell area | engine 1.84% (13,949 of 757,810 um2), top 4.39% (18,861 of 429,514 um2) | targets script, run 24 |
-| approved cells | no removed cell | none in both levels' synthesized and final netlists and databases (6 files in the targets script, 45 in check-cells) | targets script, check-cells, run 24 |
-| phase latency | 4 cycles, equal | 4 cycles at every engine on the final netlists | targets script, run 24 |
-| scan shift | every chain | engine 8 of 8, top 38 of 38 chains on the final netlists | scan shift script, run 24 |
-| static IR drop | 2.0% engine, 1.0% top | engine 0.0955% (VDD) and 0.0998% (VSS), top 0.0958% and 0.0974%, 0.191% and 0.197% in all | targets script from both sign-off runs (runs 23 and 24) |
-| sign-off | SIGNOFF PASS at both levels | engine SIGNOFF PASS (29 checks in run 23, where lock had no lock folder to compare; 30 checks at commit 4c4697a on the same engine files, lock included); top SIGNOFF PASS (30 checks, run 24; in run 23 electrical failed on two pins) | runs 23 and 24 |
-| flat timing | both levels in one session | setup +0.050 ns, hold +0.091 ns (slow) and +0.015 ns (fast), every corner and mode | flat timing script, run 24 |
+| top setup and hold | 0 ns | setup +0.144 ns (slow), hold +0.065 ns (fast), in both modes | top sign-off run, run 25 |
+| top power | | 150.82 mW in the workload run, each engine counted with its own 33.49 mW | top sign-off run, run 25 |
+| hold buffers | under 10% of cell area | engine 1.84% (13,949 of 757,810 um2), top 4.39% (18,861 of 429,514 um2) | targets script, run 25 |
+| approved cells | no removed cell | none in both levels' synthesized and final netlists and databases (6 files in the targets script, 43 in check-cells) | targets script, check-cells, run 25 |
+| phase latency | 4 cycles, equal | 4 cycles at every engine on the final netlists | targets script, run 25 |
+| scan shift | every chain | engine 8 of 8, top 38 of 38 chains on the final netlists | scan shift script, run 25 |
+| static IR drop | 2.0% engine, 1.0% top | engine 0.0955% (VDD) and 0.0998% (VSS), top 0.0958% and 0.0974%, 0.191% and 0.197% in all | targets script from both sign-off runs, run 25 |
+| sign-off | SIGNOFF PASS at both levels | engine SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 30 checks (in a clone, lock has no lock folder to compare; it passed on the same files at commit 4c4697a and in run 24) | make signoff, run 25 |
+| flat timing | both levels in one session | setup +0.050 ns, hold +0.091 ns (slow) and +0.015 ns (fast), every corner and mode | flat timing script, run 25 |
+| antenna, strict reading | not measured by the sign-off | worst ratio 213.6 against the kit's 200, within 220 | make antenna-strict, run 26 |
 
 ## What is closed and what is open
 
@@ -65,12 +68,12 @@ project's own scripts (flat timing, scan shift, four-state simulation, targets, 
 its planted fault. The flat timing script now counts the top's port delays from the top's own registers, as the
 top's timing does; it had read hold misses from the engines' earlier mean arrival.
 
-**Both levels sign off.** The engine: SIGNOFF PASS in `make signoff` from a clean checkout (run 23, on the engine
-that it rebuilt, the same to the byte as run 20's), and whole again on those files at commit 4c4697a with the new testbench, all 30 checks. The top: SIGNOFF PASS in run 24, all 30 checks (drc
-with the kit's deck without its extra rules, as a release run of over 10,000 cells takes it), on run 23's layout with
-a fifth last-repair round for slew. Its gate simulation passes 24 of 24 runs on the new testbench, and so does the
-engine's. On run 24's files flat timing, scan shift (38 of 38 top chains, 8 of 8 engine chains), the four-state run,
-the approved-cell check (45 files) and the targets script (19 rows) pass.
+**Both levels sign off, from a clean checkout.** `make signoff` at commit c31e64d (run 25) rebuilt both levels and
+signed both off: the engine with 29 checks passed, the top with 30 (drc with the kit's deck without its extra
+rules, as a release run of over 10,000 cells takes it; lock not applicable in a clone, and passed on the same files
+at commit 4c4697a and in run 24). Both gate simulations pass 24 of 24 runs. Flat timing, scan shift (38 of 38 top
+chains, 8 of 8 engine chains), the four-state run, the approved-cell check (43 files) and the targets script (19 rows)
+pass in the same run.
 
 The top's clock-tree and global-route stages now route a detoured clock net anew before they time it
 (flow/stages/clock_detours.tcl), as the repair stage after routing already did. In run 20 one register-file tree
@@ -84,11 +87,6 @@ the kit's limit of 200, within the 220 that the sign-off tool's notes on closing
 part of `make signoff`; its self-test is part of `make ci`.
 
 Open (each stands in signoff/pending with its figure):
-- `make signoff` has not run whole on the commit that holds the fifth round. Run 23 (commit b73d828) failed the top's
-  electrical check on two pins of u_reg_file.read_word[12] (2.589 and 2.584 ns against 2.507 at the slow corner),
-  a sg13g2_nand3_1 on 515 um of wire that every round had left to the resizer's buffering on placement estimates.
-  The fifth round puts a buffer at that driver. It ran on run 22's layout, which equals run 23's, with `make` and
-  `-o` on the unchanged stage outputs (run 24).
 - Engine: the cell count is far over the 17,000 estimate at every lag-unit count, and it keeps 4 lag units against
   the plan's rule (runs/sizing.rst).
 
@@ -135,8 +133,9 @@ This builds both levels from a clean checkout to GDS (the engine first, then its
 corner a session), runs `signoff run` on the engine beside the top's layout, then on the top, then the project's own
 scripts: `flat-timing`, `scan-shift`, `fourstate`, `targets` and `check-cells`, each of which has a `-selftest`
 target that must see it fail on a planted fault. The step results land in build/signoff_steps/. It ran whole from a
-clean checkout at commit b73d828 (run 23, 3 hours 40 minutes): every step ran, the engine signed off and the top failed only
-its electrical check, which the fifth last-repair round of the next commit mends (run 24, not yet a whole run).
+clean checkout at commit c31e64d (run 25, 3 hours 51 minutes at four threads a stage) and every step passed. The strict
+antenna check (`make antenna-strict`, about 22 minutes on the top's GDS) is not part of it, and runs on the GDS files
+that `make signoff` leaves.
 
 ## Layout of the repository
 
