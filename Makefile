@@ -70,12 +70,12 @@ signoff:
 	@for step in signoff-engine signoff-spectrometer; do tail -1 $(SIGNOFF_LOG)/$$step.log; done
 	@! grep -qv '^0 ' $(SIGNOFF_LOG)/status
 
-# Short runs at 2 and 3 lag units, whose results must not depend on the unit count
+# Short runs at 3 and 4 lag units, whose results must not depend on the unit count
 LAG_UNIT_RUNS = +test=registers +test=fastlink +test=flush +test=overrun
 LAG_UNIT_FLAGS = $(filter-out --Mdir $(BENCH_FOLDER)/obj,$(BENCH_FLAGS))
 
 lag-units: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES)
-	for units in 2 3; do \
+	for units in 3 4; do \
 	  folder=build/lag$$units; \
 	  mkdir -p $$folder; \
 	  echo "building the testbench with $$units lag units in $$folder"; \

@@ -5,7 +5,7 @@ package cs_pkg;
 `ifdef CS_LAG_UNITS
   localparam int LAG_UNITS = `CS_LAG_UNITS;
 `else
-  localparam int LAG_UNITS = 4;
+  localparam int LAG_UNITS = 2;
 `endif
 
   // Cycles per sample slot and lag positions per slot

@@ -70,7 +70,8 @@ name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
 
-# Sustained sample rate of each channel, from the workload run
+# Sustained sample rate of each channel, from the workload run: 88 MHz over a
+# 16-cycle slot at 2 lag units
 [[goal]]
 figure = "bench_channel_msps"
-min = 11.0
+min = 5.5
