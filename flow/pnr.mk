@@ -47,7 +47,7 @@ $(ENGINE_PNR)/2_scan.odb: $(ENGINE_PNR)/1_floorplan.odb $(ENGINE_SDC) $(DONT_USE
 $(ENGINE_PNR)/3_pdn.odb: $(ENGINE_PNR)/2_scan.odb flow/stages/3_pdn_engine.tcl flow/stages/sram_edges.tcl
 	$(engine_run) -log $(@D)/3_pdn.log flow/stages/3_pdn_engine.tcl
 
-$(ENGINE_PNR)/4_place.odb: $(ENGINE_PNR)/3_pdn.odb flow/stages/4_place.tcl flow/stages/scan_chains.tcl
+$(ENGINE_PNR)/4_place.odb: $(ENGINE_PNR)/3_pdn.odb flow/stages/4_place.tcl flow/stages/scan_chains.tcl flow/stages/ties.tcl
 	$(engine_run) -log $(@D)/4_place.log flow/stages/4_place.tcl
 
 # One session a corner, the abstract with the typical one. The early views come from the placed
@@ -74,7 +74,7 @@ $(SPECTROMETER_PNR)/2_scan.odb: $(SPECTROMETER_PNR)/1_floorplan.odb $(SPECTROMET
 $(SPECTROMETER_PNR)/3_pdn.odb: $(SPECTROMETER_PNR)/2_scan.odb flow/stages/3_pdn_spectrometer.tcl
 	$(spectrometer_run) -log $(@D)/3_pdn.log flow/stages/3_pdn_spectrometer.tcl
 
-$(SPECTROMETER_PNR)/4_place.odb: $(SPECTROMETER_PNR)/3_pdn.odb flow/stages/4_place.tcl flow/stages/scan_chains.tcl
+$(SPECTROMETER_PNR)/4_place.odb: $(SPECTROMETER_PNR)/3_pdn.odb flow/stages/4_place.tcl flow/stages/scan_chains.tcl flow/stages/ties.tcl
 	$(spectrometer_run) -log $(@D)/4_place.log flow/stages/4_place.tcl
 
 # Floorplan and scan targets on the placed design

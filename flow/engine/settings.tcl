@@ -2,14 +2,17 @@
 
 # Floorplan
 set target_utilization 0.52
-# Placed area over the synthesized area with scan flops, measured at placement
-set placement_growth 1.07
+# Placed area over the synthesized area with scan flops, measured at the first placement with shared
+# tie cells (601,290 over 597,509 um2 at 2 lag units)
+set placement_growth 1.006
 set spine_min 160.0
-# The top strip of four engines, whose 4:1 aspect sets the engine's width against its height
+# The top strip of four engines, whose 4:1 aspect sets the engine's width against its height.
+# The west end, bands and channels are the top's own (its settings give the reasons).
 set strip_aspect 4.0
-set strip_west 450.0
+set strip_west 700.0
 set strip_channel 40.0
-set strip_band 90.0
+set strip_south 180.0
+set strip_north 110.0
 # Core inside the outline by whole sites and rows, so that only TopMetal1 reaches the edge
 set core_margin_x 3.36
 set core_margin_y 3.78

@@ -37,9 +37,11 @@ set acc_height [expr {double([$acc getHeight]) / $micron}]
 set free_area [expr {$cell_area * $placement_growth / $target_utilization}]
 set core_area [expr {$free_area + $macro_area}]
 
-# Choose width and height so that four engines make a strip of the top's aspect
-# The strip is 4 W + west end + 3 channels wide and H + 2 bands tall, so W - H is fixed
-set excess [expr {($strip_aspect * 2 * $strip_band - $strip_west - 3 * $strip_channel) / $strip_aspect}]
+# Choose width and height so that four engines make a strip of the top's aspect. Its die is the west
+# end, four engine dies and three channels wide and an engine die and both bands tall, each level with
+# its margins, so at 4:1 the engine's core width less its height is fixed.
+set excess [expr {($strip_aspect * ($strip_south + $strip_north + 4 * $core_margin_y) - $strip_west \
+  - 3 * $strip_channel - 10 * $core_margin_x) / 4}]
 set height [expr {(sqrt($excess * $excess + 4 * $core_area) - $excess) / 2}]
 set width [expr {ceil(($height + $excess) / $site_width) * $site_width}]
 if {$width < 2 * $acc_width + $spine_min} {

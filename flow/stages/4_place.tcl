@@ -2,6 +2,7 @@
 
 source flow/stages/kit.tcl
 source flow/stages/scan_chains.tcl
+source flow/stages/ties.tcl
 
 read_stage 3_pdn.odb {slow fast}
 apply_dont_use
@@ -20,9 +21,9 @@ if {[info exists block_master]} {
   connect_block_chains $block $block_master $block_regexp $block_chains
 }
 
-# Give every tied pin a tie cell of its own
+# Share tie cells among nearby loads
 foreach port $tie_ports {
-  repair_tie_fanout -separation 2.0 $port
+  share_ties $block $port
 }
 
 # Buffer the ports and repair slew, capacitance and fanout
@@ -38,6 +39,7 @@ read_sdc $::env(SDC)
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_ties $block
 
 # Put the new buffers and tie cells on the supplies
 global_connect
