@@ -52,7 +52,7 @@ clean:
 SIGNOFF_VIEWS = ENGINE_VIEWS=$(ENGINE_FINAL) ENGINE_VIEW_SOURCE=$(ENGINE_FINAL)/engine.odb \
   ENGINE_VIEW_SPEF=$(ENGINE_FINAL)/engine.spef TARGETS_ENGINE_VIEWS=$(ENGINE_FINAL)
 SIGNOFF_LOG = build/signoff_steps
-SIGNOFF_SCRIPTS = flat-timing scan-shift fourstate targets check-cells
+SIGNOFF_SCRIPTS = flat-timing scan-shift fourstate targets check-cells antenna-strict
 
 define signoff_step
 ( $(2) > $(SIGNOFF_LOG)/$(1).log 2>&1; echo "$$? $(1)" >> $(SIGNOFF_LOG)/status )
