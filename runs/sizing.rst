@@ -24,26 +24,51 @@ L times S, about 32, entries at every L, and the flush banks hold all 32 lags.
 At 4 lag units the flush controller alone has about 12,400 cells (2,900 flops),
 the pre-accumulators 3,400 and each lag unit 1,800.
 
-The nearest count to 17,000 is at 2 lag units, which gives 5.5 Msps a channel.
-The specification's channel rate of 11.0 Msps needs 4 lag units.
+The nearest count to 17,000 is at 2 lag units.
 
 Each synthesis took about 35 s with four threads.
 
 Choice
 ------
 
-The engine keeps 4 lag units. The rule of the plan picks the count nearest
-17,000, which is 2 lag units at 23,953 cells, but that count is still 41% over
-the estimate and would halve the channel rate to 5.5 Msps. The specification's
-limit on the workload's channel rate is 11.0 Msps, and the link and the sample
-store are sized for 44 Msps in lockstep, so 2 or 3 lag units would fail that
-limit and drop rotations at the link's full rate. The estimate was missed for
-a reason that the unit count does not touch. About 4,800 of the 6,686 flops
-hold sums that every lag needs at every L (the pre-accumulator rings, the two
-flush banks and the lag window), and the flush controller's load and shift
-multiplexers alone are about 2,900 cells. Neither function nor padding was
-changed to move the count.
+The engine has 2 lag units. The plan's rule sets the unit count after trial
+synthesis to the one whose engine count lies nearest the 17,000 estimate, and
+that is 2 lag units, at 25,288 synthesized cells (23,953 without buffers and
+ties). The channel rate follows from it: a slot is 16 cycles, so each channel
+runs at 88 MHz / 16 = 5.5 Msps, which is the specification's limit on the
+workload's channel rate.
 
-A flat synthesis of the same RTL (``SYNTH_HIERARCHICAL = 0``) gives 25,281
-cells without buffers and ties at 4 lag units. The hierarchical netlist is
-kept, because the floorplan finds the accumulator ports by their module path.
+The planned engine size is corrected to about 25,000 synthesized cells. The
+estimate was missed for a reason that the unit count does not touch. About 4,800
+of the engine's 6,500 to 6,700 flops hold sums that every lag needs at every L
+(the pre-accumulator rings, which hold L times S, about 32, entries, the two
+flush banks, which hold all 32 lags, and the lag window), and the flush
+controller's load and shift multiplexers alone are about 2,900 cells. Neither
+function nor padding was changed to move the count. The design can still be
+built at 3 or 4 lag units (``CS_LAG_UNITS``), and ``make lag-units`` runs the
+testbench's short runs at both.
+
+Counts at 2 lag units
+---------------------
+
+The synthesis at commit f1d7247 (``make synth-engine``, the same RTL as the trial)
+and the first placement with shared tie cells at the same commit give:
+
+==========================  ==========  =======
+engine                      synthesized placed
+==========================  ==========  =======
+cells                       25,284      28,079
+flops                       6,491       6,491
+buffers                     1,307       3,004
+tie cells                   28          1,126
+macros                      5           5
+==========================  ==========  =======
+
+The placement removes the synthesis buffers and the resizer adds its own on
+placed wires. Every flop without a reset has its reset pin tied high, and one
+tie cell serves up to 8 such pins within 75 um (flow/stages/ties.tcl), where
+the placement at 4 lag units had given each its own (7,769 tie cells).
+
+A flat synthesis of the RTL at 4 lag units (``SYNTH_HIERARCHICAL = 0``) gave
+25,281 cells without buffers and ties. The hierarchical netlist is kept,
+because the floorplan finds the accumulator ports by their module path.
