@@ -17,8 +17,8 @@ the samples into the engines, predicts the phase, runs the engines in
 lockstep, streams the dumps and holds the registers. Ports and registers are
 specified in the Concertina-CS interface document.
 
-No synthesis or placement has been run yet. Every cell count, area and
-wiring figure below is an estimate of the plan and is marked as one.
+Cell counts, areas and wiring figures that are marked as estimates come from
+the plan. Measured figures name the run that made them.
 
 
 Function
@@ -102,9 +102,10 @@ makes the same jump. A wrap of f within the 256 steps changes only the integer
 turns of p. Because 256 f and 32,640 d = 2^15 d - 2^7 d are shifted terms, the
 jump needs no multiplier.
 
-The 80-bit frequency lets the derivative act. At L = 4 one unit of FDOT is
-2^-80 turns per slot squared, and its range covers about plus or minus
-0.21 Hz/s, which includes the derivatives of binary millisecond pulsars.
+The 80-bit frequency lets the derivative act. One unit of FDOT is 2^-80 turns
+per slot squared, which is 2.5e-11 Hz/s at the slot rate of 5.5 MHz
+(5.5e6^2 / 2^80). Its range of 2^31 units covers about plus or minus
+0.054 Hz/s, which includes the derivatives of binary millisecond pulsars.
 
 
 Runs
@@ -203,11 +204,11 @@ Engine
    * - lag window
      - A ring of 32 entries of 16 bits, each with a valid bit, holding the
        newest samples of the channel. It carries over between blocks.
-   * - lag units (L copies)
+   * - lag units (L = 2 copies)
      - Form the products from the recoded digits and the window entries.
-   * - pre-accumulators (L copies)
-     - Rings of S entries of real and imaginary sums (25 bits each) in flops,
-       rotating with the lag order.
+   * - pre-accumulators (L = 2 copies)
+     - Rings of S = 16 entries of real and imaginary sums (25 bits each) in
+       flops, rotating with the lag order.
    * - phase binner
      - Adds ``cfg_offset`` to ``phase_frac`` and takes the top seven bits as
        the bin.
@@ -254,11 +255,22 @@ Lag units and slot length
 -------------------------
 
 A slot lasts S = ceil(32 / L) cycles, where L is the number of lag units
-(``LAG_UNITS``). In each slot the window turns by L places per cycle, so lag
-unit u sees lag L c + u in cycle c, and between slots the window advances by
-one sample. L is set once, after the first synthesis, to the value whose
-engine cell count lies nearest 17,000. The low byte of the ID register reports
-it.
+(``cs_pkg::LAG_UNITS``). In each slot the window turns by L places per cycle,
+so lag unit u sees lag L c + u in cycle c, and between slots the window
+advances by one sample. L was set after the first synthesis to the value whose
+engine cell count lies nearest 17,000. Synthesis before scan counted 25,288
+engine cells at L = 2, 28,059 at L = 3 and 29,672 at L = 4
+(``make synth-engine-sizing``, run record "Engine size by lag units"), so the
+design has L = 2. A slot then lasts 16 cycles, and each channel runs at
+88 MHz / 16 = 5.5 Msps. The low byte of the ID register reports L. Every
+figure in this document that depends on L is given for L = 2.
+
+The engine can also be built with 3 or 4 lag units (``CS_LAG_UNITS``), and the
+testbench's short runs use these builds (``make lag-units``) to show that the
+results do not depend on L. The rules of this document then apply with their
+own S. Bins must last at least 4 slots at L = 3 and 5 slots at L = 4 (Flush
+scheme), and bank 2 holds groups of up to 6 and 8 slots, whose sums of up to
+2^18 set its width of 20 bits.
 
 .. list-table::
    :header-rows: 1
@@ -267,18 +279,18 @@ it.
      - S (cycles)
      - lag positions
      - channel rate
-   * - 4
-     - 8
-     - 32
-     - 11.0 Msps
-   * - 3
-     - 11
-     - 33, position 32 masked
-     - 8.0 Msps
-   * - 2
+   * - 2 (the design)
      - 16
      - 32
      - 5.5 Msps
+   * - 3 (short runs)
+     - 11
+     - 33, position 32 masked
+     - 8.0 Msps
+   * - 4 (short runs)
+     - 8
+     - 32
+     - 11.0 Msps
 
 
 Memories
@@ -315,24 +327,26 @@ writes one lane and port B reads the whole word. The macro has no conflict
 handling, so the two ports must never address one word in the same cycle, and
 an RTL assertion checks this in every simulation.
 
-At 44 Msps the link delivers a rotation of 1024 samples in 2048 cycles, as
-long as the engines take to issue a block of 256 slots. A half that is released
-only after its whole block has been read would leave no slack, so the store is
-released word by word. Word w of a half may be written only when the half
-holds no pending block and, if the block in it is being read, the sequencer's
-current slot index s >= 2w + 2, so that both samples of the word have been
-read. The rule is applied at the sequencer. Because the sample bus and the slot
-broadcast share the same four-cycle pipeline, a write of word w reaches the
-engine no earlier than slot 2w + 2, a whole slot after the word was last read,
-and the reader is then at a different word.
+At 22 Msps the link delivers a rotation of 1024 samples in 4096 cycles, as long
+as the engines take to issue a block of 256 slots of 16 cycles. A half that is
+released only after its whole block has been read would leave no slack, so the
+store is released word by word. Word w of a half may be written only when the
+half holds no pending block and, if the block in it is being read, the
+sequencer's current slot index s >= 2w + 2, so that both samples of the word
+have been read. The rule is applied at the sequencer. Because the sample bus
+and the slot broadcast share the same four-cycle pipeline, a write of word w
+reaches the engine no earlier than slot 2w + 2, a whole slot after the word was
+last read, and the reader is then at a different word.
 
 The engine reads word w of its block for the last time in slot 2w + 1,
-16w + 8 cycles after the block starts. Channel c of the block two rotations later, which reuses the
-half, writes word w about 2040 + 512c - 12w - d cycles after the reader has
-read it, where d is the time from the end of a rotation on the link to its
-start in the engines (about 20 cycles, estimate). The closest approach, at
-c = 0 and w = 127, is about 500 cycles. That is the margin against link
-jitter.
+32w + 16 cycles after the block starts. The block two rotations later reuses
+the half. Its rotation starts on the link 4096 - d cycles after the block
+starts, where d is the time from the end of a rotation on the link to its
+start in the engines (about 20 cycles, estimate), and the link brings a
+sample every 4 cycles. Channel c therefore writes word w about
+4080 + 1024c - 24w - d cycles after the reader has read it. The closest
+approach, at c = 0 and w = 127, is about 1,000 cycles. That is the margin
+against link jitter.
 
 Accumulators
 ------------
@@ -366,48 +380,49 @@ at most 32,640). A group's sums are therefore at most 256 x 2^15 = 2^23 in
 magnitude and fit the 25-bit signed pre-accumulators even at shift 0 with
 full-scale input, so no overflow check is needed.
 
-A transfer copies all 32 lag sums into a free flush bank in one cycle,
-together with the group's target set and bin. Bank 1 is used when both banks
-are free. A flush writes lags 0 to 15 into one macro of the target set and
-lags 16 to 31 into the other in parallel. Each macro port makes 16 reads and 16
-writes on its single port, and with the read latency and the capture a flush
-takes F = 34 cycles. Flushes to different sets run in parallel. Flushes to
-one set are written in the order of their transfers, because a rotation-start
-transfer and a bin change just after it can target the same bin, and the
-second read-modify-write must see the result of the first. The same order
-makes the saturating sums equal to the model's. ``status_flushing`` for a set
-stays high until every product of that set has been written.
+A transfer copies all 32 lag sums into a free flush bank in one cycle, together
+with the group's target set and bin. Bank 1 is used when both banks are free. A
+flush writes lags 0 to 15 into one macro of the target set and lags 16 to 31
+into the other in parallel. Each macro port makes 16 reads and 16 writes on its
+single port, and with the read latency and the capture a flush takes F = 34
+cycles, which is 2.1 slots. Flushes to different sets run in parallel. Flushes
+to one set are written in the order of their transfers, because a
+rotation-start transfer and a bin change just after it can target the same bin,
+and the second read-modify-write must see the result of the first. The same
+order makes the saturating sums equal to the model's. ``status_flushing`` for a
+set stays high until every product of that set has been written.
 
-Two banks suffice for bins of 5 slots or more. Bin changes are then at least
-5S = 40 cycles apart at L = 4, more than F, and rotation starts are 256 slots
-apart. In the worst case a rotation start falls one slot before or after a bin
+Two banks suffice for bins of 3 slots or more. Bin changes are then at least
+3S = 48 cycles apart, more than F, and rotation starts are 256 slots apart.
+In the worst case a rotation start falls one slot before or after a bin
 change and both flushes go to one set. The two banks are then busy for up to
-2F = 68 cycles. The next bin change comes at least 40 cycles after the
+2F = 68 cycles. The next bin change comes at least 48 cycles after the
 previous one, when the first flush has ended, so it finds a bank free. From
-then on transfers come at least 40 cycles apart and each takes 34, so the
-backlog shrinks with every transfer. The condition is 5S >= F, which holds at
-every L. A longer flush would still be safe up to 40 cycles.
+then on transfers come at least 48 cycles apart and each takes 34, so the
+backlog shrinks with every transfer. For bins of B slots the condition is
+B S >= F. Bins of 2 slots (32 cycles) fail it, and a longer flush would still
+be safe up to 48 cycles.
 
-Bank 2 needs only 20 bits. A transfer goes to bank 2 only while bank 1 is
-busy. At most one flush is ahead of any transfer, so bank 1 is free at most
+Bank 2 is narrower than bank 1. A transfer goes to bank 2 only while bank 1
+is busy. At most one flush is ahead of any transfer, so bank 1 is free at most
 2F = 68 cycles after its own transfer. The group that bank 2 takes began at
 the latest earlier transfer, which is no earlier than bank 1's, so it spans
-less than 68 cycles. That is at most 8 slots at L = 4 (6 at L = 3 and 4 at
-L = 2). Its sums are at most 8 x 2^15 = 2^18 in magnitude, which fits 20 bits
-signed.
+less than 68 cycles, which is at most 4 slots. Its sums are at most
+4 x 2^15 = 2^17 in magnitude, which needs 19 bits signed. Bank 2 has 20 bits,
+which the builds with 3 and 4 lag units need (Lag units and slot length).
 
 
 Saturation and product shift
 ============================
 
-Each bin receives about 11e6 / 128 = 85,900 products a second for every lag,
-at L = 4 and with the phase spread evenly over the bins. At an input rms r per
-component, the lag-0 real product I^2 + Q^2 is 2r^2 on average, and the shift s
-divides it by 2^s. The 32-bit real part of lag 0 therefore saturates after
-about 2^31 x 2^s / (2r^2 x 85,900) seconds. By the Cauchy-Schwarz inequality
+Each bin receives about 5.5e6 / 128 = 42,970 products a second for every lag,
+with the phase spread evenly over the bins. At an input rms r per component,
+the lag-0 real product I^2 + Q^2 is 2r^2 on average, and the shift s divides
+it by 2^s. The 32-bit real part of lag 0 therefore saturates after
+about 2^31 x 2^s / (2r^2 x 42,970) seconds. By the Cauchy-Schwarz inequality
 no other lag and no imaginary part grows faster on average, so lag 0 sets the limit.
 
-.. list-table:: Longest sub-integration in seconds before lag 0 saturates (L = 4)
+.. list-table:: Longest sub-integration in seconds before lag 0 saturates (L = 2)
    :header-rows: 1
 
    * - Shift
@@ -415,43 +430,42 @@ no other lag and no imaginary part grows faster on average, so lag 0 sets the li
      - rms 32
      - rms 64
    * - 0
-     - 48.8
-     - 12.2
-     - 3.1
-   * - 1
      - 97.6
      - 24.4
      - 6.1
-   * - 2
+   * - 1
      - 195
      - 48.8
      - 12.2
-   * - 3
+   * - 2
      - 390
      - 97.6
      - 24.4
-   * - 4
+   * - 3
      - 781
      - 195
      - 48.8
-   * - 5
+   * - 4
      - 1562
      - 390
      - 97.6
-   * - 6
+   * - 5
      - 3124
      - 781
      - 195
-   * - 7
+   * - 6
      - 6247
      - 1562
      - 390
+   * - 7
+     - 12,494
+     - 3124
+     - 781
 
 You choose the smallest shift whose time exceeds the sub-integration with room
-for the pulsar's own power. SUBINT holds at most 2^24 rotations, which is
-390 s at L = 4, so entries beyond 390 s only say that the accumulators cannot
-saturate. At L = 3 and L = 2 the products arrive more slowly and the times grow
-by 11/8 and by 2. The table assumes Gaussian input without clipping. At rms 64
+for the pulsar's own power. SUBINT holds at most 2^24 rotations of 46.5 us,
+which is 781 s, so entries beyond 781 s only say that the accumulators cannot
+saturate. The table assumes Gaussian input without clipping. At rms 64
 about 5% of the samples clip at the 8-bit limit, which lowers the power and
 lengthens the times.
 
@@ -589,32 +603,34 @@ predictor makes one jump for every dropped rotation. The rotation number r
 counts dropped rotations, so a sub-integration spans SUBINT rotations of link
 time.
 
-The link's average rate must not exceed 4 x 88 MHz / S, which is 44 Msps at
-L = 4. A slower link never drops a rotation, because the engines simply wait.
-A faster one gains on the reader and drops. At 100 ppm fast it gains 0.2
-cycles per rotation, uses up the 500-cycle margin after about 2,500 rotations
-and then loses one rotation in 10,000. The sample clock must therefore be
-locked to clk_core.
+The link's average rate must not exceed 4 x 88 MHz / S, which is 22 Msps, four
+channels of 5.5 Msps. At 50 MHz that is a sample in 44% of the link cycles. A
+slower link never drops a rotation, because the engines simply wait. A faster
+one gains on the reader and loses whole rotations in the way just described,
+so the samples of a dropped rotation are lost but no later phase is wrong. At
+100 ppm fast the link gains 0.41 cycles per rotation of 4096 cycles, uses up
+the 1,000-cycle margin after about 2,400 rotations (0.11 s) and then loses one
+rotation in 10,000. The sample clock must therefore be locked to clk_core.
 
 Short bins
 ----------
 
-Bins must last at least 5 slots, which means FREQ <= 2^80 / 640, a pulse
-period of at least 640 slots (58 us at L = 4). With shorter bins, three
-transfers can fall within one flush time. A transfer that finds both banks
+Bins must last at least 3 slots, which means FREQ <= 2^80 / 384, a pulse
+period of at least 384 slots (70 us). With shorter bins, three transfers can
+fall within one flush time. A transfer that finds both banks
 busy pulses ``status_overrun``, which sets STATUS.OVERRUN, and the sums of the
 run are then undefined.
 
 Swap during a dump
 ------------------
 
-A dump takes 32,768 cycles (372 us) when ``dump_ready`` stays high. At L = 4
-that is 16 rotations, so SUBINT of 17 or more never delays a swap (12 or more at
-L = 3, 9 or more at L = 2). A swap that falls due while a dump is running
-would switch to the set being dumped before it is zero, so it is postponed to
-the first accepted rotation start after the dump's last beat, and SWAP_LATE is
-set. The current sub-integration then runs longer, and DUMP_ROTATIONS gives
-its length.
+A dump takes 32,768 cycles (372 us) when ``dump_ready`` stays high. That is 8
+rotations of 4096 cycles, and the dump starts only after the swap's flushes, so
+SUBINT of 9 or more never delays a swap. A swap that falls due while a dump is
+running would switch to the set being dumped before it is zero, so it is
+postponed to the first accepted rotation start after the dump's last beat, and
+SWAP_LATE is set. The current sub-integration then runs longer, and
+DUMP_ROTATIONS gives its length.
 
 Link loss
 ---------
@@ -724,6 +740,10 @@ Sizes and budgets
      - Figure
    * - cells (estimate)
      - engine 17,000, top's own logic 11,000, 79,000 in all
+   * - engine cells synthesized before scan
+     - 25,288 at L = 2 (``make synth-engine-sizing``)
+   * - slot and channel rate
+     - 16 cycles, 5.5 Msps a channel
    * - macro area per engine
      - 2.063 mm2
    * - engine outline (estimate until RTL freeze)
@@ -731,11 +751,11 @@ Sizes and budgets
    * - top outline (estimate until RTL freeze)
      - 7.6 mm x 1.9 mm
    * - link load
-     - 44 Msps of 50 MHz, 88% of link cycles carry a sample
+     - 22 Msps of 50 MHz, 44% of link cycles carry a sample
    * - sample store margin (estimate)
-     - about 500 cycles between writer and reader
+     - about 1,000 cycles between writer and reader
    * - flush time
-     - 34 cycles
+     - 34 cycles, 2.1 slots
    * - DOUT capture slack (estimate)
      - about 1.2 ns at the slow corner
    * - static drop
