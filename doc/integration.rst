@@ -32,11 +32,15 @@ You must supply three clocks, which may be mutually asynchronous:
      - 20 MHz at most
      - 25 MHz
 
-The filterbank's sample clock must be locked to clk_core, so that the link's
-average sample rate never exceeds the specification's limit (Drops). clk_link
-itself may stay asynchronous, because only the rate of valid samples matters.
-A sample clock that runs even 100 ppm fast loses rotations, which DROPS
-counts.
+The filterbank's sample clock must be locked to clk_core at 22 MHz
+(clk_core / 4), which gives each of the four channels 5.5 Msps and keeps the
+link's average sample rate within the specification's limit (Drops). At
+50 MHz the link then carries a sample in 44% of its cycles. clk_link itself
+may stay asynchronous, because only the rate of valid samples matters. A link
+that delivers more loses whole rotations. Their samples are lost and DROPS
+counts them, while the phase predictor steps over them, so the rotations that
+follow keep their phase. A sample clock only 100 ppm fast loses one rotation
+in 10,000.
 
 The block contains no clock generator, divider or clock mux. In the shift mode
 the tester drives all three clock ports. Port budgets count from the mean
@@ -118,16 +122,17 @@ Host
 Your software runs the block through the register port and reads the results
 from the dump port.
 
-1. After power-up or a core reset, wait until STATUS.READY is set. ID gives the
-   number of lag units L in its low byte, and a slot lasts S = ceil(32 / L)
-   cycles of clk_core.
-2. Write the configuration. With the slot rate f_s = 88 MHz / S, the spin
-   frequency nu and its derivative nudot, FREQ is nu / f_s x 2^80 and FDOT is
-   nudot / f_s^2 x 2^80. PHASE is the pulse phase of the first sample of
-   rotation 0 in units of 2^-48 turns. OFFSETc is -nu x tau_c x 2^32 modulo
-   2^32, where tau_c is channel c's dispersion delay against the reference.
-   SUBINT is the sub-integration length in rotations of 256 slots. Choose
-   SHIFT from the specification's table (Saturation and product shift).
+1. After power-up or a core reset, wait until STATUS.READY is set. ID reads
+   0x4353_0102, whose low byte gives the number of lag units L = 2, so a slot
+   lasts S = ceil(32 / L) = 16 cycles of clk_core.
+2. Write the configuration. With the slot rate f_s = 88 MHz / 16 = 5.5 MHz,
+   the spin frequency nu and its derivative nudot, FREQ is nu / f_s x 2^80
+   and FDOT is nudot / f_s^2 x 2^80. PHASE is the pulse phase of the first
+   sample of rotation 0 in units of 2^-48 turns. OFFSETc is -nu x tau_c x 2^32
+   modulo 2^32, where tau_c is channel c's dispersion delay against the
+   reference. SUBINT is the sub-integration length in rotations of 256 slots
+   (46.5 us each). Choose SHIFT from the specification's table (Saturation
+   and product shift).
 3. Write 1 to CTRL.RUN and wait for STATUS.ACCEPTING. The block gives no time
    stamp for rotation 0, which is the first rotation to start on the link after
    ACCEPTING is set, so the sample source must provide it.
@@ -140,10 +145,10 @@ from the dump port.
    model. Multiply by 2^SHIFT to undo the product shift.
 6. Check the sticky flags and clear them by writing 1. SATURATED means that
    some sums were clamped, so raise SHIFT. OVERRUN means that the bins were
-   shorter than 5 slots. LINK_LOST means that the run has ended, and you must
+   shorter than 3 slots. LINK_LOST means that the run has ended, and you must
    start it again.
 7. To stop, write 0 to CTRL.RUN and wait for READY. The partial
    sub-integration is not dumped.
 
 SLOTS / (BUSY_CYCLES x 11.363 ns) gives the channel rate that the block
-achieved during the run.
+achieved while it issued rotations, 5.5 Msps.

@@ -220,8 +220,9 @@ name read 0 and ignore writes, and so do addresses that it does not list.
    * - 0x00
      - ID
      - R
-     - 0x4353_0100 + L
-     - identification, with the number of lag units L in the low byte
+     - 0x4353_0102
+     - identification. The low byte is the number of lag units, 2 (3 or 4 in
+       the testbench's short-run builds).
    * - 0x01
      - CTRL
      - RW
@@ -310,7 +311,8 @@ name read 0 and ignore writes, and so do addresses that it does not list.
      - R
      - 0
      - clk_core cycles since the run started in which a rotation was in
-       progress. The channel rate is SLOTS / (BUSY_CYCLES x 11.363 ns).
+       progress. The channel rate is SLOTS / (BUSY_CYCLES x 11.363 ns), which
+       is 5.5 Msps because a slot lasts exactly 16 cycles within a rotation.
 
 .. list-table:: STATUS bits
    :header-rows: 1
@@ -416,7 +418,7 @@ accept either order.
      - It goes to bank 2. Flushes to different sets run in parallel in any
        order. Flushes to one set are written in the order of their transfers.
    * - A transfer comes while both flush banks are busy (only with bins
-       shorter than 5 slots).
+       shorter than 3 slots).
      - OVERRUN is set, and the affected sums are undefined.
    * - The dump and the flushes of the set that it reads.
      - They never meet. The dump of a set starts only when ``status_flushing``
@@ -633,8 +635,8 @@ The top drives the engine under these rules, and the engine relies on them:
    * - slot and phase
      - ``slot_*`` and ``phase_*`` of one slot reach the engine's input
        registers in the same cycle, exactly four cycles after the predictor
-       register, in every engine. ``slot_start`` strobes come at least S
-       cycles apart, and exactly S cycles apart within a rotation.
+       register, in every engine. ``slot_start`` strobes come at least
+       S = 16 cycles apart, and exactly 16 cycles apart within a rotation.
    * - sample writes
      - At most one write per cycle. While the block in a half is being read,
        word w of that half is written only after ``slot_start`` of slot
