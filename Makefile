@@ -14,6 +14,7 @@ help:
 	@echo "make place-engine engine through placement; place-spectrometer for the top"
 	@echo "make signoff      both levels to GDS and the sign-off runs"
 	@echo "make antenna-strict  the strict antenna reading on both levels' GDS (not part of make signoff)"
+	@echo "make handoff      both levels' views from the final databases that make signoff leaves, into build/handoff"
 
 include model/model.mk
 include tb/bench.mk
@@ -25,6 +26,7 @@ include flow/targets.mk
 include flow/scan_shift.mk
 include tb/fourstate.mk
 include flow/antenna.mk
+include flow/handoff.mk
 
 # Sign-off function group on the RTL, mutants and coverage included
 ci-function:
