@@ -137,6 +137,10 @@ clean checkout at commit c31e64d (run 25, 3 hours 51 minutes at four threads a s
 antenna check (`make antenna-strict`, about 22 minutes on the top's GDS) is not part of it, and runs on the GDS files
 that `make signoff` leaves.
 
+`make handoff` copies or writes both levels' GDS, abstract LEF, Liberty at slow, typical and fast, final netlist,
+SPEF at each corner, each mode's SDC and the removed-cell list from the final databases that `make signoff` leaves
+into build/handoff/, and fails when a view is missing or empty ([runs/handoff.rst](runs/handoff.rst)).
+
 ## Layout of the repository
 
 | folder | contents |
