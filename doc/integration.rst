@@ -3,7 +3,7 @@ Concertina-CS integration notes
 =================================
 
 Concertina-CS is delivered as the hardened top level ``spectrometer``, a strip
-about 7.6 mm by 1.9 mm that contains four placements of the hardened
+of 8217.12 um by 2056.32 um that contains four placements of the hardened
 ``engine``. It is meant to sit between the link receiver to the south and the
 host readout to the north. The link pins lie on the south edge and the dump
 pins on the north edge, both next to the west end, and clocks, resets, the

@@ -648,65 +648,64 @@ Floorplan
 Engine
 ------
 
-The engine is about 1.74 mm wide and 1.70 mm tall. The four accumulator macros
-sit flush in its corners, which leaves no unusable sliver beside them, with
-their pin edges facing a horizontal middle channel. Set A is the top pair in
-R0 and set B the bottom pair in MX, so each set's two macros share one row of
-accumulator ports along the channel. The sample store sits in the middle of
-the channel in R0, with its pin edge facing south, and the lag window, lag
-units and pre-accumulators fill the channel around it. A vertical spine
-between the macro columns joins the channel to the south edge, which holds the
-clock, reset, scan input, sample, slot, phase and cfg pins, and to the north
-edge, which holds the dump, status and scan output pins. The macros block
-Metal1 to Metal4, so only horizontal Metal5 crosses them.
-
-The main sizes follow from the macros and the estimated cell area:
-
-- The width is two macro widths (2 x 784.48 um) and the spine, 1.74 mm. The
-  171 um between the macro columns give a spine of about 160 um beside
-  keep-outs of about 5 um. The spine brings 119 pins to the south edge and 91
-  to the north edge, which need about 120 um of edge at a 1 um pin pitch.
-- The height is two macro heights (2 x 626.70 um) and the channel, 1.70 mm.
-  The channel is 447 um between the pin edges, about 420 um of rows after
-  keep-outs of about 13 um along each pin edge.
-- The core of 2.958 mm2 less 2.063 mm2 of macros leaves 0.895 mm2 for cells.
-  At 52% that holds about 0.466 mm2 of placed cells, 27 um2 per cell for the
-  estimated 17,000 cells, which suits a design with this share of scan flops
-  (63.5 um2 each). This is an estimate.
+The engine is 1847.52 um wide and 1757.70 um tall (die 3.247 mm2). The four
+accumulator macros sit flush in its corners, which leaves no unusable sliver
+beside them, with their pin edges facing a horizontal middle channel. Set A is
+the top pair in R0 and set B the bottom pair in MX, so each set's two macros
+share one row of accumulator ports along the channel. The sample store sits in
+the middle of the channel in R0, with its pin edge facing south, and the lag
+window, lag units and pre-accumulators fill the channel around it. A vertical
+spine between the macro columns joins the channel to the south edge, which
+holds the clock, reset, scan input, sample, slot, phase and cfg pins, and to
+the north edge, which holds the dump, status and scan output pins. The macros
+block Metal1 to Metal4, so only horizontal Metal5 crosses them.
 
 Utilization is placed standard-cell area with scan, before the clock tree,
-over core area less macro area. The final outline follows from 52% utilization
-at RTL freeze, which has not been reached yet. Routability at that figure is
-judged at global route before the outline is fixed.
+over core area less macro area, and the outline follows from 52% at RTL
+freeze. The floorplan stage derives it from the synthesized netlist:
+
+- The synthesized cells with every flop counted as its scan twin take
+  597,509 um2. The first placement with shared tie cells grew that by a factor
+  of 1.006 (601,298 um2), so the free area is 597,509 x 1.006 / 0.52, and the
+  core is that and the 2.063 mm2 of macros, 3.22 mm2.
+- The core's width less its height is fixed by the top's strip, so that four
+  engines, the top's west end, bands and channels give a 4:1 die (see Top). The
+  core is then 1840.80 um wide and 1750.14 um tall, inside margins of 3.36 um
+  and 3.78 um (whole sites and rows).
+- The width leaves a spine of 271.84 um between the macro columns, and the
+  height a channel of 496.74 um between the pin edges, from which keep-outs of
+  11.34 um along each pin edge are taken.
+
+At freeze the placed cells fill 51.89% of the core less its macros
+(601,298 of 1,158,865 um2).
 
 Top
 ---
 
-The top is a strip about 7.6 mm wide and 1.9 mm tall (4:1) between the link
-receiver to the south and the host readout to the north. The west end, about
-0.45 mm wide, holds the clock and reset entry, the register port, the
-predictor, the sequencer and the dump sequencer. The engines follow from west
-to east with channels of at most 40 um, which carry no signals. A south band of
-about 90 um carries the sample bus and the slot and phase broadcast with their
-pipeline stages to the engines' south pins. A north band of the same height
-carries the dump reads east and the 64-bit dump data west. The link pins lie
-on the south edge next to the west end, with the receiver and FIFO beside
-them. The dump pins lie on the north edge next to the west end, with the
-output FIFO beside them. Clocks, resets, the register port and scan enter on
-the west edge.
+The top is a strip 8217.12 um wide and 2056.32 um tall (4.00:1, die 16.90
+mm2) between the link receiver to the south and the host readout to the north.
+The west end, 700 um wide, holds the clock and reset entry, the register port,
+the predictor, the sequencer and the dump sequencer. The engines follow from
+west to east with channels of 40 um, which carry no signals. A south band of
+180 um carries the sample bus and the slot and phase broadcast with their
+pipeline stages to the engines' south pins. A north band of 110 um carries the
+dump reads east and the 64-bit dump data west. The link pins lie on the south
+edge next to the west end, with the receiver and FIFO beside them. The dump
+pins lie on the north edge next to the west end, with the output FIFO beside
+them. Clocks, resets, the register port and scan enter on the west edge.
 
-- The height is the engine's 1.70 mm and two bands of 0.09 mm, 1.88 mm, which
-  is 1.9 mm with edge margins.
-- The width is 0.45 mm, four engines of 1.74 mm and three channels of 0.04 mm,
-  7.53 mm, which is 7.6 mm with margins at the east end and beside the west
-  end.
-- Just east of the west end, the south band carries about 240 signals: the
-  sample bus with its four write strobes (29), the slot commands (13), the
-  phase and its strobe (33), four offsets and the shift (131), scan (34) and
-  reset. The top can route over the engines only on TopMetal1, so these run
-  on Metal3 and Metal5 (0.42 um pitch), which give 428 tracks in 90 um. The
-  band is then about 56% full, and the rest holds the pipeline stages' own
-  wiring. The north band carries about 135 signals (estimate).
+- The height is the engine's 1757.70 um and the two bands, rounded up to whole
+  rows (2048.76 um of core), with margins.
+- The width is the west end, four engines and three channels (8210.40 um of
+  core), with margins.
+- Just east of the west end, the south band carries the sample bus with its
+  four write strobes (29 signals), the slot commands (13), the phase and its
+  strobe (33), four offsets and the shift (131), scan (34) and reset, and the
+  pipeline stages' own wiring. The top can route over the engines only on
+  TopMetal1, so these run in the band. The plan's band of 90 um and west end
+  of 450 um overflowed in the first global route of the strip (about 505 nets
+  east of the west end), so the band is 180 um and the west end 700 um. The
+  north band carries about 135 signals.
 - Engine 3's south pins lie about 6.7 mm from the predictor. Every engine's
   branch of the broadcast has three pipeline stages spaced along it, so no
   segment is longer than about 2 mm and every engine registers the slot four
@@ -746,10 +745,10 @@ Sizes and budgets
      - 16 cycles, 5.5 Msps a channel
    * - macro area per engine
      - 2.063 mm2
-   * - engine outline (estimate until RTL freeze)
-     - 1.74 mm x 1.70 mm at 52% utilization
-   * - top outline (estimate until RTL freeze)
-     - 7.6 mm x 1.9 mm
+   * - engine outline at RTL freeze
+     - 1847.52 um x 1757.70 um, 51.89% utilization
+   * - top outline at RTL freeze
+     - 8217.12 um x 2056.32 um, 4.00:1
    * - link load
      - 22 Msps of 50 MHz, 44% of link cycles carry a sample
    * - sample store margin (estimate)
