@@ -10,12 +10,10 @@ import numpy as np
 
 import cs_model as model
 
-# Channel rate at four lag units
-SLOT_RATE = 11.0e6
-
 # Case kinds in info.hex
 EXACT = 0
 PERIODIC = 1
+FILL = 2
 
 SEEDS = {
     "workload": 1101,
@@ -29,6 +27,21 @@ BIN_WIDTH = 1 << 25
 DEFAULT_OUTPUT = Path(__file__).resolve().parents[1] / "tests" / "cases"
 
 
+def shortest_subint():
+    """Fewest rotations in which a dump at full ready ends before the next swap"""
+    # A dump sends one beat a cycle once the swap's flush has been written, so it lasts a little over
+    # DUMP_WORDS cycles. At two lag units that is just over 8 rotations of 4096 cycles.
+    return model.DUMP_WORDS // model.ROTATION_CYCLES + 1
+
+
+SUBINT = shortest_subint()
+
+# Sub-integrations of the saturation case: a short one with a dump, then a fill of set A that never swaps
+SHORT_SUBINT = 3
+FILL_SUBINT = 512
+PREACC_MAX = (1 << 24) - 1
+
+
 @dataclass
 class Case:
     """One generated case"""
@@ -40,6 +53,7 @@ class Case:
     dumps: int
     notes: list = field(default_factory=list)
     edge_offsets: tuple = ()
+    clamp_rotation: int = 0
 
     @property
     def rotations(self):
@@ -84,11 +98,11 @@ def describe_rate(configuration):
         slots_per_turn = 2**80 / configuration.frequency
         lines.append(
             f"FREQ 0x{configuration.frequency:020X}: {slots_per_turn:.1f} slots per turn, "
-            f"{slots_per_turn / model.BINS:.2f} slots per bin, period {slots_per_turn / SLOT_RATE * 1e3:.4f} ms"
+            f"{slots_per_turn / model.BINS:.2f} slots per bin, period {slots_per_turn / model.SLOT_RATE * 1e3:.4f} ms"
         )
     else:
         lines.append("FREQ 0")
-    hertz_per_second = configuration.derivative * SLOT_RATE**2 / 2**80
+    hertz_per_second = configuration.derivative * model.SLOT_RATE**2 / 2**80
     lines.append(f"FDOT {configuration.derivative} (0x{configuration.derivative & model.WORD_MASK:08X}): {hertz_per_second:.3e} Hz/s")
     return lines
 
@@ -101,13 +115,14 @@ def slot_name(slot):
 def workload_case():
     """Sustained run with a 1.5 ms pulsar"""
     generator = np.random.RandomState(SEEDS["workload"])
-    frequency = round(2**80 / (1.5e-3 * SLOT_RATE))
-    derivative = -round(1e-3 / SLOT_RATE**2 * 2**80)
+    frequency = round(2**80 / (1.5e-3 * model.SLOT_RATE))
+    derivative = -round(1e-3 / model.SLOT_RATE**2 * 2**80)
     phase = random_bits(generator, 64)
     offsets = tuple(random_bits(generator, 32) for _ in range(model.CHANNELS))
-    configuration = model.Configuration(phase, frequency, derivative, offsets, shift=3, subint=17)
-    link = gaussian_link(generator, 52)
-    return Case("workload", EXACT, configuration, link, dumps=3, notes=["samples Gaussian, rms 32 per part, clipped to 8 bits"])
+    configuration = model.Configuration(phase, frequency, derivative, offsets, shift=3, subint=SUBINT)
+    dumps = 3
+    link = gaussian_link(generator, SUBINT * dumps + 1)
+    return Case("workload", EXACT, configuration, link, dumps, notes=["samples Gaussian, rms 32 per part, clipped to 8 bits"])
 
 
 def flush_case():
@@ -117,7 +132,7 @@ def flush_case():
     phase = random_bits(generator, 64)
     targets = [int(bin_number) for bin_number in generator.choice(model.BINS, model.CHANNELS, replace=False)]
     positions = (-2, -1, 1, 3)
-    subint = 17
+    subint = SUBINT
     dumps = 2
 
     # Place each bin edge half a slot before the chosen slot
@@ -145,8 +160,8 @@ def derivative_case():
     derivative = (1 << 31) - 1 - 3166
     phase = random_bits(generator, 64)
     targets = [int(bin_number) for bin_number in generator.choice(model.BINS, model.CHANNELS, replace=False)]
-    goals = (700, 1700, 2700, 3700)
-    subint = 17
+    goals = (600, 1100, 1600, 2100)
+    subint = SUBINT
     dumps = 1
 
     # Put each bin edge on a slot where phase bit 16 upward steps
@@ -165,14 +180,23 @@ def derivative_case():
 
 
 def saturation_case():
-    """Every product at its largest"""
+    """Every product at its largest, in a short sub-integration and in a fill of set A up to its clamp"""
     generator = np.random.RandomState(SEEDS["saturation"])
     phase = random_bits(generator, 64)
     bins = [int(bin_number) for bin_number in generator.choice(model.BINS, model.CHANNELS, replace=False)]
-    configuration = model.Configuration(phase, 0, 0, centred_offsets(phase, bins), shift=0, subint=260)
+    configuration = model.Configuration(phase, 0, 0, centred_offsets(phase, bins), shift=0, subint=SHORT_SUBINT)
     link = model.join_samples(np.full((1, model.ROTATION_WORDS), -128), np.full((1, model.ROTATION_WORDS), -128))
-    notes = ["samples all -128-128j", f"engine bins {bins}"]
-    return Case("saturation", EXACT, configuration, link, dumps=1, notes=notes)
+    notes = [
+        "samples all -128-128j",
+        f"engine bins {bins}",
+        f"the fill runs with SUBINT {FILL_SUBINT}, longer than the run, so set A never swaps",
+    ]
+    return Case("saturation", FILL, configuration, link, dumps=1, notes=notes)
+
+
+def fill_configuration(configuration):
+    """The saturation case's configuration for its fill"""
+    return model.Configuration(configuration.phase, 0, 0, configuration.offsets, configuration.shift, FILL_SUBINT)
 
 
 def periodic_case():
@@ -180,7 +204,7 @@ def periodic_case():
     generator = np.random.RandomState(SEEDS["periodic"])
     phase = random_bits(generator, 64)
     bins = [int(bin_number) for bin_number in generator.choice(model.BINS, model.CHANNELS, replace=False)]
-    configuration = model.Configuration(phase, 0, 0, centred_offsets(phase, bins), shift=1, subint=17)
+    configuration = model.Configuration(phase, 0, 0, centred_offsets(phase, bins), shift=1, subint=SUBINT)
     link = gaussian_link(generator, 1)
     notes = ["samples Gaussian, rms 32 per part, clipped to 8 bits", f"engine bins {bins}"]
     return Case("periodic", PERIODIC, configuration, link, dumps=0, notes=notes)
@@ -253,6 +277,40 @@ def report_derivative(case, result):
         print(f"  engine {engine}: bin {bins[engine, 0]} to {new_bin} at {slot_name(slot)}")
 
 
+def report_groups(case, result):
+    """Show that the short sub-integration's sums need the transfer at every rotation start"""
+    values = model.to_signed(result.dumps[0].stream).reshape(model.CHANNELS, model.LAGS, model.BINS, 2)
+    smallest = int(np.abs(values[..., 0]).max(axis=2).min())
+    if smallest <= PREACC_MAX:
+        raise SystemExit(f"saturation: a lag sums to {smallest}, which a 25-bit group holds")
+    print(f"  every lag sums to at least {smallest} in its bin, more than a 25-bit group holds ({PREACC_MAX})")
+
+
+def report_fill(case):
+    """Find where the fill first clamps, lag 0 first"""
+    configuration = fill_configuration(case.configuration)
+    result = model.run(configuration, case.link, configuration.rotations_per_subint)
+    if result.dumps or not result.saturated:
+        raise SystemExit("saturation: set A swapped or never clamped")
+    case.clamp_rotation = result.first_saturation + 1
+    if case.clamp_rotation + 4 > configuration.rotations_per_subint or 2 * case.clamp_rotation != FILL_SUBINT:
+        raise SystemExit(f"saturation: the bench's fill with SUBINT {2 * case.clamp_rotation} would reach the swap")
+    print(f"  first clamp in the sums of rotation {result.first_saturation}, added at slot 0 of rotation {case.clamp_rotation}")
+
+    # Dump set A just after each of the first two clamping transfers
+    bins = model.slot_bins([configuration.phase], configuration.offsets)[:, 0]
+    for rotations in (case.clamp_rotation, case.clamp_rotation + 1):
+        early = model.Configuration(configuration.phase, 0, 0, configuration.offsets, configuration.shift, rotations)
+        dump = model.run(early, case.link, rotations + 1).dumps[0]
+        values = model.to_signed(dump.stream).reshape(model.CHANNELS, model.LAGS, model.BINS, 2)
+        engines = np.arange(model.CHANNELS)
+        clamped = [lag for lag in range(model.LAGS) if (values[engines, lag, bins, 0] == model.ACCUMULATOR_MAX).all()]
+        if not clamped or clamped != list(range(len(clamped))):
+            raise SystemExit(f"saturation: lags {clamped} clamped after rotation {rotations}")
+        held = "lag 0 alone" if len(clamped) == 1 else f"lags 0 to {clamped[-1]}"
+        print(f"  after the transfer at rotation {rotations}: {held} at the clamp in every engine")
+
+
 def hex_file(path, name, lines):
     """Write a hex file behind its header line"""
     header = f"// generated by model/make_cases.py {name}, do not edit"
@@ -276,7 +334,7 @@ def write_case(case, directory, streams):
 
     # Link rotations and case information
     hex_file(folder / "link.hex", case.name, [f"{word:04X}" for word in case.link.reshape(-1).tolist()])
-    info = [len(case.link), case.dumps, case.kind, case.configuration.subint]
+    info = [len(case.link), case.dumps, case.kind, case.configuration.subint, case.clamp_rotation]
     hex_file(folder / "info.hex", case.name, [f"{word:08X}" for word in info])
 
     # Expected streams
@@ -309,12 +367,11 @@ def generate(name, directory):
             report_flush(case, result)
         if name == "derivative":
             report_derivative(case, result)
-        if name == "saturation":
-            if not result.saturated:
-                raise SystemExit("saturation: no accumulator saturated")
-            print(f"  first clamp in the sums of rotation {result.first_saturation}, added at slot 0 of rotation {result.first_saturation + 1}")
-        elif result.saturated:
+        if result.saturated:
             raise SystemExit(f"{name}: unexpected saturation")
+        if case.kind == FILL:
+            report_groups(case, result)
+            report_fill(case)
         streams = {"dump.hex": np.concatenate([dump.stream for dump in result.dumps])}
 
     size = write_case(case, directory, streams)
@@ -341,6 +398,7 @@ def main():
         parser.error(f"unknown cases {' '.join(unknown)}, choose from {' '.join(CASES)}")
 
     started = time.perf_counter()
+    print(f"SUBINT {SUBINT}: a dump of {model.DUMP_WORDS} beats at one a cycle outlasts {SUBINT - 1} rotations of {model.ROTATION_CYCLES} cycles")
     total = 0
     for name in arguments.names or list(CASES):
         total += generate(name, arguments.output)

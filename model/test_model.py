@@ -8,13 +8,12 @@ import pytest
 import cs_model as model
 import make_cases
 
-SLOT_RATE = 11.0e6
 PULSAR_FREQUENCY = round(2**80 / 16500)
 
 
 def hertz_per_second(value):
     """Derivative word for a rate change in Hz/s"""
-    return round(value / SLOT_RATE**2 * 2**80)
+    return round(value / model.SLOT_RATE**2 * 2**80)
 
 
 def random_link(seed, rotations, rms=32.0):
@@ -259,20 +258,36 @@ def test_periodic_identity():
         assert np.array_equal(dump.stream, expected)
 
 
+def test_timing_at_two_lag_units():
+    assert (model.SLOT_CYCLES, model.ROTATION_CYCLES) == (16, 4096)
+    assert model.SLOT_RATE == 5.5e6
+    assert make_cases.SUBINT == 9
+    assert (make_cases.SUBINT - 1) * model.ROTATION_CYCLES <= model.DUMP_WORDS < make_cases.SUBINT * model.ROTATION_CYCLES
+
+
 def test_saturation_clamps():
     case = make_cases.saturation_case()
-    result = model.run(case.configuration, case.link, case.rotations)
+    configuration = make_cases.fill_configuration(case.configuration)
+    rotations = 260
+    result = model.run(configuration, case.link, rotations)
+    assert not result.dumps
     assert result.saturated
     assert result.first_saturation == 255
     assert result.registers()[model.REGISTERS["STATUS"]] == model.STATUS_SATURATED
+    assert rotations < configuration.rotations_per_subint
 
-    # Real parts clamp at the top in each engine's bin
-    values = model.to_signed(result.dumps[0].stream).reshape(model.CHANNELS, model.LAGS, model.BINS, 2)
-    bins = model.slot_bins([case.configuration.phase], case.configuration.offsets)[:, 0]
-    for channel, bin_number in enumerate(bins):
-        assert (values[channel, :, bin_number, 0] == model.ACCUMULATOR_MAX).all()
-        values[channel, :, bin_number, 0] = 0
-    assert not values.any()
+    # Lag 0 clamps one rotation before the lags that lost products to the empty window
+    bins = model.slot_bins([configuration.phase], configuration.offsets)[:, 0]
+    for length, clamped in ((255, 0), (256, 1), (257, model.LAGS)):
+        early = model.Configuration(configuration.phase, 0, 0, configuration.offsets, 0, length)
+        dump = model.run(early, case.link, length + 1).dumps[0]
+        assert dump.saturated == (clamped > 0)
+        values = model.to_signed(dump.stream).reshape(model.CHANNELS, model.LAGS, model.BINS, 2)
+        for channel, bin_number in enumerate(bins):
+            assert (values[channel, :clamped, bin_number, 0] == model.ACCUMULATOR_MAX).all()
+            assert (values[channel, clamped:, bin_number, 0] < model.ACCUMULATOR_MAX).all()
+            values[channel, :, bin_number, 0] = 0
+        assert not values.any()
 
 
 def test_saturation_clamps_both_ways():

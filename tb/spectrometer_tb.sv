@@ -37,22 +37,34 @@ module spectrometer_tb;
   localparam int STATUS_OVERRUN = 10;
   localparam int STATUS_SWAP_LATE = 11;
 
+  // Case kinds in info.hex
+  localparam int CASE_EXACT = 0;
+  localparam int CASE_PERIODIC = 1;
+  localparam int CASE_FILL = 2;
+
   // Identity and slot timing
   localparam logic [31:0] IDENTITY = 32'h4353_0100 + cs_pkg::LAG_UNITS;
-  localparam int ROTATION_CYCLES = 256 * cs_pkg::SLOT_CYCLES;
+  localparam int BLOCK_CYCLES = 256 * cs_pkg::SLOT_CYCLES;
 
-  // Slot length against the 8 cycles of four lag units
-  localparam real SLOT_RATIO = real'(cs_pkg::SLOT_CYCLES) / 8.0;
+  // Core cycles of a dump at full ready, of the clear at a run start, and of the reset, the clear and the
+  // register writes that begin every run
+  localparam int DUMP_CYCLES = 32768;
+  localparam int CLEAR_CYCLES = 2048;
+  localparam int SETUP_CYCLES = 12000;
 
   // Reset delay into a flush
   localparam int SATURATING_FLUSH_RESET_CYCLES = 25;
 
   // Link patterns, valid cycles of clk_link
-  // The nominal rate is 44 Msps x 8 / SLOT_CYCLES, which keeps pace with the engines, and the fast one is 1% above it.
-  localparam int LINK_NUMERATOR = 22 * 8;
-  localparam int LINK_DENOMINATOR = 25 * cs_pkg::SLOT_CYCLES;
-  localparam int FAST_LINK_NUMERATOR = 2222 * 8;
-  localparam int FAST_LINK_DENOMINATOR = 2500 * cs_pkg::SLOT_CYCLES;
+  // The nominal link carries 22 Msps at every lag unit count, which keeps pace with the engines at two lag units.
+  // The fast link runs 100 ppm above the rate at which the engines take samples, four every slot.
+  localparam int LINK_NUMERATOR = 11;
+  localparam int LINK_DENOMINATOR = 25;
+  localparam int FAST_LINK_DENOMINATOR = 1 << 24;
+  localparam real FAST_LINK_EXCESS = 100.0e-6;
+
+  // Lead of the fast link's burst, in samples
+  localparam int FAST_LINK_LEAD = 368;
 
   // Design ports
   logic        clk_core;
@@ -111,8 +123,9 @@ module spectrometer_tb;
   real core_period_ns = 11.363;
   real link_period_ns = 20.0;
   real register_period_ns = 50.0;
-  real rotation_us = 23.27;
-  real watchdog_us = 1000.0;
+  int rotation_cycles = BLOCK_CYCLES;
+  int budget_cycles = 100000;
+  int fast_link_numerator = 0;
   string step_name = "start";
 
   // Verdict, model and dump comparison
@@ -123,11 +136,12 @@ module spectrometer_tb;
 
   // Case vectors
   logic [39:0] case_registers [256];
-  logic [31:0] case_info [4];
+  logic [31:0] case_info [5];
   int case_rotations = 0;
   int case_dumps = 0;
   int case_kind = 0;
   int case_subint = 1;
+  int case_clamp_rotation = 0;
   configuration_t case_configuration;
 
   // Pseudo-random numbers
@@ -159,7 +173,18 @@ module spectrometer_tb;
     $finish;
   endtask
 
+  function automatic int core_cycles();
+    return int'($realtime / core_period_ns);
+  endfunction
+
+  // Set the run's length in core cycles, which the watchdog holds it to
+  task automatic budget(int cycles);
+    budget_cycles = cycles;
+    say($sformatf("budget %0d core cycles, %0.0f us", cycles, real'(cycles) * core_period_ns / 1000.0));
+  endtask
+
   task automatic finish_bench();
+    say($sformatf("run took %0d of %0d budgeted core cycles", core_cycles(), budget_cycles));
     if (record.failures == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -184,8 +209,8 @@ module spectrometer_tb;
   initial begin
     forever begin
       #1000;
-      if ($realtime / 1000.0 > watchdog_us) begin
-        stop_now($sformatf("watchdog at %0.0f us, waiting at: %s", watchdog_us, step_name));
+      if (core_cycles() > budget_cycles) begin
+        stop_now($sformatf("watchdog at the budget of %0d core cycles, waiting at: %s", budget_cycles, step_name));
       end
       if (deadline_ns > 0 && $realtime > deadline_ns) begin
         stop_now(deadline_text);
@@ -276,7 +301,7 @@ module spectrometer_tb;
   // Start at rotation 0
   task automatic start_link(int stop_rotation, bit fast = 0);
     @(posedge clk_link);
-    link_numerator = fast ? FAST_LINK_NUMERATOR : LINK_NUMERATOR;
+    link_numerator = fast ? fast_link_numerator : LINK_NUMERATOR;
     link_denominator = fast ? FAST_LINK_DENOMINATOR : LINK_DENOMINATOR;
     link_credit = 0;
     link_rotation = 0;
@@ -316,10 +341,10 @@ module spectrometer_tb;
     @(posedge clk_link);
   endtask
 
-  // Let the engines finish
-  task automatic drain(int rotations);
+  // Let the engines issue the blocks they hold
+  task automatic drain(int blocks);
     step_name = "drain";
-    wait_core(rotations * ROTATION_CYCLES + 400);
+    wait_core(blocks * BLOCK_CYCLES + 400);
   endtask
 
   // Register port host
@@ -457,18 +482,19 @@ module spectrometer_tb;
     endcase
   endfunction
 
-  task automatic wait_status(int index, bit value, real timeout_us);
+  task automatic wait_status(int index, bit value, int timeout_cycles);
     logic [31:0] status;
-    real deadline;
-    deadline = $realtime + timeout_us * 1000.0;
+    int deadline;
+    deadline = core_cycles() + timeout_cycles;
     step_name = $sformatf("STATUS.%s = %0d", status_name(index), value);
     forever begin
       read_register(REGISTER_STATUS, status);
       if (status[index] == value) begin
         break;
       end
-      if ($realtime > deadline) begin
-        stop_now($sformatf("STATUS.%s did not become %0d within %0.0f us (STATUS %08h)", status_name(index), value, timeout_us, status));
+      if (core_cycles() > deadline) begin
+        stop_now($sformatf("STATUS.%s did not become %0d within %0d core cycles (STATUS %08h)", status_name(index), value,
+                           timeout_cycles, status));
       end
       #500;
     end
@@ -524,14 +550,15 @@ module spectrometer_tb;
   endtask
 
   // Start a run
+  // A dump in progress and a rotation being issued finish before the clear.
   task automatic start_run();
     write_register(REGISTER_CTRL, 1);
-    wait_status(STATUS_ACCEPTING, 1, 1000.0);
+    wait_status(STATUS_ACCEPTING, 1, DUMP_CYCLES + BLOCK_CYCLES + 2 * CLEAR_CYCLES);
   endtask
 
   task automatic stop_run();
     write_register(REGISTER_CTRL, 0);
-    wait_status(STATUS_RUNNING, 0, 3 * rotation_us);
+    wait_status(STATUS_RUNNING, 0, 2 * BLOCK_CYCLES);
   endtask
 
   // Register port monitor
@@ -560,7 +587,7 @@ module spectrometer_tb;
 
   // Dump sink
 
-    int dump_count = 0;
+  int dump_count = 0;
   int dump_sequence = 0;
   int dumps_completed = 0;
   int dumps_aborted = 0;
@@ -573,6 +600,8 @@ module spectrometer_tb;
   logic [31:0] stalled_data = 0;
   logic stalled_last = 0;
   int sink_complaints = 0;
+  int dump_first_cycle = 0;
+  int dump_last_cycle = 0;
 
   function automatic void sink_check(bit condition, string text);
     if (!condition) begin
@@ -621,6 +650,7 @@ module spectrometer_tb;
         if (dump_count == 0) begin
           dump_sequence++;
           dump_in_progress = 1;
+          dump_first_cycle = core_cycles();
         end
         dump_beats[dump_count] = dump_data;
         if (dump_last != (dump_count == DUMP_BEATS - 1)) begin
@@ -630,6 +660,7 @@ module spectrometer_tb;
         if (dump_count == DUMP_BEATS) begin
           dump_count = 0;
           dump_in_progress = 0;
+          dump_last_cycle = core_cycles();
           dumps_completed = dump_sequence;
         end
       end
@@ -640,10 +671,10 @@ module spectrometer_tb;
   end
 
   // Await a dump
-  task automatic await_dump_start(input real timeout_us, output int rotations, output int gaps);
+  task automatic await_dump_start(input int timeout_cycles, output int rotations, output int gaps);
     logic [31:0] value;
     step_name = "dump start";
-    watch_deadline($realtime + timeout_us * 1000.0, $sformatf("no dump began within %0.0f us", timeout_us));
+    watch_deadline($realtime + real'(timeout_cycles) * core_period_ns, $sformatf("no dump began within %0d core cycles", timeout_cycles));
     wait (dump_in_progress);
     watch_deadline(0, "");
     read_register(REGISTER_DUMP_ROTATIONS, value);
@@ -664,6 +695,7 @@ module spectrometer_tb;
     if (dumps_aborted != aborted) begin
       stop_now($sformatf("dump %0d stopped early", sequence_number));
     end
+    say($sformatf("dump %0d ended, %0d core cycles from its first beat to its last", sequence_number, dump_last_cycle - dump_first_cycle));
   endtask
 
   task automatic reset_all();
@@ -695,7 +727,7 @@ module spectrometer_tb;
     rst_link_n = 1;
     rst_reg_n = 1;
     monitors_on = 1;
-    wait_status(STATUS_READY, 1, 200.0);
+    wait_status(STATUS_READY, 1, 4 * CLEAR_CYCLES);
     say("out of reset, engines cleared");
   endtask
 
@@ -717,6 +749,7 @@ module spectrometer_tb;
 
   task automatic load_case(string name);
     string folder;
+    string kind;
     folder = {"tests/cases/", name, "/"};
     for (int line = 0; line < 256; line++) begin
       case_registers[line] = 40'hFF_0000_0000;
@@ -731,11 +764,12 @@ module spectrometer_tb;
     case_dumps = int'(case_info[1]);
     case_kind = int'(case_info[2]);
     case_subint = int'(case_info[3]);
+    case_clamp_rotation = int'(case_info[4]);
     model.stream_rotations = case_rotations;
-    if (case_kind == 0) begin
+    if (case_kind == CASE_EXACT || case_kind == CASE_FILL) begin
       load_file({folder, "dump.hex"});
       $readmemh({folder, "dump.hex"}, case_dump);
-    end else begin
+    end else if (case_kind == CASE_PERIODIC) begin
       load_file({folder, "full.hex"});
       load_file({folder, "gap.hex"});
       $readmemh({folder, "full.hex"}, case_full);
@@ -764,8 +798,13 @@ module spectrometer_tb;
         default: ;
       endcase
     end
-    say($sformatf("case %s: %0d rotations, %0d dumps, SUBINT %0d, %s", name, case_rotations, case_dumps, case_subint,
-                  (case_kind == 0) ? "exact" : "periodic"));
+    kind = "fill";
+    if (case_kind == CASE_EXACT) begin
+      kind = "exact";
+    end else if (case_kind == CASE_PERIODIC) begin
+      kind = "periodic";
+    end
+    say($sformatf("case %s: %0d rotations, %0d dumps, SUBINT %0d, %s", name, case_rotations, case_dumps, case_subint, kind));
   endtask
 
   task automatic require_kind(int kind);
@@ -785,43 +824,38 @@ module spectrometer_tb;
   endfunction
 
   // Exact case run
-  task automatic run_exact_case_writing(string name, bit write_during_run);
-    configuration_t later;
+  // Each dump must end before the next swap falls due, so DUMP_ROTATIONS equals SUBINT in every dump.
+  task automatic run_exact_case(string name, int kind, int extra_cycles);
     int rotations;
     int gaps;
     int subint;
+    int previous_start;
     load_case(name);
-    require_kind(0);
+    require_kind(kind);
+    subint = effective_subint(case_subint);
+    budget(SETUP_CYCLES + (case_dumps * subint + 1) * rotation_cycles + DUMP_CYCLES + extra_cycles);
     reset_all();
     check_identity();
     write_case_registers();
     expect_configuration(case_configuration, "case configuration");
     start_run();
     model.start_run(case_configuration);
-    subint = effective_subint(case_subint);
 
     // Stop after the last swap
     start_link(case_dumps * subint + 1);
-    if (write_during_run) begin
-      say("configuration written during the run, for the next one");
-      later = random_configuration(7);
-      later.subint = 24'd3;
-      wait_link_position(0, 500);
-      write_configuration(later);
-      expect_configuration(later, "configuration written during a run");
-    end
+    previous_start = 0;
     for (int dump = 0; dump < case_dumps; dump++) begin
-      await_dump_start((subint + 24) * rotation_us, rotations, gaps);
+      await_dump_start((subint + 2) * rotation_cycles, rotations, gaps);
+      if (dump > 0) begin
+        say($sformatf("dump %0d began %0d core cycles after dump %0d", dump_sequence, dump_first_cycle - previous_start, dump_sequence - 1));
+      end
+      previous_start = dump_first_cycle;
       check(rotations == subint, $sformatf("%s dump %0d: DUMP_ROTATIONS %0d, expected %0d", name, dump, rotations, subint));
       check(gaps == ((dump == 0) ? 1 : 0), $sformatf("%s dump %0d: DUMP_GAPS %0d", name, dump, gaps));
       await_dump_end();
       dumps.compare($sformatf("%s dump %0d", name, dump), FROM_CASE, dump, 0, 0);
       dumps.model_against_case(dump, subint);
     end
-  endtask
-
-  task automatic run_exact_case(string name);
-    run_exact_case_writing(name, 0);
   endtask
 
   // Random link samples
@@ -867,8 +901,7 @@ module spectrometer_tb;
     logic [31:0] subints;
     logic [31:0] status;
     real rate;
-    watchdog_us = 3000.0 * SLOT_RATIO;
-    run_exact_case("workload");
+    run_exact_case("workload", CASE_EXACT, 2 * BLOCK_CYCLES);
 
     // Read the counters
     stop_link_at_boundary();
@@ -899,24 +932,28 @@ module spectrometer_tb;
     int taken;
     logic [31:0] drops;
     logic [31:0] slots;
-    watchdog_us = 1500.0 * SLOT_RATIO;
+    real share;
+    budget(SETUP_CYCLES + 10 * rotation_cycles + DUMP_CYCLES);
     load_case("periodic");
-    require_kind(1);
+    require_kind(CASE_PERIODIC);
     reset_all();
     check_identity();
     write_case_registers();
     write_register(REGISTER_SUBINT, 6);
     start_run();
 
-    // At 100 ppm the writer gains 0.01% of a rotation on the reader in every rotation, and the first drop would
-    // take millions of cycles. At 1% it gains 1% a rotation. A burst at the full link rate, rotation 0 and then
-    // enough to run 3072 x 3/25 samples ahead of the nominal pace (four rotations in all at 8 cycles a slot), first
-    // uses up the slack of about a quarter rotation, so the first drop comes within the first sub-integration.
+    // At 100 ppm the writer gains a tenth of a sample on the reader in every rotation, so it would take about
+    // 2500 rotations to use up the store's slack of about a quarter rotation. A burst at the full link rate,
+    // rotation 0 and then enough to run FAST_LINK_LEAD samples ahead of the pace, stands in for that lead, so the
+    // first drop comes in the first sub-integration. The link then keeps to its evenly spread 100 ppm.
+    share = real'(fast_link_numerator) / real'(FAST_LINK_DENOMINATOR);
+    say($sformatf("link at %0.4f Msps, %0.5f of clk_link cycles, after a burst %0d samples ahead", share * 1000.0 / link_period_ns,
+                  share, FAST_LINK_LEAD));
     start_link(-1, 1);
-    link_burst_cycles = ROTATION_SAMPLES + 9216 * LINK_DENOMINATOR / (25 * (LINK_DENOMINATOR - LINK_NUMERATOR));
+    link_burst_cycles = ROTATION_SAMPLES + int'($ceil(real'(FAST_LINK_LEAD) / (1.0 - share)));
     taken = 0;
     for (int dump = 0; dump < 3; dump++) begin
-      await_dump_start(30 * rotation_us, rotations, gaps);
+      await_dump_start(12 * rotation_cycles, rotations, gaps);
       check(rotations >= 1 && (dump > 0 || rotations <= 6), $sformatf("fastlink dump %0d: DUMP_ROTATIONS %0d", dump, rotations));
       check(gaps <= rotations, $sformatf("fastlink dump %0d: DUMP_GAPS %0d of %0d", dump, gaps, rotations));
       check(dump > 0 || gaps >= 1, "fastlink dump 0: the run start is not counted as a gap");
@@ -937,7 +974,7 @@ module spectrometer_tb;
     read_register(REGISTER_DROPS, drops);
     read_register(REGISTER_SLOTS, slots);
     say($sformatf("%0d rotations sent, SLOTS %0d, DROPS %0d", link_rotations_sent, slots, drops));
-    check(drops > 0, "fastlink: DROPS is 0 with the link 1% fast");
+    check(drops > 0, "fastlink: DROPS is 0 with the link 100 ppm fast");
     check(slots % 256 == 0, $sformatf("fastlink: SLOTS %0d is not whole rotations", slots));
     check(32'(link_rotations_sent) == slots / 256 + drops,
           $sformatf("fastlink: %0d rotations sent, %0d taken and %0d dropped", link_rotations_sent, slots / 256, drops));
@@ -1018,7 +1055,7 @@ module spectrometer_tb;
     start_run();
     model.start_run(settings);
     start_link(3);
-    await_dump_start(8 * rotation_us, rotations, gaps);
+    await_dump_start(4 * rotation_cycles, rotations, gaps);
     check(rotations == 2 && gaps == 1, $sformatf("flush pile-up: DUMP_ROTATIONS %0d, DUMP_GAPS %0d", rotations, gaps));
     await_dump_end();
     model.add_rotation(0, 1, 0);
@@ -1028,51 +1065,101 @@ module spectrometer_tb;
   endtask
 
   task automatic test_flush();
-    watchdog_us = 2000.0 * SLOT_RATIO;
-    run_exact_case("flush");
+    run_exact_case("flush", CASE_EXACT, 0);
     expect_clean_status("flush");
     expect_status(STATUS_SATURATED, 0, "flush");
   endtask
 
   task automatic test_derivative();
-    watchdog_us = 2000.0 * SLOT_RATIO;
-    run_exact_case("derivative");
+    run_exact_case("derivative", CASE_EXACT, 0);
     expect_clean_status("derivative");
     expect_status(STATUS_SATURATED, 0, "derivative");
   endtask
 
   task automatic test_saturation();
-    watchdog_us = 14000.0 * SLOT_RATIO;
-    run_exact_case_writing("saturation", 1);
-    expect_status(STATUS_SATURATED, 1, "saturation");
-    check(model.saturated, "saturation: the bench model saw no clamp");
+    configuration_t later;
+    logic [31:0] slots;
+    int clamp;
+
+    // Short full-scale run
+    // Its groups would pass the 25 bits of a pre-accumulator if they ran on across rotation starts.
+    run_exact_case("saturation", CASE_FILL, 2 * BLOCK_CYCLES);
+    expect_clean_status("short full-scale run");
+    expect_status(STATUS_SATURATED, 0, "short full-scale run");
+    stop_link_at_boundary();
+    stop_run();
+
+    // Fill set A up to its clamp
+    // A SUBINT of twice the clamp rotation keeps set A from swapping.
+    clamp = case_clamp_rotation;
+    budget(core_cycles() + SETUP_CYCLES + (clamp + 2) * rotation_cycles + 4 * (rotation_cycles + BLOCK_CYCLES + 400));
+    write_register(REGISTER_SUBINT, 32'(2 * clamp));
+    start_run();
+    model.start_run(case_configuration);
+    say($sformatf("%0d full-scale rotations into set A, whose sums stay below the clamp", clamp));
+    start_link(clamp);
+    say("configuration written during the run, for the next one");
+    later = random_configuration(7);
+    later.subint = 24'd3;
+    wait_link_position(0, 500);
+    write_configuration(later);
+    expect_configuration(later, "configuration written during a run");
+    wait_link_stopped();
+    drain(1);
+    read_register(REGISTER_SLOTS, slots);
+    check(slots == 32'(256 * clamp), $sformatf("saturation: SLOTS %0d after the fill, expected %0d", slots, 256 * clamp));
+    expect_clean_status("set A before its clamp");
+    expect_status(STATUS_SATURATED, 0, "set A before its clamp");
+
+    // Fold the bench model over the fill, whose last rotation clamps
+    for (int rotation = 0; rotation < clamp - 1; rotation++) begin
+      model.add_rotation(rotation, rotation == 0, 0);
+    end
+    check(!model.saturated, $sformatf("saturation: the bench model clamped within %0d rotations", clamp - 1));
+    model.add_rotation(clamp - 1, 0, 0);
+    check(model.saturated, $sformatf("saturation: the bench model saw no clamp in %0d rotations", clamp));
+
+    // Lag 0 clamps first, since the other lags lost products to the empty window of rotation 0
+    send_rotation($sformatf("rotation %0d, whose first transfer clamps lag 0", clamp));
+    expect_status(STATUS_SATURATED, 1, "transfer that clamps lag 0");
+    clear_sticky(STATUS_SATURATED);
+    send_rotation($sformatf("rotation %0d, whose first transfer clamps the other lags", clamp + 1));
+    expect_status(STATUS_SATURATED, 1, "transfer that clamps lags 1 to 31");
+    clear_sticky(STATUS_SATURATED);
+
+    // Clamped sums stay at the top
+    send_rotation($sformatf("rotation %0d, whose first transfer finds every lag at the clamp", clamp + 2));
+    expect_status(STATUS_SATURATED, 1, "transfer onto clamped sums");
     clear_sticky(STATUS_SATURATED);
     expect_clean_status("saturation");
-    core_reset_in_saturating_flush();
+    core_reset_in_saturating_flush(clamp + 3);
+  endtask
+
+  // One rotation, issued before the next is sent
+  task automatic send_rotation(string what);
+    say(what);
+    start_link(1);
+    wait_link_stopped();
+    drain(1);
   endtask
 
   // Core reset in a saturating flush
-  // The case run ends with rotation 260 in set B. With the full-scale stream every rotation adds 2^23 to lag 0, so
-  // the transfer at the start of rotation 516 is the first to clamp set B. Rotation 516 is held back until 515 has
-  // been issued, so that it starts about 20 cycles after its last link sample and transfers at its slot 0. Its flush
-  // then adds for about 34 cycles, so a 200 ns reset from 25 cycles after the last sample ends before the last adds.
-  task automatic core_reset_in_saturating_flush();
+  // Every full-scale rotation adds 2^23 to each lag, so the transfer at the start of this rotation clamps every lag
+  // again. The rotation is held back until the one before it has been issued, so that it starts about 20 cycles
+  // after its last link sample and transfers at its slot 0. Its flush then adds for about 34 cycles, so a 200 ns
+  // reset from 25 cycles after the last sample ends before the last adds.
+  task automatic core_reset_in_saturating_flush(int rotation);
     logic [31:0] slots;
     logic [31:0] status;
-    say("set B filled up to its clamp, 255 more rotations");
-    start_link(255);
-    wait_link_stopped();
-    drain(2);
     read_register(REGISTER_SLOTS, slots);
-    check(slots == 32'(256 * 516), $sformatf("saturating flush: SLOTS %0d before rotation 516, expected %0d", slots, 256 * 516));
-    expect_clean_status("set B before its clamp");
-    expect_status(STATUS_SATURATED, 0, "set B before its clamp");
+    check(slots == 32'(256 * rotation), $sformatf("saturating flush: SLOTS %0d before rotation %0d, expected %0d", slots, rotation,
+                                                  256 * rotation));
 
     // Reset in the flush
-    say($sformatf("rotation 516, core reset %0d cycles after its last sample", SATURATING_FLUSH_RESET_CYCLES));
+    say($sformatf("rotation %0d, core reset %0d cycles after its last sample", rotation, SATURATING_FLUSH_RESET_CYCLES));
     dump_allowed = 0;
     start_link(1);
-    step_name = "last sample of rotation 516";
+    step_name = $sformatf("last sample of rotation %0d", rotation);
     wait (link_rotations_sent == 1);
     @(posedge clk_link);
     wait_core(SATURATING_FLUSH_RESET_CYCLES);
@@ -1082,7 +1169,7 @@ module spectrometer_tb;
     say("core reset ended, registers read back");
 
     // Registers at their reset values
-    wait_status(STATUS_READY, 1, 100.0);
+    wait_status(STATUS_READY, 1, 4 * CLEAR_CYCLES);
     read_register(REGISTER_STATUS, status);
     check(status == (32'd1 << STATUS_READY), $sformatf("core reset in a saturating flush: STATUS %08h, expected READY alone", status));
     expect_register(REGISTER_CTRL, 0, "CTRL after a core reset in a saturating flush");
@@ -1143,9 +1230,9 @@ module spectrometer_tb;
     logic [31:0] value;
     logic [31:0] unused;
     bit completed;
-    watchdog_us = 1500.0 * SLOT_RATIO;
+    budget(SETUP_CYCLES + 12 * rotation_cycles + DUMP_CYCLES);
     load_case("periodic");
-    require_kind(1);
+    require_kind(CASE_PERIODIC);
     reset_all();
     check_identity();
     write_case_registers();
@@ -1157,8 +1244,8 @@ module spectrometer_tb;
     wait_link_position(1, 500);
     dump_allowed = 0;
     link_reset_in_traffic(300.0);
-    wait_status(STATUS_LINK_LOST, 1, 20.0);
-    wait_status(STATUS_RUNNING, 0, 3 * rotation_us);
+    wait_status(STATUS_LINK_LOST, 1, 2000);
+    wait_status(STATUS_RUNNING, 0, 3 * rotation_cycles);
     expect_register(REGISTER_CTRL, 0, "CTRL after a link reset ended the run");
     clear_sticky(STATUS_LINK_LOST);
 
@@ -1167,7 +1254,7 @@ module spectrometer_tb;
     write_register(REGISTER_SUBINT, 1);
     dump_allowed = 1;
     start_run();
-    await_dump_start(8 * rotation_us, rotations, gaps);
+    await_dump_start(8 * rotation_cycles, rotations, gaps);
     check(rotations == 1 && gaps == 1, $sformatf("restarted run: DUMP_ROTATIONS %0d, DUMP_GAPS %0d", rotations, gaps));
 
     // Reset during the dump
@@ -1176,17 +1263,17 @@ module spectrometer_tb;
     wait_core(6000);
     say("link reset during the dump");
     link_reset_in_traffic(250.0);
-    wait_status(STATUS_LINK_LOST, 1, 20.0);
+    wait_status(STATUS_LINK_LOST, 1, 2000);
     await_dump_end();
     dumps.compare("first dump after a restart, through a register and a link reset", FROM_PERIODIC, 0, rotations, gaps);
     dump_allowed = 0;
-    wait_status(STATUS_RUNNING, 0, 3 * rotation_us);
+    wait_status(STATUS_RUNNING, 0, 3 * rotation_cycles);
     clear_sticky(STATUS_LINK_LOST);
 
     // Reset the core
     dump_allowed = 1;
     start_run();
-    await_dump_start(8 * rotation_us, rotations, gaps);
+    await_dump_start(8 * rotation_cycles, rotations, gaps);
     wait_core(300);
     say("core reset during a dump, a register write waiting");
     fork
@@ -1212,7 +1299,7 @@ module spectrometer_tb;
     expect_register(REGISTER_SLOTS, 0, "SLOTS after a core reset");
     read_register(REGISTER_STATUS, value);
     check(value[11:8] == 0 && !value[STATUS_RUNNING], $sformatf("STATUS %08h after a core reset", value));
-    wait_status(STATUS_READY, 1, 100.0);
+    wait_status(STATUS_READY, 1, 4 * CLEAR_CYCLES);
 
     // Run again
     short_run("run after a core reset", 1);
@@ -1229,7 +1316,7 @@ module spectrometer_tb;
     start_run();
     start_link(rotations);
     wait_link_stopped();
-    wait_core(ROTATION_CYCLES + 200);
+    wait_core(BLOCK_CYCLES + 200);
     read_register(REGISTER_SLOTS, slots);
     read_register(REGISTER_DROPS, drops);
     check(slots == 32'(256 * rotations), $sformatf("%s: SLOTS %0d after %0d rotations", what, slots, rotations));
@@ -1246,10 +1333,10 @@ module spectrometer_tb;
     logic [31:0] value;
     logic [31:0] unused;
     bit completed;
-    watchdog_us = 1500.0 * SLOT_RATIO;
+    budget(SETUP_CYCLES + 16 * rotation_cycles);
     names = '{"register reset", "link reset", "core reset", "all three resets"};
     load_case("periodic");
-    require_kind(1);
+    require_kind(CASE_PERIODIC);
     reset_all();
     check_identity();
 
@@ -1324,7 +1411,7 @@ module spectrometer_tb;
       rst_core_n = 1;
       wait_core(60);
     end
-    wait_status(STATUS_READY, 1, 100.0);
+    wait_status(STATUS_READY, 1, 4 * CLEAR_CYCLES);
 
     // Resets alone and together
     for (int which = 0; which < 4; which++) begin
@@ -1357,7 +1444,7 @@ module spectrometer_tb;
       rst_reg_n = 1;
       quiet_registers();
       if (which == 2 || which == 3) begin
-        wait_status(STATUS_READY, 1, 100.0);
+        wait_status(STATUS_READY, 1, 4 * CLEAR_CYCLES);
       end
       if (which == 1) begin
         expect_status(STATUS_LINK_LOST, 1, "link reset during a run");
@@ -1373,7 +1460,7 @@ module spectrometer_tb;
       expect_register(REGISTER_SUBINT, written, $sformatf("read-back after a %s", names[which]));
       check_identity();
       write_register(REGISTER_CTRL, 0);
-      wait_status(STATUS_RUNNING, 0, 3 * rotation_us);
+      wait_status(STATUS_RUNNING, 0, 3 * rotation_cycles);
     end
     short_run("short run after all three resets", 1);
   endtask
@@ -1382,9 +1469,9 @@ module spectrometer_tb;
   task automatic test_link_errors();
     logic [31:0] slots;
     logic [31:0] later;
-    watchdog_us = 1500.0 * SLOT_RATIO;
+    budget(SETUP_CYCLES + 13 * rotation_cycles);
     load_case("periodic");
-    require_kind(1);
+    require_kind(CASE_PERIODIC);
     reset_all();
     check_identity();
     write_case_registers();
@@ -1420,13 +1507,13 @@ module spectrometer_tb;
     say("link_frame after 1000 samples of rotation 2");
     @(posedge clk_link);
     link_realign_index = 1000;
-    wait_status(STATUS_LINK_LOST, 1, 2 * rotation_us);
-    wait_status(STATUS_RUNNING, 0, 3 * rotation_us);
+    wait_status(STATUS_LINK_LOST, 1, 2 * rotation_cycles);
+    wait_status(STATUS_RUNNING, 0, 3 * rotation_cycles);
     expect_register(REGISTER_CTRL, 0, "CTRL after a realignment ended the run");
     read_register(REGISTER_SLOTS, slots);
     check(slots == 512, $sformatf("realignment: SLOTS %0d, expected the 2 whole rotations before it", slots));
     expect_register(REGISTER_DROPS, 0, "DROPS after the realignment");
-    wait_core(ROTATION_CYCLES);
+    wait_core(BLOCK_CYCLES);
     read_register(REGISTER_SLOTS, later);
     check(later == slots, $sformatf("realignment: SLOTS went on from %0d to %0d after the run ended", slots, later));
     stop_link_at_boundary();
@@ -1437,8 +1524,8 @@ module spectrometer_tb;
     start_run();
     start_link(-1);
     link_realign_index = 300;
-    wait_status(STATUS_LINK_LOST, 1, 2 * rotation_us);
-    wait_status(STATUS_RUNNING, 0, 3 * rotation_us);
+    wait_status(STATUS_LINK_LOST, 1, 2 * rotation_cycles);
+    wait_status(STATUS_RUNNING, 0, 3 * rotation_cycles);
     expect_register(REGISTER_SLOTS, 0, "frame at sample 300 of rotation 0");
     stop_link_at_boundary();
     clear_sticky(STATUS_LINK_LOST);
@@ -1450,8 +1537,8 @@ module spectrometer_tb;
     wait_link_position(1, 10);
     @(posedge clk_link);
     link_realign_index = 1023;
-    wait_status(STATUS_LINK_LOST, 1, 3 * rotation_us);
-    wait_status(STATUS_RUNNING, 0, 3 * rotation_us);
+    wait_status(STATUS_LINK_LOST, 1, 3 * rotation_cycles);
+    wait_status(STATUS_RUNNING, 0, 3 * rotation_cycles);
     expect_register(REGISTER_SLOTS, 256, "frame on the last sample of rotation 1");
     stop_link_at_boundary();
     clear_sticky(STATUS_LINK_LOST);
@@ -1464,9 +1551,9 @@ module spectrometer_tb;
     int gaps;
     int late_rotations;
     logic [31:0] status;
-    watchdog_us = 1500.0 * SLOT_RATIO;
+    budget(SETUP_CYCLES + 6 * rotation_cycles + 2 * DUMP_CYCLES);
     load_case("periodic");
-    require_kind(1);
+    require_kind(CASE_PERIODIC);
     reset_all();
     check_identity();
     write_case_registers();
@@ -1479,7 +1566,7 @@ module spectrometer_tb;
     ready_stall_beat = 0;
     ready_stall_cycles = 2000;
     ready_percent = 50;
-    await_dump_start(8 * rotation_us, rotations, gaps);
+    await_dump_start(8 * rotation_cycles, rotations, gaps);
     check(rotations == 2 && gaps == 1, $sformatf("first dump: DUMP_ROTATIONS %0d, DUMP_GAPS %0d", rotations, gaps));
     check(ready_stall_cycles == 0, "the first beat was taken while dump_ready was held low");
     wait (dump_count >= 2048);
@@ -1491,7 +1578,7 @@ module spectrometer_tb;
     dumps.compare("dump under a stalling host", FROM_PERIODIC, 0, rotations, gaps);
 
     // Await the postponed swap
-    await_dump_start(4 * rotation_us, late_rotations, gaps);
+    await_dump_start(4 * rotation_cycles, late_rotations, gaps);
     say($sformatf("postponed sub-integration of %0d rotations", late_rotations));
     check(late_rotations > 2 && gaps == 0, $sformatf("postponed sub-integration: DUMP_ROTATIONS %0d, DUMP_GAPS %0d", late_rotations, gaps));
     expect_status(STATUS_SWAP_LATE, 1, "swap postponed by a dump");
@@ -1511,7 +1598,7 @@ module spectrometer_tb;
     end
     await_dump_end();
     dumps.compare("postponed sub-integration", FROM_PERIODIC, 0, late_rotations, 0);
-    wait_status(STATUS_ACCEPTING, 1, 100.0);
+    wait_status(STATUS_ACCEPTING, 1, 4 * CLEAR_CYCLES);
     clear_sticky(STATUS_SWAP_LATE);
   endtask
 
@@ -1525,7 +1612,7 @@ module spectrometer_tb;
     logic [31:0] pattern;
     int rotations;
     int gaps;
-    watchdog_us = 1500.0 * SLOT_RATIO;
+    budget(SETUP_CYCLES + 9 * rotation_cycles);
     writable = '{REGISTER_SUBINT, REGISTER_SHIFT, REGISTER_PHASE_LO, REGISTER_PHASE_HI, REGISTER_FREQ_0, REGISTER_FREQ_1,
                  REGISTER_FREQ_2, REGISTER_FDOT, 8'h0B, 8'h0C, 8'h0D, 8'h0E};
     masks = '{32'h00FF_FFFF, 32'h0000_0007, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF,
@@ -1593,7 +1680,7 @@ module spectrometer_tb;
     expect_register(REGISTER_CTRL, 1, "CTRL read-back");
     expect_status(STATUS_RUNNING, 1, "run requested");
     expect_status(STATUS_READY, 0, "run requested");
-    wait_status(STATUS_ACCEPTING, 1, 200.0);
+    wait_status(STATUS_ACCEPTING, 1, 4 * CLEAR_CYCLES);
     start_link(3);
     wait_link_position(0, 300);
     write_register(REGISTER_SUBINT, 0);
@@ -1606,12 +1693,12 @@ module spectrometer_tb;
     // Check the counters
     write_register(REGISTER_CTRL, 0);
     expect_register(REGISTER_CTRL, 0, "CTRL after a stop");
-    wait_status(STATUS_RUNNING, 0, 3 * rotation_us);
-    wait_status(STATUS_READY, 1, 20.0);
+    wait_status(STATUS_RUNNING, 0, 3 * rotation_cycles);
+    wait_status(STATUS_READY, 1, 2000);
     expect_register(REGISTER_SLOTS, 768, "SLOTS after the first run");
     expect_register(REGISTER_DROPS, 0, "DROPS after the first run");
     read_register(REGISTER_BUSY_CYCLES, value);
-    check(value >= 32'(3 * ROTATION_CYCLES) && value < 32'(3 * ROTATION_CYCLES + 300), $sformatf("BUSY_CYCLES %0d for three rotations", value));
+    check(value >= 32'(3 * BLOCK_CYCLES) && value < 32'(3 * BLOCK_CYCLES + 300), $sformatf("BUSY_CYCLES %0d for three rotations", value));
     expect_clean_status("first run");
 
     // Run with SUBINT 0
@@ -1620,7 +1707,7 @@ module spectrometer_tb;
     expect_register(REGISTER_SUBINTS, 0, "SUBINTS at a run start");
     expect_register(REGISTER_BUSY_CYCLES, 0, "BUSY_CYCLES at a run start");
     start_link(2);
-    await_dump_start(6 * rotation_us, rotations, gaps);
+    await_dump_start(6 * rotation_cycles, rotations, gaps);
     check(rotations == 1 && gaps == 1, $sformatf("second run with SUBINT 0: DUMP_ROTATIONS %0d, DUMP_GAPS %0d", rotations, gaps));
     expect_register(REGISTER_SUBINTS, 1, "SUBINTS after the first swap");
 
@@ -1631,7 +1718,7 @@ module spectrometer_tb;
     link_stop_rotation = -1;
     link_realign_index = 200;
     link_enabled = 1;
-    wait_status(STATUS_LINK_LOST, 1, 2 * rotation_us);
+    wait_status(STATUS_LINK_LOST, 1, 2 * rotation_cycles);
     expect_register(REGISTER_CTRL, 0, "CTRL after LINK_LOST");
     write_register(REGISTER_STATUS, 32'hFFFF_FFFF & ~(32'd1 << STATUS_LINK_LOST));
     expect_status(STATUS_LINK_LOST, 1, "writes of 1 to the other bits");
@@ -1643,12 +1730,12 @@ module spectrometer_tb;
   task automatic test_overrun();
     configuration_t settings;
     int bin_slots;
-    watchdog_us = 1500.0 * SLOT_RATIO;
+    budget(SETUP_CYCLES + 6 * rotation_cycles + DUMP_CYCLES);
     reset_all();
     check_identity();
 
     // Bins of at most 24 cycles
-    // Transfers then come faster than the flush writes them at every slot length. That is 3 slots at 8 cycles a slot.
+    // Transfers then come faster than the flush writes them at every slot length. That is one slot at two lag units.
     bin_slots = 24 / cs_pkg::SLOT_CYCLES;
     say($sformatf("bins of %0d slots", bin_slots));
     settings = random_configuration(bin_slots);
@@ -1707,7 +1794,14 @@ module spectrometer_tb;
     if (random_state == 0) begin
       random_state = 1;
     end
-    rotation_us = ROTATION_CYCLES * core_period_ns / 1000.0;
+
+    // Rotation at the nominal link rate and the fast link's share of clk_link cycles
+    rotation_cycles = int'($ceil(real'(ROTATION_SAMPLES * LINK_DENOMINATOR) * link_period_ns / (real'(LINK_NUMERATOR) * core_period_ns)));
+    if (rotation_cycles < BLOCK_CYCLES) begin
+      rotation_cycles = BLOCK_CYCLES;
+    end
+    fast_link_numerator = int'(4.0 * link_period_ns / (real'(cs_pkg::SLOT_CYCLES) * core_period_ns) * (1.0 + FAST_LINK_EXCESS)
+                               * real'(FAST_LINK_DENOMINATOR));
     say($sformatf("run %s, seed %0d, clk_core %0.3f ns, %0d lag units", test_name, seed, core_period_ns, cs_pkg::LAG_UNITS));
 
     // Clocks from random phases
