@@ -6,10 +6,12 @@ The plan was given, with the requirements alone, to reviewers who had no part
 in it. They worked concrete cases through it step by step, recomputed its
 budgets and reported only faults that they could show. Rows R1 to R9 are their
 findings, and rows L1 to L7 are cases found after the plan was fixed, L6 and L7
-during the first pass through layout. Every
+during the first pass through layout. Row S1 comes from the review of the
+change to two lag units, which one reviewer who had no part in it made in the
+same way. Every
 row gives the fix that the design now carries and the testbench run or check
-that covers it. The results are from the testbench runs on commit 13efc92 and
-the early sign-off runs on commit 48d94e6.
+that covers it. The testbench results are from the runs at two lag units on
+commit f7d2b0b, and the early sign-off results from the runs on commit 48d94e6.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +35,7 @@ the early sign-off runs on commit 48d94e6.
        four engines and counted, the predictor jumps over it, and the lag
        windows restart after the gap. The sample clock is locked to clk_core.
      - fastlink (link 100 ppm fast, drops counted, results match the model),
-       workload (44 Msps without a drop)
+       workload (22 Msps without a drop)
      - passes: fastlink and workload runs
    * - R2
      - With 8 words queued, a link reset alone zeroed the write pointer and
@@ -66,7 +68,8 @@ the early sign-off runs on commit 48d94e6.
      - A slot is S = ceil(32 / L) cycles with rings of S entries, and lag
        positions from 32 up are masked. L = 3 gives 11 cycles and 8.0 Msps.
      - model, and short runs at L = 2, 3 and 4 (``make lag-units``)
-     - passes: model tests and make lag-units at L = 2 and 3
+     - passes: model tests, the testbench at L = 2 and make lag-units at
+       L = 3 and 4
    * - R5
      - A derivative of 1e-5 Hz/s is 2.3e-5 of the phase's least significant
        bit per slot squared at 48 fractional bits, so it had no effect, and the
@@ -215,3 +218,20 @@ the early sign-off runs on commit 48d94e6.
        every early clock group on extracted parasitics and then repairs hold.
        The routed top misses hold by 0.237 ns (slow) and 0.209 ns (fast) in
        the sign-off run; the misses stand in signoff/pending
+   * - S1
+     - Every wait of the testbench counted rotations of 256 slots, so at 16
+       cycles a slot each run simulated twice its time at L = 4. On commit
+       614ebc6 the twelve runs took 48 s against their budget of 40 s, and the
+       saturation run, which filled both sets to their clamp, 29 s of it.
+     - medium
+     - Each run is budgeted in core cycles and held to its budget by the
+       watchdog. The generated cases use sub-integrations of 9 rotations, the
+       shortest in which a dump of 32,768 cycles ends before the next swap.
+       The saturation run fills set A once and ends in the core reset in a
+       saturating flush. A short full-scale sub-integration with its dump
+       takes the place of the dump of a clamped set.
+     - signoff's bench, coverage and mutants checks on the twelve runs
+       (runs/bench_mutants.rst)
+     - passes: 39.0 s of simulation on a loaded machine (29.4 s in make
+       bench), 99.2% of lines, 98.6% of branches, mutants 93.3% and 95.0%;
+       gate simulation not run

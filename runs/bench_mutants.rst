@@ -1,6 +1,192 @@
 Testbench, coverage and mutants
 ===============================
 
+Two lag units
+-------------
+
+At two lag units a slot is 16 cycles, and every wait of the testbench counted
+rotations of 256 slots, so each run simulated twice the time it took at four
+lag units. On commit 614ebc6, the first at two lag units, all twelve runs
+still passed, but ``make bench`` took 48.8 s and the sign-off's bench check
+noted::
+
+    PASS  bench        17 of 17 items passed, 59 s
+            note: the runs took 48 s in all; over 40 s makes gatesim and mutants slow
+
+The saturation run alone took 28.9 s there (33.2 s in ``make bench``) for
+24.6 ms of simulated time, because it filled both accumulator sets to their
+clamp, 516 full-scale rotations.
+
+The testbench now budgets each run in core cycles. Every run sets its budget
+at the start, the watchdog stops it there, and it prints the cycles it used.
+Timeouts of its waits are counted in core cycles as well. The nominal link
+carries exactly 22 Msps (11 of every 25 clk_link cycles) at every lag unit
+count, and a rotation then takes 4,096.2 core cycles at 11.363 ns.
+
+The generated cases use sub-integrations of 9 rotations, the shortest in
+which a dump never delays a swap. A dump sends 32,768 beats, one a cycle at
+full ready, after the swap's flush has been written, and a rotation is 4,096
+cycles at two lag units. Eight rotations are exactly 32,768 cycles, so the
+dump always outlasts them, and nine leave about 4,000 cycles to spare. The
+workload run measures both figures: each dump took 32,776 cycles from its
+first beat to its last, and consecutive dumps began 36,867 cycles apart. A
+scratch workload case with SUBINT 8, not committed, failed as expected::
+
+    903.44 us  check failed: workload dump 1: DUMP_ROTATIONS 9, expected 8
+
+``model/make_cases.py`` derives the length (``shortest_subint``) and prints it.
+At three and four lag units the nominal link still paces the engines, so
+``make lag-units`` keeps the same cases.
+
+The fast-link run now sends 100 ppm above the rate at which the engines take
+samples, 22.0034 Msps at 11.363 ns, with evenly spread valid cycles. At that
+rate the writer gains a tenth of a sample a rotation, so a burst at the full
+link rate first puts it 368 samples ahead, past the store's slack of about a
+quarter rotation. One rotation is dropped, DROPS counts it, and the dump with
+the gap matches the model (DUMP_ROTATIONS 5, DUMP_GAPS 2).
+
+The saturation run is built round one fill of set A. A first run of the
+saturation case dumps a sub-integration of 3 full-scale rotations with
+product shift 0, which must match the model word for word. Its lag sums reach
+24,150,016 or more, which a 25-bit pre-accumulator could not hold if a group
+ran on across a rotation start. A second run with SUBINT 512 sends the 256
+rotations that bring lag 0 just below the clamp, checks that SATURATED is
+still clear, and then sends single rotations: the transfer at rotation 256
+must clamp lag 0, the one at 257 the other lags (which had fewer products in
+rotation 0), and the one at 258 every lag again, which shows that the clamped
+sums stayed at the top of the range. SATURATED is cleared after each. Rotation
+259 carries the core reset in a saturating flush, as before.
+
+One fill cannot end both in a dump and in a core reset, because the dump
+clears the set it reads and the reset clears both sets. The dump of a clamped
+set is therefore gone. The clamp is checked through the SATURATED flag at the
+three transfers above, and the full-scale values through the dump of the short
+sub-integration.
+
+Results on commit f7d2b0b
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The function checks were run with ``signoff run signoff/spectrometer.toml
+--only lock,design,bench,coverage,mutants -j 4 --out build/fn``::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  bench        17 of 17 items passed, 85 s
+    PASS  coverage     3 of 3 items passed, 92 s
+    PASS  mutants      2 of 2 items passed, 597 s
+            note: survivor 17 (all): rtl/top_south_stage.sv:73: u_south2.sample_write is never reset
+            note: survivor 26 (all): rtl/reset_sync.sv:12: u_engine1.u_reset_sync.stage1 is never reset
+            note: survivor 101 (control): rtl/top_distributor.sv:65: '!rotation_first' stuck at 1, in the logic of u_distributor.next_word
+    figures: bench_channel_msps=5.5003
+
+The workload printed ``FIGURE channel_msps 5.5003`` against the limit of 5.5.
+Coverage reached 99.2% of lines and 98.6% of branches. The mutant check caught
+28 of 30 over all modules (93.3%, one set aside) and 19 of 20 in control logic
+(95.0%). Mutant 98 is caught by the saturation run, and 17, 26 and 101 survive
+as at four lag units. ``make model-test`` passes 14 tests, and ``make
+lag-units`` passes registers, fastlink, flush and overrun at three and four lag
+units. The engine's own bench check (``signoff run signoff/engine.toml --only
+bench -j 4``) passes the same twelve runs with ``bench_channel_msps=5.5003``.
+
+The first run of the checks, before the short full-scale sub-integration was
+added, passed with 90% over all modules and one new survivor::
+
+    note: survivor 1 (all): rtl/engine_sample_reader.sv:80: u_engine1.u_sample_reader.index_pin[3] stuck at 1 in 'index_pin == 8'd0', in the logic of u_engine1.u_phase_binner.slot_first
+
+With ``slot_first`` never set, engine 1 closes a group only at a bin or set
+change, so with one bin its group runs across rotation starts and its 25-bit
+pre-accumulator wraps. The dump of the clamped set had caught it. On a scratch
+copy of the RTL with the same change, the new short sub-integration fails with
+``saturation dump 0: 128 of 32768 words differ`` (lag 0 of engine 0's bin reads
+ff800000 for 01800000), and in the second run of the checks the mutant is
+caught by the saturation run.
+
+The machine was shared with layout runs (a load average of about 7 in the
+first run of the checks and about 15 in the second), so the CPU times of the
+bench check varied. ``make bench`` ran on the same machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before, ``make bench``
+     - After, core cycles
+     - After, ``make bench``
+     - After, bench check
+   * - workload
+     - 3.2 s
+     - 157,964
+     - 2.3 s
+     - 3.6 s
+   * - fastlink
+     - 0.9 s
+     - 71,613
+     - 0.9 s
+     - 0.9 s
+   * - flush
+     - 2.2 s
+     - 116,333
+     - 1.4 s
+     - 2.5 s
+   * - derivative
+     - 1.4 s
+     - 79,468
+     - 1.0 s
+     - 1.7 s
+   * - saturation
+     - 33.2 s
+     - 1,143,355
+     - 16.8 s
+     - 22.0 s
+   * - resets
+     - 1.1 s
+     - 88,330
+     - 1.1 s
+     - 1.5 s
+   * - reset_min, seed 1
+     - 0.9 s
+     - 71,310
+     - 1.3 s
+     - 0.9 s
+   * - link_errors
+     - 0.7 s
+     - 58,818
+     - 0.8 s
+     - 0.9 s
+   * - dump_stall
+     - 2.0 s
+     - 93,518
+     - 1.5 s
+     - 1.5 s
+   * - registers
+     - 1.0 s
+     - 44,100
+     - 0.5 s
+     - 0.9 s
+   * - overrun
+     - 0.8 s
+     - 61,805
+     - 0.7 s
+     - 1.7 s
+   * - reset_min, seed 2
+     - 1.2 s
+     - 71,295
+     - 0.9 s
+     - 1.1 s
+   * - all twelve
+     - 48.8 s
+     - 2,057,909
+     - 29.4 s
+     - 39.0 s (``rtl_simulation_s``)
+
+The first run of the checks, on the same runs without the short
+sub-integration, read 26.9 s. The gate simulation was not run: it needs the
+synthesized and final netlists at two lag units, and this work ran no
+synthesis.
+
+Four lag units
+--------------
+
 The sign-off tool's function checks were run on commit 13efc92 with
 ``signoff run signoff/spectrometer.toml --only lock,design,bench,coverage,mutants -j 8``.
 All twelve runs passed on the RTL, the workload run printed
@@ -48,7 +234,7 @@ a copy of the RTL and simulated with a trace of every output port.
 The bench was not changed for 17, 26 and 101.
 
 Core reset in a saturating flush
---------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The saturation run now goes on after the case's dump. Set B holds rotation 260
 at that point, and every full-scale rotation adds 2^23 to lag 0, so the run
