@@ -54,6 +54,8 @@ clean:
 SIGNOFF_VIEWS = ENGINE_VIEWS=$(ENGINE_FINAL) ENGINE_VIEW_SOURCE=$(ENGINE_FINAL)/engine.odb \
   ENGINE_VIEW_SPEF=$(ENGINE_FINAL)/engine.spef TARGETS_ENGINE_VIEWS=$(ENGINE_FINAL)
 SIGNOFF_LOG = build/signoff_steps
+# After a change that moves the main figures, make signoff SIGNOFF_FLAGS=--record renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
 SIGNOFF_SCRIPTS = flat-timing scan-shift fourstate targets check-cells antenna-strict
 
 define signoff_step
@@ -64,9 +66,9 @@ signoff:
 	rm -rf $(SIGNOFF_LOG) && mkdir -p $(SIGNOFF_LOG)
 	$(MAKE) gds-engine
 	$(MAKE) $(SIGNOFF_VIEWS) views-engine
-	$(call signoff_step,signoff-engine,$(SIGNOFF) run signoff/engine.toml -j $(THREADS)) & \
+	$(call signoff_step,signoff-engine,$(SIGNOFF) run signoff/engine.toml -j $(THREADS) $(SIGNOFF_FLAGS)) & \
 	$(call signoff_step,layout-spectrometer,$(MAKE) $(SIGNOFF_VIEWS) gds-spectrometer); wait
-	$(call signoff_step,signoff-spectrometer,$(SIGNOFF) run signoff/spectrometer.toml -j $(THREADS))
+	$(call signoff_step,signoff-spectrometer,$(SIGNOFF) run signoff/spectrometer.toml -j $(THREADS) $(SIGNOFF_FLAGS))
 	for script in $(SIGNOFF_SCRIPTS); do $(call signoff_step,$$script,$(MAKE) $(SIGNOFF_VIEWS) $$script); done
 	@echo "step results (exit status, step), logs in $(SIGNOFF_LOG):"; cat $(SIGNOFF_LOG)/status
 	@for step in signoff-engine signoff-spectrometer; do tail -1 $(SIGNOFF_LOG)/$$step.log; done
