@@ -6,7 +6,7 @@ The plan was given, with the requirements alone, to reviewers who had no part
 in it. They worked concrete cases through it step by step, recomputed its
 budgets and reported only faults that they could show. Rows R1 to R9 are their
 findings, and rows L1 to L7 are cases found after the plan was fixed, L6 and L7
-during the first pass through layout. Row S1 comes from the review of the
+during the first pass through layout. Rows S1 and S2 come from the review of the
 change to two lag units, which one reviewer who had no part in it made in the
 same way. Every
 row gives the fix that the design now carries and the testbench run or check
@@ -82,7 +82,8 @@ commit f7d2b0b, and the early sign-off results from the runs on commit 48d94e6.
      - passes: model tests and derivative run
    * - R6
      - At rms 32 each lag-0 product adds 2048 and each bin receives about
-       86,000 products a second, so the real part saturated after about 12 s.
+       86,000 products a second at L = 4, so the real part saturated after
+       about 12 s (43,000 a second and about 24 s at L = 2).
      - medium
      - A rounded product shift of 0 to 7 bits set by the host, saturating adds
        with a sticky flag, and a table of the longest sub-integration for
@@ -235,3 +236,18 @@ commit f7d2b0b, and the early sign-off results from the runs on commit 48d94e6.
      - passes: 39.0 s of simulation on a loaded machine (29.4 s in make
        bench), 99.2% of lines, 98.6% of branches, mutants 93.3% and 95.0%;
        gate simulation not run
+   * - S2
+     - The floorplan sized the engine's free area as the synthesized area with
+       scan times 1.07, over 0.52. The 1.07 had been measured with a tie cell
+       for each flop without reset (7,769 cells, 56,384 um2). With tie cells
+       shared up to 8 loads the placed area falls by about 49,000 um2, so the
+       same outline would have given 48.7% and failed both the floorplan check
+       and the targets script.
+     - medium
+     - The placement shares each tie cell among up to 8 loads within 75 um.
+       The growth was measured again on the first placement with shared tie
+       cells at L = 2 (1.006), and the outline derived from it: the engine is
+       1847.52 x 1757.70 um and the top 8217.12 x 2056.32 um (4.00:1).
+     - floorplan check in CI (50% to 54%), the targets script's utilization
+       (52% within a point) in make signoff (runs/freeze_l2.rst)
+     - passes: 51.89% at the frozen outline (run 29)
