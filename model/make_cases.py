@@ -21,6 +21,7 @@ SEEDS = {
     "derivative": 1103,
     "saturation": 1104,
     "periodic": 1105,
+    "clamp": 1106,
 }
 
 BIN_WIDTH = 1 << 25
@@ -40,6 +41,9 @@ SUBINT = shortest_subint()
 SHORT_SUBINT = 3
 FILL_SUBINT = 512
 PREACC_MAX = (1 << 24) - 1
+
+# Sub-integration of the clamp case, the shortest in which every lag of engines 0 to 2 clamps
+CLAMP_SUBINT = 261
 
 
 @dataclass
@@ -197,6 +201,68 @@ def saturation_case():
 def fill_configuration(configuration):
     """The saturation case's configuration for its fill"""
     return model.Configuration(configuration.phase, 0, 0, configuration.offsets, configuration.shift, FILL_SUBINT)
+
+
+def turning_samples(amplitude):
+    """Samples amplitude (1 + j) turned a quarter turn a slot, in-phase and quadrature parts"""
+    quarter = np.arange(model.BLOCK) % 4
+    inphase = amplitude * np.array([1, -1, -1, 1])[quarter]
+    quadrature = amplitude * np.array([1, 1, -1, -1])[quarter]
+    return inphase, quadrature
+
+
+def clamp_case():
+    """One set filled past its clamp, both signs in both halves, beside sums just below it"""
+    generator = np.random.RandomState(SEEDS["clamp"])
+    phase = random_bits(generator, 64)
+    bins = [int(bin_number) for bin_number in generator.choice(model.BINS, model.CHANNELS, replace=False)]
+    configuration = model.Configuration(phase, 0, 0, centred_offsets(phase, bins), shift=0, subint=CLAMP_SUBINT)
+
+    # One pattern a channel
+    steady = np.full(model.BLOCK, -128)
+    alternating = np.where(np.arange(model.BLOCK) % 2 == 0, -128, 127)
+    turning_inphase, turning_quadrature = turning_samples(127)
+    below_inphase, below_quadrature = turning_samples(126)
+    inphase = np.concatenate([steady, alternating, turning_inphase, below_inphase])
+    quadrature = np.concatenate([steady, alternating, turning_quadrature, below_quadrature])
+    link = model.join_samples(inphase[None, :], quadrature[None, :])
+    notes = [
+        "engine 0: samples all -128-128j, every real sum clamps at the top",
+        "engine 1: -128-128j and 127+127j in turn, even lags clamp at the top and odd lags at the bottom",
+        "engine 2: 127+127j turned a quarter turn a slot, real and imaginary sums clamp at both ends",
+        "engine 3: as engine 2 at 126+126j, every sum just below the clamp",
+        f"engine bins {bins}",
+    ]
+    return Case("clamp", EXACT, configuration, link, dumps=1, notes=notes)
+
+
+def report_clamp(case, result):
+    """Show where the dumped set clamps, engine by engine"""
+    dump = result.dumps[0]
+    if not dump.saturated:
+        raise SystemExit("clamp: the dumped set never clamped")
+    case.clamp_rotation = result.first_saturation + 1
+    print(f"  first clamp in the sums of rotation {result.first_saturation}, added at slot 0 of rotation {case.clamp_rotation}")
+    values = model.to_signed(dump.stream).reshape(model.CHANNELS, model.LAGS, model.BINS, 2)
+    bins = model.slot_bins([case.configuration.phase], case.configuration.offsets)[:, 0]
+    limits = {"7FFFFFFF": model.ACCUMULATOR_MAX, "80000000": model.ACCUMULATOR_MIN}
+
+    # Every lag of engines 0 to 2 at a clamp, engine 3 within 2% of it in every lag
+    for engine in range(model.CHANNELS):
+        sums = values[engine, :, bins[engine]]
+        clamped = np.isin(sums, list(limits.values()))
+        if engine < 3 and not clamped.any(axis=1).all():
+            raise SystemExit(f"clamp: engine {engine} has a lag below the clamp")
+        if engine == 3 and (clamped.any() or np.abs(sums).max(axis=1).min() < 0.98 * model.ACCUMULATOR_MAX):
+            raise SystemExit("clamp: engine 3 is not just below the clamp in every lag")
+        counts = ", ".join(f"{int((sums == limit).sum())} at {name}" for name, limit in limits.items())
+        print(f"  engine {engine}, bin {bins[engine]}: {counts}, largest other {int(np.abs(sums[~clamped]).max(initial=0))}")
+
+    # Both clamps in both halves
+    for part, half in enumerate(("real", "imaginary")):
+        for name, limit in limits.items():
+            if not (values[..., part] == limit).any():
+                raise SystemExit(f"clamp: no {half} word at {name}")
 
 
 def periodic_case():
@@ -367,7 +433,9 @@ def generate(name, directory):
             report_flush(case, result)
         if name == "derivative":
             report_derivative(case, result)
-        if result.saturated:
+        if name == "clamp":
+            report_clamp(case, result)
+        elif result.saturated:
             raise SystemExit(f"{name}: unexpected saturation")
         if case.kind == FILL:
             report_groups(case, result)
@@ -385,6 +453,7 @@ CASES = {
     "derivative": derivative_case,
     "saturation": saturation_case,
     "periodic": periodic_case,
+    "clamp": clamp_case,
 }
 
 

@@ -304,6 +304,19 @@ def test_saturation_clamps_both_ways():
     assert result.dumps[0].saturated
 
 
+def test_clamp_case_is_shortest():
+    case = make_cases.clamp_case()
+    result = model.run(case.configuration, case.link, case.rotations)
+    make_cases.report_clamp(case, result)
+    assert case.clamp_rotation == 256
+
+    # One rotation fewer leaves a lag of engine 2 below the clamp
+    shorter = model.Configuration(case.configuration.phase, 0, 0, case.configuration.offsets, 0, make_cases.CLAMP_SUBINT - 1)
+    case.configuration = shorter
+    with pytest.raises(SystemExit, match="engine 2 has a lag below the clamp"):
+        make_cases.report_clamp(case, model.run(shorter, case.link, case.rotations))
+
+
 def test_saturating_add_stops_at_limits():
     accumulator = np.array([model.ACCUMULATOR_MAX - 5, model.ACCUMULATOR_MIN + 5, 0])
     total, clamped = model.saturating_add(accumulator, np.array([5, -5, 1 << 24]))
