@@ -10,6 +10,7 @@ export TMPDIR ?= /tmp
 help:
 	@echo "make ci           test command: function checks, engine through placement, early sign-off, floorplan checks"
 	@echo "make bench        every testbench run in Verilator"
+	@echo "make bench-clamp  the clamped-set dump run, outside the sign-off's twelve"
 	@echo "make cases        regenerate tests/cases from the reference model"
 	@echo "make place-engine engine through placement; place-spectrometer for the top"
 	@echo "make signoff      both levels to GDS and the sign-off runs"
@@ -28,9 +29,10 @@ include tb/fourstate.mk
 include flow/antenna.mk
 include flow/handoff.mk
 
-# Sign-off function group on the RTL, mutants and coverage included
+# Sign-off function group on the RTL, mutants and coverage included, then the clamped-set run
 ci-function:
 	$(SIGNOFF) run signoff/spectrometer.toml --only lock,design,bench,coverage,mutants -j 8
+	$(MAKE) bench-clamp
 
 # Both levels through placement with the project's own checks
 ci-flow: check-cells-selftest check-flow-selftest check-floorplan-broken antenna-strict-selftest

@@ -22,7 +22,7 @@ BENCH_FLAGS := --binary --timing --timescale 1ns/1ps -DFUNCTIONAL \
 	--build-jobs $(BENCH_THREADS) --Mdir $(BENCH_FOLDER)/obj -o bench \
 	-MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 
-.PHONY: bench bench-one bench-build
+.PHONY: bench bench-one bench-build bench-clamp
 
 bench-build: $(BENCH_PROGRAM)
 
@@ -60,3 +60,17 @@ bench-one: $(BENCH_PROGRAM)
 	@grep -E "\+test=$(TEST)( |$$)" tb/runs.txt | while read -r arguments; do \
 		$(call bench_run,$$arguments); \
 	done
+
+# Clamped-set dump, outside the sign-off's twelve runs, with its progress shown as it runs
+BENCH_CLAMP_LOG = $(BENCH_FOLDER)/test_clamp.log
+
+bench-clamp: $(BENCH_PROGRAM)
+	@set -o pipefail; \
+	echo "running +test=clamp, log in $(BENCH_CLAMP_LOG)"; \
+	start=$$(date +%s.%N); \
+	$(BENCH_PROGRAM) +test=clamp +period_ns=$(BENCH_CORE_PERIOD_NS) 2>&1 | tee $(BENCH_CLAMP_LOG); \
+	status=$$?; \
+	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	verdict=$$(grep -v '^- \|^FIGURE \|^SIGNOFF \|^$$' $(BENCH_CLAMP_LOG) | tail -1); \
+	printf "bench-clamp: %s, exit status %d, %.1f s\n" "$$verdict" "$$status" "$$seconds"; \
+	[ "$$status" -eq 0 ] && [ "$$verdict" = "BENCH PASS" ]

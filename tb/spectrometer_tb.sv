@@ -1135,6 +1135,82 @@ module spectrometer_tb;
     core_reset_in_saturating_flush(clamp + 3);
   endtask
 
+  // Clamped set
+  // This run is kept out of tb/runs.txt and the sign-off's twelve runs, whose time it would push past their
+  // budget. make bench-clamp runs it in make ci.
+  task automatic test_clamp();
+    int subint;
+    int clamp;
+    int rotations;
+    int gaps;
+    int top;
+    int bottom;
+    int expected_top;
+    int expected_bottom;
+    load_case("clamp");
+    require_kind(CASE_EXACT);
+    subint = effective_subint(case_subint);
+    clamp = case_clamp_rotation;
+    if (clamp == 0 || clamp >= subint) begin
+      stop_now($sformatf("the clamp case's first clamp, at rotation %0d, is not inside its %0d rotations", clamp, subint));
+    end
+    budget(SETUP_CYCLES + (subint + 1) * rotation_cycles + DUMP_CYCLES + 2 * BLOCK_CYCLES);
+    reset_all();
+    check_identity();
+    write_case_registers();
+    expect_configuration(case_configuration, "case configuration");
+    start_run();
+    model.start_run(case_configuration);
+
+    // Fill set A, SATURATED clear until the first clamping transfer
+    say($sformatf("%0d full-scale rotations into set A, the first clamping transfer at rotation %0d", subint, clamp));
+    start_link(subint + 1);
+    for (int rotation = 32; rotation < clamp; rotation += 32) begin
+      wait_link_position(rotation, 0);
+      say($sformatf("%0d rotations sent", rotation));
+      expect_status(STATUS_SATURATED, 0, $sformatf("%0d rotations into set A", rotation));
+    end
+    wait_link_position(clamp - 1, 0);
+    expect_status(STATUS_SATURATED, 0, $sformatf("%0d rotations into set A, before the first clamping transfer", clamp - 1));
+    wait_link_position(clamp + 2, 0);
+    say($sformatf("%0d rotations sent", clamp + 2));
+    expect_status(STATUS_SATURATED, 1, $sformatf("%0d rotations into set A, after the first clamping transfer", clamp + 2));
+
+    // Dump of the clamped set
+    await_dump_start((subint + 2 - clamp) * rotation_cycles, rotations, gaps);
+    check(rotations == subint && gaps == 1, $sformatf("clamp dump: DUMP_ROTATIONS %0d, DUMP_GAPS %0d", rotations, gaps));
+    expect_status(STATUS_SATURATED, 1, "clamp dump");
+    await_dump_end();
+    dumps.compare("clamp dump", FROM_CASE, 0, 0, 0);
+
+    // Count the clamped words
+    top = 0;
+    bottom = 0;
+    expected_top = 0;
+    expected_bottom = 0;
+    for (int beat = 0; beat < DUMP_BEATS; beat++) begin
+      top += int'(dump_beats[beat] == 32'h7FFF_FFFF);
+      bottom += int'(dump_beats[beat] == 32'h8000_0000);
+      expected_top += int'(case_dump[beat] == 32'h7FFF_FFFF);
+      expected_bottom += int'(case_dump[beat] == 32'h8000_0000);
+    end
+    say($sformatf("clamp dump: %0d words at 7fffffff and %0d at 80000000, the model %0d and %0d", top, bottom, expected_top,
+                  expected_bottom));
+    check(expected_top > 0 && expected_bottom > 0, "clamp: the case dump lacks a word at one of the clamps");
+
+    // Fold the bench model
+    say($sformatf("folding the bench model over %0d rotations", subint));
+    dumps.model_against_case(0, subint);
+    check(model.saturated, "clamp: the bench model saw no clamp");
+
+    // Set B after the swap
+    wait_link_stopped();
+    drain(1);
+    expect_register(REGISTER_SLOTS, 32'(256 * (subint + 1)), "SLOTS after the clamp run");
+    expect_clean_status("clamp");
+    clear_sticky(STATUS_SATURATED);
+  endtask
+
   // One rotation, issued before the next is sent
   task automatic send_rotation(string what);
     say(what);
@@ -1838,6 +1914,7 @@ module spectrometer_tb;
       "flush": test_flush();
       "derivative": test_derivative();
       "saturation": test_saturation();
+      "clamp": test_clamp();
       "resets": test_resets();
       "reset_min": test_reset_min();
       "link_errors": test_link_errors();
