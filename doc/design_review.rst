@@ -228,10 +228,11 @@ commit f7d2b0b, and the early sign-off results from the runs on commit 48d94e6.
        watchdog. The generated cases use sub-integrations of 9 rotations, the
        shortest in which a dump of 32,768 cycles ends before the next swap.
        The saturation run fills set A once and ends in the core reset in a
-       saturating flush. A short full-scale sub-integration with its dump
-       takes the place of the dump of a clamped set.
-     - signoff's bench, coverage and mutants checks on the twelve runs
-       (runs/bench_mutants.rst)
+       saturating flush, with a short full-scale sub-integration and its
+       dump. The dump of a clamped set, compared word by word with the model,
+       is the clamp run, kept outside the twelve.
+     - signoff's bench, coverage and mutants checks on the twelve runs;
+       make bench-clamp in make ci for the clamp run (runs/bench_mutants.rst)
      - passes: 39.0 s of simulation on a loaded machine (29.4 s in make
        bench), 99.2% of lines, 98.6% of branches, mutants 93.3% and 95.0%;
-       gate simulation not run
+       clamp run passes in 16.1 to 23.5 s; gate simulation not run

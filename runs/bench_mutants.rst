@@ -58,10 +58,11 @@ sums stayed at the top of the range. SATURATED is cleared after each. Rotation
 259 carries the core reset in a saturating flush, as before.
 
 One fill cannot end both in a dump and in a core reset, because the dump
-clears the set it reads and the reset clears both sets. The dump of a clamped
-set is therefore gone. The clamp is checked through the SATURATED flag at the
-three transfers above, and the full-scale values through the dump of the short
-sub-integration.
+clears the set it reads and the reset clears both sets. Within the twelve runs
+the clamp is therefore checked through the SATURATED flag at the three
+transfers above, and the full-scale values through the dump of the short
+sub-integration. The dump of a clamped set is checked by a run of its own
+outside the twelve (below).
 
 Results on commit f7d2b0b
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -183,6 +184,78 @@ The first run of the checks, on the same runs without the short
 sub-integration, read 26.9 s. The gate simulation was not run: it needs the
 synthesized and final netlists at two lag units, and this work ran no
 synthesis.
+
+Clamped-set run
+~~~~~~~~~~~~~~~
+
+The clamp run (``+test=clamp``) dumps a set that has clamped and compares it
+word by word with the reference model. It is not one of the twelve runs that
+the sign-off's bench check times against its 40 s, and ``make bench`` leaves
+it out. ``make bench-clamp`` builds the testbench if it is not built, runs the
+clamp run with its progress on the terminal and fails unless the run ends in
+``BENCH PASS``. ``make ci`` runs it after the sign-off's function checks.
+
+The clamp case in ``tests/cases/clamp`` holds one rotation, repeated, with
+product shift 0 and SUBINT 261. Each engine stays in its own bin and takes its
+own pattern, so that the dump holds both clamps in real and imaginary parts, next
+to sums just below the clamp.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engine
+     - Samples
+     - Sums in the dump
+   * - 0
+     - every sample -128-128j
+     - real parts at 7FFFFFFF in all 32 lags
+   * - 1
+     - -128-128j and 127+127j in turn
+     - real parts at 7FFFFFFF in even lags and at 80000000 in odd lags
+   * - 2
+     - 127+127j turned a quarter turn each slot
+     - real and imaginary parts at 7FFFFFFF and 80000000, one clamped word a
+       lag
+   * - 3
+     - as engine 2 at 126+126j
+     - no clamp, every lag within 2% of it (largest 2,121,541,632)
+
+SUBINT 261 is the shortest in which every lag of engine 2 clamps, and
+``model/make_cases.py`` stops with ``clamp: engine 2 has a lag below the
+clamp`` at 260 (``make model-test`` checks both). The model puts the first
+clamp in the sums of rotation 255, added at slot 0 of rotation 256. The run
+sends 262 rotations, reads STATUS every 32 rotations and once with the link at
+rotation 255, where SATURATED must be clear, and with the link at rotation
+258, where it must be set. The dump at the swap must carry DUMP_ROTATIONS 261
+and DUMP_GAPS 1, match the case's dump in all 32,768 words, 64 of them at
+7FFFFFFF and 32 at 80000000, and leave SATURATED set. The bench's own model,
+folded over the same rotations, agreed with the case's dump. As in the other
+case runs, a difference there would be printed as a note and not fail the run.
+
+The clamp run passed in 1,116,421 of its 1,126,374 budgeted core cycles. It
+took 23.5 s and 16.1 s in two runs of ``make bench-clamp``, at load averages
+of about 10 and 14. ``make bench`` passed the twelve runs in 32.6 s and 34.2 s
+at load averages of about 17 and 12, with the core cycles of every run as in
+the table above. The sign-off's bench check (``signoff run
+signoff/spectrometer.toml --only bench -j 2 --out build/fn_bench``) passed 17
+of 17 items with ``rtl_simulation_s`` 35.8 s and no note.
+
+The run was seen to fail on a scratch copy of the RTL in ``build/clamp_top``,
+in which the adder of ``engine_acc_port.sv`` clamps at 7FFFFFFE instead of
+7FFFFFFF (``sum = total[ACC_BITS-1] ? 32'h8000_0000 : 32'h7FFF_FFFE;``)::
+
+    make bench-clamp BENCH_THREADS=2 BENCH_FOLDER=build/clamp_top \
+      BENCH_RTL="build/clamp_top/rtl/cs_pkg.sv $(echo $(ls build/clamp_top/rtl/*.sv | grep -v cs_pkg))"
+
+    bench-clamp: BENCH FAIL clamp dump: 64 of 32768 words differ, first at engine 0 lag 0 bin 125 real (1 failed checks), exit status 0, 14.5 s
+    make: *** [tb/bench.mk:68: bench-clamp] Error 1
+
+The saturation run of the twelve passed on the same copy, since SATURATED
+still rises at every clamping transfer. A second copy that clamps at 80000001
+at the bottom failed with ``clamp dump: 32 of 32768 words differ, first at
+engine 1 lag 1 bin 111 real``. The coverage and mutant checks were not rerun,
+because this change leaves the twelve runs, their list and the RTL as they
+were.
 
 Four lag units
 --------------
