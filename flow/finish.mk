@@ -46,7 +46,7 @@ $(ENGINE_PNR)/6_touch2.odb: $(ENGINE_PNR)/6_touch.odb flow/stages/6_touch.tcl fl
 	TOUCH_ROUND=2 $(engine_run) -log $(@D)/6_touch2.log flow/stages/6_touch.tcl
 
 # Fill, the final database, DEF and netlist, then parasitics for a last timing report
-$(ENGINE_FINAL)/engine.odb: $(ENGINE_PNR)/6_touch2.odb flow/stages/7_finish.tcl flow/engine/closure.tcl
+$(ENGINE_FINAL)/engine.odb: $(ENGINE_PNR)/6_touch2.odb flow/stages/7_finish.tcl flow/stages/grid_gaps.tcl flow/engine/closure.tcl
 	mkdir -p $(@D)
 	FINISH_IN=6_touch2.odb FINAL=$(@D) $(engine_run) -log $(ENGINE_PNR)/7_finish.log flow/stages/7_finish.tcl
 
@@ -69,24 +69,24 @@ $(SPECTROMETER_PNR)/6_eco.odb: $(SPECTROMETER_PNR)/6_route.odb flow/stages/6_eco
 	$(spectrometer_run) -log $(@D)/6_eco.log flow/stages/6_eco.tcl
 
 # Last repair, first loading the layout again under this run's engine abstract
-$(SPECTROMETER_PNR)/6_touch.odb: $(SPECTROMETER_PNR)/6_eco.odb $(ENGINE_VIEWS)/engine.lef $(ENGINE_LIBS) flow/stages/6_touch.tcl flow/stages/grid_gaps.tcl flow/stages/extract.tcl flow/spectrometer/closure.tcl
+$(SPECTROMETER_PNR)/6_touch.odb: $(SPECTROMETER_PNR)/6_eco.odb $(ENGINE_VIEWS)/engine.lef $(ENGINE_LIBS) flow/stages/6_touch.tcl flow/stages/extract.tcl flow/spectrometer/closure.tcl
 	$(spectrometer_run) -log $(@D)/6_touch.log flow/stages/6_touch.tcl
 
 # A second round on a new extraction: hold after routing the first round's buffers, and long nets
 # that the first round's placement estimate left unbuffered
-$(SPECTROMETER_PNR)/6_touch2.odb: $(SPECTROMETER_PNR)/6_touch.odb flow/stages/6_touch.tcl flow/stages/grid_gaps.tcl flow/stages/extract.tcl flow/spectrometer/closure.tcl
+$(SPECTROMETER_PNR)/6_touch2.odb: $(SPECTROMETER_PNR)/6_touch.odb flow/stages/6_touch.tcl flow/stages/extract.tcl flow/spectrometer/closure.tcl
 	TOUCH_ROUND=2 $(spectrometer_run) -log $(@D)/6_touch2.log flow/stages/6_touch.tcl
 
 # A third and a fourth round repair hold alone, each on the extraction of the round before: a
 # round's hold repair reads a net that its own edits split with the net's old extracted wire
-$(SPECTROMETER_PNR)/6_touch3.odb: $(SPECTROMETER_PNR)/6_touch2.odb flow/stages/6_touch.tcl flow/stages/grid_gaps.tcl flow/stages/extract.tcl flow/spectrometer/closure.tcl
+$(SPECTROMETER_PNR)/6_touch3.odb: $(SPECTROMETER_PNR)/6_touch2.odb flow/stages/6_touch.tcl flow/stages/extract.tcl flow/spectrometer/closure.tcl
 	TOUCH_ROUND=3 $(spectrometer_run) -log $(@D)/6_touch3.log flow/stages/6_touch.tcl
 
-$(SPECTROMETER_PNR)/6_touch4.odb: $(SPECTROMETER_PNR)/6_touch3.odb flow/stages/6_touch.tcl flow/stages/grid_gaps.tcl flow/stages/extract.tcl flow/spectrometer/closure.tcl
+$(SPECTROMETER_PNR)/6_touch4.odb: $(SPECTROMETER_PNR)/6_touch3.odb flow/stages/6_touch.tcl flow/stages/extract.tcl flow/spectrometer/closure.tcl
 	TOUCH_ROUND=4 $(spectrometer_run) -log $(@D)/6_touch4.log flow/stages/6_touch.tcl
 
 # A fifth round repairs slew and capacitance alone, buffering heavy nets at their drivers
-$(SPECTROMETER_PNR)/6_touch5.odb: $(SPECTROMETER_PNR)/6_touch4.odb flow/stages/6_touch.tcl flow/stages/grid_gaps.tcl flow/stages/extract.tcl flow/spectrometer/closure.tcl
+$(SPECTROMETER_PNR)/6_touch5.odb: $(SPECTROMETER_PNR)/6_touch4.odb flow/stages/6_touch.tcl flow/stages/extract.tcl flow/spectrometer/closure.tcl
 	TOUCH_ROUND=5 $(spectrometer_run) -log $(@D)/6_touch5.log flow/stages/6_touch.tcl
 
 $(SPECTROMETER_FINAL)/spectrometer.odb: $(SPECTROMETER_PNR)/6_touch5.odb flow/stages/7_finish.tcl flow/stages/grid_gaps.tcl flow/spectrometer/closure.tcl

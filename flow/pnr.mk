@@ -44,7 +44,7 @@ $(ENGINE_PNR)/1_floorplan.odb: $(ENGINE_NETLIST) flow/stages/1_floorplan_engine.
 $(ENGINE_PNR)/2_scan.odb: $(ENGINE_PNR)/1_floorplan.odb $(ENGINE_SDC) $(DONT_USE) flow/stages/2_scan.tcl
 	$(engine_run) -log $(@D)/2_scan.log flow/stages/2_scan.tcl
 
-$(ENGINE_PNR)/3_pdn.odb: $(ENGINE_PNR)/2_scan.odb flow/stages/3_pdn_engine.tcl flow/stages/sram_edges.tcl
+$(ENGINE_PNR)/3_pdn.odb: $(ENGINE_PNR)/2_scan.odb flow/stages/3_pdn_engine.tcl flow/stages/sram_edges.tcl flow/stages/grid_gaps.tcl
 	$(engine_run) -log $(@D)/3_pdn.log flow/stages/3_pdn_engine.tcl
 
 $(ENGINE_PNR)/4_place.odb: $(ENGINE_PNR)/3_pdn.odb flow/stages/4_place.tcl flow/stages/scan_chains.tcl
@@ -71,7 +71,7 @@ $(SPECTROMETER_PNR)/1_floorplan.odb: $(SPECTROMETER_NETLIST) $(ENGINE_VIEWS)/eng
 $(SPECTROMETER_PNR)/2_scan.odb: $(SPECTROMETER_PNR)/1_floorplan.odb $(SPECTROMETER_SDC) $(DONT_USE) flow/stages/2_scan.tcl
 	$(spectrometer_run) -log $(@D)/2_scan.log flow/stages/2_scan.tcl
 
-$(SPECTROMETER_PNR)/3_pdn.odb: $(SPECTROMETER_PNR)/2_scan.odb flow/stages/3_pdn_spectrometer.tcl
+$(SPECTROMETER_PNR)/3_pdn.odb: $(SPECTROMETER_PNR)/2_scan.odb flow/stages/3_pdn_spectrometer.tcl flow/stages/grid_gaps.tcl
 	$(spectrometer_run) -log $(@D)/3_pdn.log flow/stages/3_pdn_spectrometer.tcl
 
 $(SPECTROMETER_PNR)/4_place.odb: $(SPECTROMETER_PNR)/3_pdn.odb flow/stages/4_place.tcl flow/stages/scan_chains.tcl

@@ -92,11 +92,6 @@ set route_iterations 10
 set route_setup_floor -1.0
 
 # Finish
-# Run 17's deck found 1,517 places where the Metal5 pad of a VDD via stack from Metal4 to TopMetal1 stands
-# 0.03 um from a VSS Metal5 strap (M5.b, 0.21 um), in the bands and the west end: the finishing stage cuts
-# the strap back round each such pad. Taking the stacks out instead cut 2,000 cell supply pins off VDD.
-# The grid stage should place them clear.
-set finish_via_clearance {Metal5 0.21}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Clock wire estimate on the clock layers
@@ -120,9 +115,6 @@ set touch_antenna_rounds 3
 # The layout is loaded again from its DEF under this run's engine abstract, so that the top is made
 # with the LEF that the sign-off reads
 set touch_reload_abstract 1
-# The deck found 3,185 places where a rail's via stack to TopMetal1 stands 0.03 um from a Metal5 strap
-# of the same net (M5.b, 0.21 um), in the first top run: the gaps are closed with the net's metal
-set touch_grid_gaps {Metal5 0.21}
 # No SRAM at the top
 set touch_macro_slew_ns {}
 set touch_macro_slew_margin 15

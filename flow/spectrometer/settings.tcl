@@ -43,9 +43,12 @@ set rail_via_columns 2
 set strap_width 4.0
 set strap_pitch 50.4
 set strap_offset 12.0
+# Metal5 straps run midway between two rails, 2.5 rows above the core's edge and 12 rows apart. A rail's
+# via stack to TopMetal1 has a Metal5 pad 0.62 um high on the rail, which then stands 0.58 um from the
+# strap (the LEF and the deck, M5.e: 0.24 um); at 10.0 um the pads stood 0.03 um from it.
 set metal5_width 2.0
 set metal5_pitch 45.36
-set metal5_offset 10.0
+set metal5_offset 9.45
 # TopMetal2 straps cross every engine's TopMetal1 pins, and are the top's own supply pins
 set top_strap_width 10.0
 set top_strap_pitch 100.0

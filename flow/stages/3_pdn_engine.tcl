@@ -30,6 +30,8 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 pdngen
 source flow/stages/sram_edges.tcl
 clear_sram_edges [ord::get_db_block] $sram_masters $keepout_pin_edge $sram_edge_gap
+source flow/stages/grid_gaps.tcl
+check_supply_spacing [ord::get_db_block]
 check_power_grid -net VDD
 check_power_grid -net VSS
 check_supplies

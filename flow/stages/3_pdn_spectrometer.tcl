@@ -29,6 +29,8 @@ define_pdn_grid -name engines -macro -cells $block_master -voltage_domains CORE 
 add_pdn_connect -grid engines -layers {TopMetal1 TopMetal2}
 
 pdngen
+source flow/stages/grid_gaps.tcl
+check_supply_spacing [ord::get_db_block]
 check_power_grid -net VDD
 check_power_grid -net VSS
 check_supplies

@@ -6,8 +6,7 @@
 # slew and capacitance on them. This stage:
 #   1. at the top, puts the engines on the engine abstract of this run, so that the layout is made
 #      with the same LEF as the sign-off reads;
-#   2. closes gaps under the spacing rule between shapes of one supply net (the top's rail stacks
-#      stood 0.03 um from its Metal5 straps), and takes out buffers that drive nothing (the repair stage left one on each scan_out port whose
+#   2. takes out buffers that drive nothing (the repair stage left one on each scan_out port whose
 #      output net kept the port's name) and gives each port's net the port's name again;
 #   3. on a fresh extraction, upsizes the drivers of clock nets whose register clock pins have more
 #      slew than the target at the typical corner, or splits those pins off behind a new buffer;
@@ -81,13 +80,6 @@ proc report_corners {label} {
       [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
       [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
   }
-}
-
-# Gaps under the spacing rule between shapes of one supply net, where the closure settings name a layer
-if {[info exists touch_grid_gaps]} {
-  source flow/stages/grid_gaps.tcl
-  lassign $touch_grid_gaps layer spacing
-  puts "[bridge_supply_gaps $block $layer $spacing] supply gaps on $layer closed"
 }
 
 # 2. Buffers whose output reaches no pin and no port, in rounds, since taking one out can leave the

@@ -10,12 +10,9 @@ set final $::env(FINAL)
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
-# Supply wires under the spacing from another supply net's via pads, where the closure settings name a layer
-if {[info exists finish_via_clearance]} {
-  source flow/stages/grid_gaps.tcl
-  lassign $finish_via_clearance layer spacing
-  clear_supply_via_pads $block $layer $spacing
-}
+# Stop on supply shapes under the spacing, which the grid stage places clear
+source flow/stages/grid_gaps.tcl
+check_supply_spacing $block
 
 # Fill the rows
 filler_placement $fill_cells
