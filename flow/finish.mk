@@ -36,8 +36,8 @@ $(ENGINE_PNR)/6_route.odb: $(ENGINE_PNR)/6_groute.odb flow/stages/6_droute.tcl
 $(ENGINE_PNR)/6_eco.odb: $(ENGINE_PNR)/6_route.odb flow/stages/6_eco.tcl flow/stages/extract.tcl flow/engine/closure.tcl
 	$(engine_run) -log $(@D)/6_eco.log flow/stages/6_eco.tcl
 
-# Last repair: drivers that the repair stage sized on wire load models, clock pin slew, hold, on
-# global-route parasitics that follow each change; the changed nets routed again
+# Last repair on a new extraction: driver sizes, clock pin slew and hold, with global routing that
+# follows each change; the changed nets routed again
 $(ENGINE_PNR)/6_touch.odb: $(ENGINE_PNR)/6_eco.odb flow/stages/6_touch.tcl flow/stages/extract.tcl flow/engine/closure.tcl
 	$(engine_run) -log $(@D)/6_touch.log flow/stages/6_touch.tcl
 

@@ -146,6 +146,12 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -start_incremental
 
+# Nets that the repair changes take estimates on their Steiner trees, and every other net keeps its
+# extracted wire. With no source named, the resizer left each changed net without parasitics and
+# timed it on wire load models (EST-0027). The global-route source stops repair_design on a routed
+# net whose guides miss its pins (RSZ-0074).
+est::set_parasitics_src placement
+
 # Pads in front of clock groups that arrive early at both corners, where the closure settings ask
 if {[info exists eco_clock_rebalance] && $eco_clock_rebalance} {
   source flow/stages/clock_balance.tcl

@@ -1,9 +1,9 @@
 # Last repair on the routed database, after the repair stage
 #
-# The repair stage repaired on extracted parasitics, but the nets that it changed had no parasitics
-# left to the resizer (EST-0027) and were sized on wire load models: at the top, sg13g2_buf_1 repeaters
-# came to drive up to 0.86 pF, with up to 13 ns of slew behind them, and the sign-off failed setup,
-# slew and capacitance on them. This stage:
+# The repair stage repairs on extracted parasitics, and the nets that it changes on estimates only. In
+# run 14 it sized them on wire load models (EST-0027): at the top, sg13g2_buf_1 repeaters came to drive
+# up to 0.86 pF, with up to 13 ns of slew behind them, and the sign-off failed setup, slew and
+# capacitance on them. This stage:
 #   1. at the top, puts the engines on the engine abstract of this run, so that the layout is made
 #      with the same LEF as the sign-off reads;
 #   2. takes out buffers that drive nothing (the repair stage left one on each scan_out port whose
