@@ -31,7 +31,7 @@ ci-function:
 	$(SIGNOFF) run signoff/spectrometer.toml --only lock,design,bench,coverage,mutants -j 8
 
 # Both levels through placement with the project's own checks
-ci-flow: check-cells-selftest check-flow-selftest check-floorplan-broken antenna-strict-selftest
+ci-flow: check-cells-selftest check-flow-selftest check-floorplan-broken antenna-strict-selftest check-grid-selftest
 	$(MAKE) check-flow-engine check-floorplan-engine check-flow-spectrometer check-floorplan-spectrometer
 	$(MAKE) check-cells
 

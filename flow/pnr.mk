@@ -24,7 +24,7 @@ spectrometer_run = LEVEL=spectrometer PNR=$(SPECTROMETER_PNR) NETLIST=$(SPECTROM
 STAGE_COMMON = flow/stages/kit.tcl
 
 .PHONY: floorplan-engine place-engine views-engine floorplan-spectrometer place-spectrometer \
-  check-floorplan-engine check-floorplan-spectrometer check-floorplan-broken pictures
+  check-floorplan-engine check-floorplan-spectrometer check-floorplan-broken check-grid-selftest pictures
 
 floorplan-engine: $(ENGINE_PNR)/1_floorplan.odb
 place-engine: $(ENGINE_PNR)/4_place.odb
@@ -105,6 +105,10 @@ doc/images/engine_place.png: $(ENGINE_PNR)/4_place.odb flow/stages/picture.py
 doc/images/spectrometer_place.png: $(SPECTROMETER_PNR)/4_place.odb $(ENGINE_VIEWS)/engine.lef flow/stages/picture.py
 	mkdir -p $(@D)
 	$(PYTHON_EXE) flow/stages/picture.py $(SPECTROMETER_PNR)/4_place.def $@ $(ENGINE_VIEWS)/engine.lef
+
+# The supply spacing check must fail on a box planted beside a rail of the other net
+check-grid-selftest: $(ENGINE_PNR)/3_pdn.odb
+	GRID_DB=$(ENGINE_PNR)/3_pdn.odb $(OPENROAD) -no_init -exit flow/stages/grid_gaps_selftest.tcl
 
 # Stage logs free of unmatched constraints, unconstrained endpoints and errors
 check-flow-engine: $(ENGINE_PNR)/4_place.odb
