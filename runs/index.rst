@@ -354,5 +354,6 @@ DRC counts are the detailed router's own.
      - n/a
      - :doc:`strict_antenna`
 
-Sign-off: :doc:`engine_signoff` (run 8), :doc:`engine_rerun` (run 12), :doc:`last_repair` (run 15, engine) and :doc:`top_signoff` (runs 14 and 15), :doc:`release_run` (runs 16 to 25), :doc:`strict_antenna` (run 26). Other records: :doc:`sizing` (lag units and cell counts) and :doc:`bench_mutants`
-(the testbench, coverage and mutants).
+Sign-off: :doc:`engine_signoff` (run 8), :doc:`engine_rerun` (run 12), :doc:`last_repair` (run 15, engine) and :doc:`top_signoff` (runs 14 and 15), :doc:`release_run` (runs 16 to 25), :doc:`strict_antenna` (run 26). Other records: :doc:`sizing` (lag units and cell counts), :doc:`bench_mutants`
+(the testbench, coverage and mutants) and :doc:`grid_cuts_repair_estimates` (the grid stage, cut
+resistances and the repair stage's estimates, stage runs on run 25's databases).
