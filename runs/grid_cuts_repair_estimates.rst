@@ -173,6 +173,9 @@ in the same way.
      - 83, 42, 8
      - 17, 3, 8
 
+A second run of the engine's repair stage, and of the top's grid stage, wrote the
+same database byte for byte.
+
 Both levels' hold ends a little short of the stage's 0.03 ns margin on the new
 extraction, and the last repair stage repairs hold on its own extraction as before.
 The worst slew misses left at the top are at the loads of net10002 and its fanout
