@@ -24,7 +24,7 @@ spectrometer_run = LEVEL=spectrometer PNR=$(SPECTROMETER_PNR) NETLIST=$(SPECTROM
 STAGE_COMMON = flow/stages/kit.tcl
 
 .PHONY: floorplan-engine place-engine views-engine floorplan-spectrometer place-spectrometer \
-  check-floorplan-engine check-floorplan-spectrometer check-floorplan-broken pictures
+  check-floorplan-engine check-floorplan-spectrometer check-floorplan-broken check-grid-selftest pictures
 
 floorplan-engine: $(ENGINE_PNR)/1_floorplan.odb
 place-engine: $(ENGINE_PNR)/4_place.odb
@@ -44,7 +44,7 @@ $(ENGINE_PNR)/1_floorplan.odb: $(ENGINE_NETLIST) flow/stages/1_floorplan_engine.
 $(ENGINE_PNR)/2_scan.odb: $(ENGINE_PNR)/1_floorplan.odb $(ENGINE_SDC) $(DONT_USE) flow/stages/2_scan.tcl
 	$(engine_run) -log $(@D)/2_scan.log flow/stages/2_scan.tcl
 
-$(ENGINE_PNR)/3_pdn.odb: $(ENGINE_PNR)/2_scan.odb flow/stages/3_pdn_engine.tcl flow/stages/sram_edges.tcl
+$(ENGINE_PNR)/3_pdn.odb: $(ENGINE_PNR)/2_scan.odb flow/stages/3_pdn_engine.tcl flow/stages/sram_edges.tcl flow/stages/grid_gaps.tcl
 	$(engine_run) -log $(@D)/3_pdn.log flow/stages/3_pdn_engine.tcl
 
 $(ENGINE_PNR)/4_place.odb: $(ENGINE_PNR)/3_pdn.odb flow/stages/4_place.tcl flow/stages/scan_chains.tcl flow/stages/ties.tcl
@@ -71,7 +71,7 @@ $(SPECTROMETER_PNR)/1_floorplan.odb: $(SPECTROMETER_NETLIST) $(ENGINE_VIEWS)/eng
 $(SPECTROMETER_PNR)/2_scan.odb: $(SPECTROMETER_PNR)/1_floorplan.odb $(SPECTROMETER_SDC) $(DONT_USE) flow/stages/2_scan.tcl
 	$(spectrometer_run) -log $(@D)/2_scan.log flow/stages/2_scan.tcl
 
-$(SPECTROMETER_PNR)/3_pdn.odb: $(SPECTROMETER_PNR)/2_scan.odb flow/stages/3_pdn_spectrometer.tcl
+$(SPECTROMETER_PNR)/3_pdn.odb: $(SPECTROMETER_PNR)/2_scan.odb flow/stages/3_pdn_spectrometer.tcl flow/stages/grid_gaps.tcl
 	$(spectrometer_run) -log $(@D)/3_pdn.log flow/stages/3_pdn_spectrometer.tcl
 
 $(SPECTROMETER_PNR)/4_place.odb: $(SPECTROMETER_PNR)/3_pdn.odb flow/stages/4_place.tcl flow/stages/scan_chains.tcl flow/stages/ties.tcl
@@ -105,6 +105,10 @@ doc/images/engine_place.png: $(ENGINE_PNR)/4_place.odb flow/stages/picture.py
 doc/images/spectrometer_place.png: $(SPECTROMETER_PNR)/4_place.odb $(ENGINE_VIEWS)/engine.lef flow/stages/picture.py
 	mkdir -p $(@D)
 	$(PYTHON_EXE) flow/stages/picture.py $(SPECTROMETER_PNR)/4_place.def $@ $(ENGINE_VIEWS)/engine.lef
+
+# The supply spacing check must fail on a box planted beside a rail of the other net
+check-grid-selftest: $(ENGINE_PNR)/3_pdn.odb
+	GRID_DB=$(ENGINE_PNR)/3_pdn.odb $(OPENROAD) -no_init -exit flow/stages/grid_gaps_selftest.tcl
 
 # Stage logs free of unmatched constraints, unconstrained endpoints and errors
 check-flow-engine: $(ENGINE_PNR)/4_place.odb
