@@ -7,7 +7,8 @@
 # layer's ratio counts as protected only when a diffusion larger than 0.16 um2 joins the net up to
 # that layer, and the diode flag of the rules with diode is never set. This script writes that
 # reading of the kit's deck into the output folder at run time (the kit's file is read, not kept),
-# runs it in KLayout, and reads every marker from the report.
+# runs it in KLayout, and reads every marker from the report. Each gate shape over the kit's limit
+# is also listed in over_limit.tsv beside the report, which the diode stage reads.
 #
 # Judgement: a marker of a rule without diode (Ant.b metal, Ant.d via) passes when its cumulative
 # ratio is within the tolerance factor over the kit's limit (1.10: up to 220 against 200, as the
@@ -131,8 +132,10 @@ def main():
     deck = os.path.join(arguments.out, "strict_antenna.drc")
     report = os.path.join(arguments.out, "antenna.lyrdb")
     log = os.path.join(arguments.out, "klayout.log")
-    if os.path.exists(report):
-        os.remove(report)
+    listing = os.path.join(arguments.out, "over_limit.tsv")
+    for stale in (report, listing):
+        if os.path.exists(stale):
+            os.remove(stale)
     if not os.path.exists(arguments.gds):
         sys.exit(f"error: no GDS at {arguments.gds}")
     write_deck(arguments.kit_deck, deck)
@@ -180,6 +183,13 @@ def main():
     text = "\n".join(lines) + "\n"
     with open(os.path.join(arguments.out, "strict_antenna.rpt"), "w") as handle:
         handle.write(text)
+
+    # The same gate shapes for the diode stage, one a line
+    with open(listing, "w") as handle:
+        handle.write("level\tcell\tx_um\ty_um\tcategory\tlayer\tratio\tlimit\tverdict\n")
+        for (cell, x, y), (category, ratio, limit, verdict) in sorted(gates.items(), key=lambda entry: -entry[1][1]):
+            layer = category.split("_", 1)[1] if "_" in category else ""
+            handle.write(f"{arguments.top}\t{cell}\t{x:.3f}\t{y:.3f}\t{category}\t{layer}\t{ratio:.1f}\t{limit:g}\t{verdict}\n")
     sys.stdout.write(text)
     return 1 if failures else 0
 
