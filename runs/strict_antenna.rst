@@ -20,6 +20,8 @@ each, and reads every marker from the report. A marker of a rule without diode
 (Ant.b on metal, Ant.d on vias) passes when its cumulative ratio is at most 1.10
 times the kit's limit; a marker of any other rule fails, and so do a missing GDS,
 a missing report or report category, an unparsed marker value and a KLayout error.
+Beside its report it lists the same gate shapes in ``over_limit.tsv``, which the
+diode stage reads (:doc:`antenna_diodes`).
 It is not part of ``make signoff``: it was written while run 25 was running, after
 that run's commit, and it takes about 22 minutes on the top's GDS.
 
