@@ -172,6 +172,10 @@ moved setup and hold by 1 ps.
      - 9 min
      - 21 min
 
+The engine's stage was run a second time, from the committed file on two threads.
+It took 15 minutes and put the same diode at the same place, with no violation left.
+In the first run the tracer's lines went to the console, not to the log.
+
 Three planted lists were given to the engine's stage, and each stopped it before it
 wrote a database. A marker on the sample store where no gate poly lies gave "NOT
 MAPPED: no gate poly". A marker in the SRAM's own cell gave "which is no block of
