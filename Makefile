@@ -28,6 +28,7 @@ include flow/scan_shift.mk
 include tb/fourstate.mk
 include flow/antenna.mk
 include flow/handoff.mk
+include flow/diodes.mk
 
 # Sign-off function group on the RTL, mutants and coverage included, then the clamped-set run
 ci-function:
