@@ -1,5 +1,5 @@
-Hand-off of run 25's final files
-================================
+Hand-off of run 25's final files (run 27)
+=========================================
 
 ``make handoff`` (flow/handoff.mk) gathers both levels' views into build/handoff/,
 one folder a level. What the flow already wrote from each final database is

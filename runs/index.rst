@@ -1,7 +1,8 @@
 Runs
 ====
 
-Each row is one run of the flow on the commit named, with the RTL at 4 lag units.
+Each row is one run of the flow on the commit named, with the RTL at 4 lag units up to run 27 and at 2
+lag units from run 28.
 Timing is at slow_1p08V_125C (setup) and slow and fast (hold) with the
 functional constraints, 5% derates and the specification's uncertainty, from the
 placement stage's own report (ideal clocks, placement parasitics), and from
@@ -353,6 +354,39 @@ DRC counts are the detailed router's own.
      - n/a
      - n/a
      - :doc:`strict_antenna`
+   * - 27
+     - e623e74
+     - both
+     - make handoff on run 25's final files: 30 views, 375 MB, every view present
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`handoff`
+   * - 28
+     - f1d7247
+     - engine
+     - placement at 2 lag units with shared tie cells and the old growth factor (1.07), to measure the growth (1.006)
+     - +1.216
+     - 0
+     - -0.700
+     - not run
+     - not run
+     - 601,290
+     - :doc:`freeze_l2`
+   * - 29
+     - f1d7247
+     - both
+     - placement at the frozen outline: engine 1847.52 x 1757.70 um (51.89%), top 8217.12 x 2056.32 um (4.00:1), floorplan checks and the early sign-off pass
+     - engine +1.216, top +0.224
+     - 0
+     - engine -0.692, top +0.086
+     - not run
+     - not run
+     - engine 601,298; top 343,889
+     - :doc:`freeze_l2`
 
 Sign-off: :doc:`engine_signoff` (run 8), :doc:`engine_rerun` (run 12), :doc:`last_repair` (run 15, engine) and :doc:`top_signoff` (runs 14 and 15), :doc:`release_run` (runs 16 to 25), :doc:`strict_antenna` (run 26). Other records: :doc:`sizing` (lag units and cell counts), :doc:`bench_mutants`
 (the testbench, coverage and mutants) and :doc:`grid_cuts_repair_estimates` (the grid stage, cut
