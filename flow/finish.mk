@@ -45,10 +45,15 @@ $(ENGINE_PNR)/6_touch.odb: $(ENGINE_PNR)/6_eco.odb flow/stages/6_touch.tcl flow/
 $(ENGINE_PNR)/6_touch2.odb: $(ENGINE_PNR)/6_touch.odb flow/stages/6_touch.tcl flow/stages/extract.tcl flow/engine/closure.tcl
 	TOUCH_ROUND=2 $(engine_run) -log $(@D)/6_touch2.log flow/stages/6_touch.tcl
 
+# A third round for slew and capacitance alone, buffering at its driver each net that the extraction reads
+# over the limit
+$(ENGINE_PNR)/6_touch3.odb: $(ENGINE_PNR)/6_touch2.odb flow/stages/6_touch.tcl flow/stages/extract.tcl flow/engine/closure.tcl
+	TOUCH_ROUND=3 $(engine_run) -log $(@D)/6_touch3.log flow/stages/6_touch.tcl
+
 # Fill, the final database, DEF and netlist, then parasitics for a last timing report
-$(ENGINE_FINAL)/engine.odb: $(ENGINE_PNR)/6_touch2.odb flow/stages/7_finish.tcl flow/stages/grid_gaps.tcl flow/engine/closure.tcl
+$(ENGINE_FINAL)/engine.odb: $(ENGINE_PNR)/6_touch3.odb flow/stages/7_finish.tcl flow/stages/grid_gaps.tcl flow/engine/closure.tcl
 	mkdir -p $(@D)
-	FINISH_IN=6_touch2.odb FINAL=$(@D) $(engine_run) -log $(ENGINE_PNR)/7_finish.log flow/stages/7_finish.tcl
+	FINISH_IN=6_touch3.odb FINAL=$(@D) $(engine_run) -log $(ENGINE_PNR)/7_finish.log flow/stages/7_finish.tcl
 
 $(ENGINE_FINAL)/engine.def $(ENGINE_FINAL)/engine.spef $(ENGINE_FINAL)/engine.v: $(ENGINE_FINAL)/engine.odb
 	test -f $@

@@ -86,3 +86,11 @@ set touch_grow_after_hold 1
 # 0.5952 after the first round, while the flow's extraction read 0.54 ns and the first round's checks
 # less: the net's route after the first round's rerouting is longer than the check saw
 set touch_later_grow_pins {u_sample_reader/u_sample_ram/u_macro/A_DIN[21]}
+
+# A third round repairs slew and capacitance alone and buffers each net left over the slow corner's
+# limit less 10% at its driver. In the first engine at 2 lag units, sg13g2_o21ai_1 drivers in the
+# flush controller reached the set B ports round the sample store at 3.52 ns against 2.507 on the
+# flow's own extraction, which the first two rounds had left to buffering on estimates.
+set touch_slew_rounds {3}
+set touch_driver_buffer sg13g2_buf_8
+set touch_driver_buffer_margin 10

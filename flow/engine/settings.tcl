@@ -31,6 +31,8 @@ set keepout_pin_edge 11.34
 set keepout_edge 5.0
 # Rails end this far from an SRAM's sides, and lose their via stacks in front of its pin edge
 set sram_edge_gap 1.0
+# TopVia1 cut spacing of the kit's rules (TV1.b)
+set top_via_spacing 0.42
 
 # Pins, in order from west to east
 set pin_layer Metal4

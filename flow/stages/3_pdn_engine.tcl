@@ -30,6 +30,7 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 pdngen
 source flow/stages/sram_edges.tcl
 clear_sram_edges [ord::get_db_block] $sram_masters $keepout_pin_edge $sram_edge_gap
+clear_crowded_top_vias [ord::get_db_block] $top_via_spacing
 source flow/stages/grid_gaps.tcl
 check_supply_spacing [ord::get_db_block]
 check_power_grid -net VDD

@@ -79,3 +79,49 @@ proc clear_sram_edges {block masters keepout gap} {
   }
   puts "SRAM edges: $vias supply vias and landing pads taken out in front of pin edges, $cuts rails cut back from SRAM outlines"
 }
+
+# Take out a strap's via onto TopMetal1 that crowds a larger one of the same net. Where an SRAM's
+# Metal5 strap runs along a rail under a TopMetal1 strap, the rail's own stack put a TopVia1 cut
+# inside the strap's via array (TV1.a and TV1.b in the first engine at 2 lag units). The rail keeps
+# its path through the Metal5 strap that it overlaps.
+proc clear_crowded_top_vias {block spacing} {
+  set micron [$block getDbUnitsPerMicron]
+  set reach [expr {int(round($spacing * $micron))}]
+  set removed 0
+  foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    set vias {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} continue
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        if {[[$via getTopLayer] getName] ne "TopMetal1"} continue
+        set area [expr {double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
+        lappend vias [list $area $box]
+      }
+    }
+    set vias [lsort -real -decreasing -index 0 $vias]
+    set kept {}
+    foreach entry $vias {
+      set box [lindex $entry 1]
+      set crowded 0
+      foreach other $kept {
+        if {[$box xMin] < [$other xMax] + $reach && [$box xMax] > [$other xMin] - $reach &&
+            [$box yMin] < [$other yMax] + $reach && [$box yMax] > [$other yMin] - $reach} {
+          set crowded 1
+          break
+        }
+      }
+      if {$crowded} {
+        odb::dbSBox_destroy $box
+        incr removed
+      } else {
+        lappend kept $box
+      }
+    }
+  }
+  puts "TopMetal1 vias: $removed taken out beside a larger via of the same net"
+}
