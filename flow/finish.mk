@@ -2,6 +2,8 @@
 
 ENGINE_FINAL ?= build/engine/final
 SPECTROMETER_FINAL ?= build/spectrometer/final
+ENGINE_FIRST = $(ENGINE_PNR)/first
+SPECTROMETER_FIRST = $(SPECTROMETER_PNR)/first
 KLAYOUT ?= klayout
 KIT_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef
 KIT_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
@@ -50,10 +52,21 @@ $(ENGINE_PNR)/6_touch2.odb: $(ENGINE_PNR)/6_touch.odb flow/stages/6_touch.tcl fl
 $(ENGINE_PNR)/6_touch3.odb: $(ENGINE_PNR)/6_touch2.odb flow/stages/6_touch.tcl flow/stages/extract.tcl flow/engine/closure.tcl
 	TOUCH_ROUND=3 $(engine_run) -log $(@D)/6_touch3.log flow/stages/6_touch.tcl
 
-# Fill, the final database, DEF and netlist, then parasitics for a last timing report
-$(ENGINE_FINAL)/engine.odb: $(ENGINE_PNR)/6_touch3.odb flow/stages/7_finish.tcl flow/stages/grid_gaps.tcl flow/engine/closure.tcl
+# Fill and a first stream, on which the strict antenna reading names the gates that get a diode
+$(ENGINE_FIRST)/engine.odb: $(ENGINE_PNR)/6_touch3.odb flow/stages/7_finish.tcl flow/stages/grid_gaps.tcl flow/engine/closure.tcl
 	mkdir -p $(@D)
-	FINISH_IN=6_touch3.odb FINAL=$(@D) $(engine_run) -log $(ENGINE_PNR)/7_finish.log flow/stages/7_finish.tcl
+	FINISH_IN=6_touch3.odb FINAL=$(@D) $(engine_run) -log $(ENGINE_PNR)/7_first.log flow/stages/7_finish.tcl
+
+$(ENGINE_FIRST)/engine.def: $(ENGINE_FIRST)/engine.odb
+	test -f $@
+
+$(ENGINE_FIRST)/engine.gds: $(ENGINE_FIRST)/engine.def
+	$(call stream,engine,$<,,,$(ENGINE_PNR)/7_first_gds.log)
+
+# Fill again after the diodes, the final database, DEF and netlist, then parasitics for a last timing report
+$(ENGINE_FINAL)/engine.odb: $(ENGINE_PNR)/6_diodes.odb flow/stages/7_finish.tcl flow/stages/grid_gaps.tcl flow/engine/closure.tcl
+	mkdir -p $(@D)
+	FINISH_IN=6_diodes.odb FINAL=$(@D) $(engine_run) -log $(ENGINE_PNR)/7_finish.log flow/stages/7_finish.tcl
 
 $(ENGINE_FINAL)/engine.def $(ENGINE_FINAL)/engine.spef $(ENGINE_FINAL)/engine.v: $(ENGINE_FINAL)/engine.odb
 	test -f $@
@@ -94,9 +107,20 @@ $(SPECTROMETER_PNR)/6_touch4.odb: $(SPECTROMETER_PNR)/6_touch3.odb flow/stages/6
 $(SPECTROMETER_PNR)/6_touch5.odb: $(SPECTROMETER_PNR)/6_touch4.odb flow/stages/6_touch.tcl flow/stages/extract.tcl flow/spectrometer/closure.tcl
 	TOUCH_ROUND=5 $(spectrometer_run) -log $(@D)/6_touch5.log flow/stages/6_touch.tcl
 
-$(SPECTROMETER_FINAL)/spectrometer.odb: $(SPECTROMETER_PNR)/6_touch5.odb flow/stages/7_finish.tcl flow/stages/grid_gaps.tcl flow/spectrometer/closure.tcl
+# Fill and a first stream for the strict antenna reading, as in the engine
+$(SPECTROMETER_FIRST)/spectrometer.odb: $(SPECTROMETER_PNR)/6_touch5.odb flow/stages/7_finish.tcl flow/stages/grid_gaps.tcl flow/spectrometer/closure.tcl
 	mkdir -p $(@D)
-	FINISH_IN=6_touch5.odb FINAL=$(@D) $(spectrometer_run) -log $(SPECTROMETER_PNR)/7_finish.log flow/stages/7_finish.tcl
+	FINISH_IN=6_touch5.odb FINAL=$(@D) $(spectrometer_run) -log $(SPECTROMETER_PNR)/7_first.log flow/stages/7_finish.tcl
+
+$(SPECTROMETER_FIRST)/spectrometer.def: $(SPECTROMETER_FIRST)/spectrometer.odb
+	test -f $@
+
+$(SPECTROMETER_FIRST)/spectrometer.gds: $(SPECTROMETER_FIRST)/spectrometer.def $(ENGINE_FINAL)/engine.gds $(ENGINE_VIEWS)/engine.lef
+	$(call stream,spectrometer,$<,$(abspath $(ENGINE_VIEWS)/engine.lef),$(abspath $(ENGINE_FINAL)/engine.gds),$(SPECTROMETER_PNR)/7_first_gds.log)
+
+$(SPECTROMETER_FINAL)/spectrometer.odb: $(SPECTROMETER_PNR)/6_diodes.odb flow/stages/7_finish.tcl flow/stages/grid_gaps.tcl flow/spectrometer/closure.tcl
+	mkdir -p $(@D)
+	FINISH_IN=6_diodes.odb FINAL=$(@D) $(spectrometer_run) -log $(SPECTROMETER_PNR)/7_finish.log flow/stages/7_finish.tcl
 
 $(SPECTROMETER_FINAL)/spectrometer.def $(SPECTROMETER_FINAL)/spectrometer.spef $(SPECTROMETER_FINAL)/spectrometer.v: $(SPECTROMETER_FINAL)/spectrometer.odb
 	test -f $@
