@@ -387,7 +387,51 @@ DRC counts are the detailed router's own.
      - not run
      - engine 601,298; top 343,889
      - :doc:`freeze_l2`
+   * - 30
+     - 5b4190c (layout), 0c4bbd6 (sign-off steps)
+     - both
+     - make signoff from a clean checkout at 2 lag units: engine SIGNOFF FAIL (slew, port skew, TopVia1); top SIGNOFF FAIL (27 passed; drc killed out of memory, lvs and levels refuse the failed engine)
+     - engine +1.716 (flow), +1.254 (sign-off); top +0.852 (flow), +1.055 (sign-off)
+     - 0
+     - engine +0.044 (flow, fast), +0.070 (sign-off); top +0.050 (flow, fast), +0.062 (sign-off)
+     - 0
+     - 0
+     - engine 654,688; top 420,826
+     - :doc:`closure_l2`
+   * - 31
+     - 1f3c107
+     - engine
+     - global route with the technology LEF's cut resistances: GRT-0232 after the antenna repair, stopped
+     - +0.734 (global route)
+     - 0
+     - -0.435 (global route, before repair)
+     - 0, then 1 track in 4 gcells after the antenna repair
+     - not run
+     - n/a
+     - :doc:`closure_l2`
+   * - 32
+     - 6c0b1fa
+     - engine
+     - @@RUN32ROW@@
+     - @@RUN32WNS@@
+     - 0
+     - @@RUN32HOLD@@
+     - 0
+     - @@RUN32DRC@@
+     - @@RUN32AREA@@
+     - :doc:`closure_l2`
+   * - 33
+     - c9b77d4 (the diode stage's branch)
+     - engine
+     - diode stage on run 30's engine: one diode at an SRAM's A_ADDR[6], strict antenna reading 238.3 before, no gate over 200 after
+     - +1.715 (flow)
+     - 0
+     - +0.044 (flow, fast)
+     - n/a
+     - 0
+     - n/a
+     - :doc:`closure_l2`
 
-Sign-off: :doc:`engine_signoff` (run 8), :doc:`engine_rerun` (run 12), :doc:`last_repair` (run 15, engine) and :doc:`top_signoff` (runs 14 and 15), :doc:`release_run` (runs 16 to 25), :doc:`strict_antenna` (run 26). Other records: :doc:`sizing` (lag units and cell counts), :doc:`bench_mutants`
+Sign-off: :doc:`engine_signoff` (run 8), :doc:`engine_rerun` (run 12), :doc:`last_repair` (run 15, engine) and :doc:`top_signoff` (runs 14 and 15), :doc:`release_run` (runs 16 to 25), :doc:`strict_antenna` (run 26). At 2 lag units: :doc:`freeze_l2` (runs 28 and 29), :doc:`closure_l2` (runs 30 to 33), :doc:`antenna_diodes` (the diode stage on run 25's files) and :doc:`handoff` (run 27). Other records: :doc:`sizing` (lag units and cell counts), :doc:`bench_mutants`
 (the testbench, coverage and mutants) and :doc:`grid_cuts_repair_estimates` (the grid stage, cut
 resistances and the repair stage's estimates, stage runs on run 25's databases).
