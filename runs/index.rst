@@ -412,13 +412,13 @@ DRC counts are the detailed router's own.
    * - 32
      - 6c0b1fa
      - engine
-     - @@RUN32ROW@@
-     - @@RUN32WNS@@
+     - make gds-engine with the slew round and the grid's via clearance, and the engine's sign-off: SIGNOFF FAIL on port skew alone (28 passed)
+     - +1.714 (flow), +0.782 (sign-off)
      - 0
-     - @@RUN32HOLD@@
+     - +0.043 (flow, fast), +0.070 (sign-off)
      - 0
-     - @@RUN32DRC@@
-     - @@RUN32AREA@@
+     - 0
+     - 654,937
      - :doc:`closure_l2`
    * - 33
      - c9b77d4 (the diode stage's branch)

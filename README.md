@@ -3,113 +3,133 @@
 Concertina-CS is the four-engine cyclic spectrometer core of a pulsar-timing ASIC, built for IHP SG13G2 under the
 product's approved cell list at 88 MHz. Four channels of complex samples (8-bit I and Q) arrive on a 16-bit valid
 link. Each `engine`, a hardened partition placed four times under the top `spectrometer`, multiplies every sample by
-the conjugates of itself and the 31 samples before it, and folds the products into 128 pulsar phase bins held in two
-ping-pong sets of SRAM. A dump port streams each finished sub-integration to the host.
+the conjugates of itself and the 31 samples before it with 2 lag units in a 16-cycle slot (5.5 Msps a channel), and
+folds the products into 128 pulsar phase bins held in two ping-pong sets of SRAM. A dump port streams each finished
+sub-integration to the host.
 
-![Routed engine, streamed from its GDS: four accumulator SRAMs in the corners, the sample store in the channel](doc/images/engine_layout.png)
+![Routed engine at 2 lag units, streamed from its GDS in run 32: four accumulator SRAMs in the corners, the sample store in the channel](doc/images/engine_layout.png)
 
-![Routed top, streamed from its GDS: the west end, four engines with their accumulator SRAMs, the south and north bands](doc/images/spectrometer_layout.png)
+![Routed top at 2 lag units, streamed from its GDS in run 30: the west end, four engines with their accumulator SRAMs, the south and north bands](doc/images/spectrometer_layout.png)
 
-Both levels are routed, repaired on extracted parasitics, given a last repair stage in rounds
-(flow/stages/6_touch.tcl) and streamed to GDS. **Both levels sign off: SIGNOFF PASS.** Run 25 ran `make signoff`
-whole from a clean checkout at commit c31e64d, in 3 hours 51 minutes: both levels went to GDS, both sign-off runs
-passed (engine 29 checks, top 30) and so did every one of the project's scripts
-([runs/release_run.rst](runs/release_run.rst)). Both layouts repeat the earlier runs' exactly: the engine's files equal
-runs 20 and 23's, and the top's final files equal run 24's, apart from the dates in the GDS and SPEF (the top's
-placement differed from run 23's in the mirroring of two cells; every database from the tree stage on was the same).
-Layout, sign-off and script figures come from run 25 (commit c31e64d); the worst paths quoted in runs/release_run.rst
-come from run 24, on the same top files. The function figures come from the sign-off tool's function checks in run
-25, on the testbench whose saturation run gained a core reset in a saturating flush
-([runs/bench_mutants.rst](runs/bench_mutants.rst)).
+The design moved from 4 lag units to 2 by the plan's sizing rule, and the RTL was frozen again at commit f1d7247
+with a new outline. **Neither level is signed off at 2 lag units yet.**
+
+- Run 30 took `make signoff` from a clean checkout through both levels. The engine's sign-off failed on slew (37
+  pins), port skew (0.609 ns against 0.5) and TopVia1 spacing at one place. The top's sign-off passed 27 checks.
+  Its drc did not finish, because KLayout ran out of memory (31.5 GB) beside other runs, and lvs and levels refuse
+  an engine whose own sign-off failed. The project's scripts passed, apart from the strict antenna reading.
+- The flow now mends the slew and the TopVia1 spacing at their cause. Run 32 rebuilt the engine with both mends:
+  its sign-off passed 28 checks, slew and drc among them, and failed only on port skew (0.622 ns against 0.5).
+- The strict antenna reading finds one SRAM address pin over the tolerance in both engines. The diode stage clears
+  it (run 33), and the flow now runs that stage inside its finishing stages.
+
+Layout figures come from runs 29, 30 and 32 (commits f1d7247, 5b4190c and 6c0b1fa), each named in its row, and the
+layout pictures are run 32's engine and run 30's top ([runs/closure_l2.rst](runs/closure_l2.rst)). The last sign-off
+of both levels, run 25 at 4 lag units, stays in runs/ and is not the product.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 88 MHz (11.363 ns) | engine setup +0.735 ns (slow) in its sign-off run; top +0.144 ns (worst setup or recovery, slow) in its sign-off run, +0.050 ns on the flow's own extraction | run 25 |
-| engine setup and hold | 0 ns | setup +0.735 ns, hold +0.068 ns, every corner and mode | engine sign-off, run 25 |
-| engine power | | 33.49 mW in the workload run | engine sign-off, run 25 |
-| channel rate | 11.0 Msps | 11.001 Msps (`bench_channel_msps`) | signoff bench, workload run |
-| testbench | twelve runs, under 40 s | twelve pass in 38.8 s (top run) and 36.5 s (engine run) of simulation CPU, with no note from the check; run 24 read 43.1 and 49.9 s on a more loaded machine (25.0 and 29.3 s before the saturation run's core reset) | signoff bench, run 25 |
-| coverage | 90% lines and branches | 99.2% lines, 98.6% branches, checked in CI | signoff coverage |
-| mutants | 85% of 30, 70% of 20 in control | 93.3%, 95.0% (three survivors, runs/bench_mutants.rst) | signoff mutants |
-| engine cells | 17,000 estimate, 34,000 ceiling | 29,672 synthesized (28,119 without buffers and ties), 39,100 placed with 7,769 tie cells | runs/sizing.rst |
-| engine utilization | 52% | 52.37% (701,868 of 1,340,086 um2) | targets script, run 25 |
-| channels between engines | at most 40 um | 40.00 um | targets script, run 25 |
-| engine outline | follows from 52% | 1870.56 x 1833.30 um, die 3.4293 mm2 | targets script, run 25 |
-| top outline | 4:1 strip | 8309.28 x 2131.92 um, 3.90:1, die 17.71 mm2 | run 10 floorplan |
-| top setup and hold | 0 ns | setup +0.144 ns (slow), hold +0.065 ns (fast), in both modes | top sign-off run, run 25 |
-| top power | | 150.82 mW in the workload run, each engine counted with its own 33.49 mW | top sign-off run, run 25 |
-| hold buffers | under 10% of cell area | engine 1.84% (13,949 of 757,810 um2), top 4.39% (18,861 of 429,514 um2) | targets script, run 25 |
-| approved cells | no removed cell | none in both levels' synthesized and final netlists and databases (6 files in the targets script, 43 in check-cells) | targets script, check-cells, run 25 |
-| phase latency | 4 cycles, equal | 4 cycles at every engine on the final netlists | targets script, run 25 |
-| scan shift | every chain | engine 8 of 8, top 38 of 38 chains on the final netlists | scan shift script, run 25 |
-| static IR drop | 2.0% engine, 1.0% top | engine 0.0955% (VDD) and 0.0998% (VSS), top 0.0958% and 0.0974%, 0.191% and 0.197% in all | targets script from both sign-off runs, run 25 |
-| sign-off | SIGNOFF PASS at both levels | engine SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 30 checks (in a clone, lock has no lock folder to compare; it passed on the same files at commit 4c4697a and in run 24) | make signoff, run 25 |
-| flat timing | both levels in one session | setup +0.050 ns, hold +0.091 ns (slow) and +0.015 ns (fast), every corner and mode | flat timing script, run 25 |
-| antenna, strict reading | not measured by the sign-off | worst ratio 213.6 against the kit's 200, within 220 | make antenna-strict, run 26 |
+| core clock | 88 MHz (11.363 ns) | engine setup +0.782 ns (slow) in its sign-off run 32; top +1.055 ns (slow) in its sign-off run 30 | runs 30 and 32 |
+| engine setup and hold | 0 ns | setup +0.782 ns, hold +0.070 ns, every corner and mode | engine sign-off, run 32 |
+| engine power | | 29.76 mW in the workload run | engine sign-off, run 32 |
+| channel rate | 5.5 Msps | 5.5003 Msps (`bench_channel_msps`) | signoff bench, workload run, run 30 |
+| testbench | twelve runs, under 40 s | twelve pass in 27.8 s of simulation CPU in run 30's engine sign-off and 38.2 s in a CI run on a loaded machine; the clamp run passes in 16 to 24 s outside them | signoff bench, [runs/bench_mutants.rst](runs/bench_mutants.rst) |
+| coverage | 90% lines and branches | 99.2% lines, 98.6% branches, checked in CI | signoff coverage, commit f7d2b0b |
+| mutants | 85% of 30, 70% of 20 in control | 93.3%, 95.0% (survivors 17, 26 and 101) | signoff mutants, commit f7d2b0b and run 30 |
+| engine cells | 17,000 estimate, corrected to about 25,000 | 25,284 synthesized, 28,079 placed, 32,361 final (see Size) | runs/sizing.rst, runs 29 and 30 |
+| engine utilization | 52% | 51.89% (601,298 of 1,158,865 um2) | floorplan at freeze, run 29 |
+| channels between engines | at most 40 um | 40.00 um | floorplan check, run 29 |
+| engine outline | follows from 52% | 1847.52 x 1757.70 um, die 3.2474 mm2 | run 29 |
+| top outline | 4:1 strip | 8217.12 x 2056.32 um, 4.00:1, die 16.90 mm2 | run 29 |
+| top setup and hold | 0 ns | setup +1.055 ns (slow), hold +0.062 ns, worst over corners and modes; flat timing of both levels in one session: setup +0.852 ns, hold +0.108 ns (slow) and +0.026 ns (fast) | top sign-off, run 30 |
+| top power | | 133.48 mW in the workload run, each engine counted with its own run-30 figure (29.76 mW) | top sign-off, run 30 |
+| hold buffers | under 10% of cell area | engine 2.75% (18,037 of 654,937 um2, run 32), top 5.57% (23,420 of 420,826 um2, run 30), on the flow's own report | finishing stage, runs 30 and 32 |
+| approved cells | no removed cell | none in both levels' synthesized and final netlists and databases (6 files in the targets script, 43 in check-cells) | run 30 |
+| phase latency | 4 cycles, equal | 4 cycles at every engine on the final netlists (targets script, 19 rows pass) | targets script, run 30 |
+| scan shift | every chain | engine 8 of 8, top 38 of 38 chains on the final netlists; the four-state reset run passes | run 30 |
+| static IR drop | 2.0% engine, 1.0% top | engine 0.121% (run 30), top 0.094% (run 30) | sign-off ir, run 30 |
+| sign-off | SIGNOFF PASS at both levels | **not reached.** Engine: SIGNOFF FAIL in run 30 (slew, port skew, TopVia1), SIGNOFF FAIL in run 32 on port skew alone (28 checks passed); top: SIGNOFF FAIL on run 30's engine (27 checks passed; drc not measured, killed out of memory; lvs and levels follow the engine's failure) | runs 30 and 32 |
+| antenna, strict reading | every gate within 200 | engine 238.3 at one SRAM address pin in runs 30 and 32, none over 200 after the diode stage (run 33); the top's own gates none over 200 (run 30) | strict antenna reading, runs 30, 32, 33 |
+
+## Size
+
+The plan's rule sets the lag-unit count after trial synthesis to the one whose engine count lies nearest the 17,000
+estimate. That is 2 lag units, and the planned engine size is corrected to about 25,000 synthesized cells, since about
+4,800 of its 6,491 flops are storage that every lag-unit count needs ([runs/sizing.rst](runs/sizing.rst)).
+
+| cells | estimate | corrected | synthesized | placed (run 29) | final (run 30) |
+|---|---|---|---|---|---|
+| engine | 17,000 | about 25,000 | 25,284 | 28,079 | 32,361 |
+| top's own logic | 11,000 | | 11,953 | 15,056 | 21,283 |
+| whole core (four engines and the top) | 79,000 | about 111,000 | 113,089 | 127,372 | 150,727 |
+
+Synthesized counts are from `make synth-engine` and `make synth-spectrometer` at commit f1d7247, before scan, with
+the five memories in the engine. Placed and final counts include buffers, tie cells and memories; final counts
+include the clock tree, hold buffers and diodes, and leave out fill. The top's rows leave out its four engines.
 
 ## What is closed and what is open
 
-RTL freeze: the RTL is frozen at commit 8c26951's tree, unchanged since. From here an RTL change needs a reason from a
-report, a review or a failing test, and a change to the architecture a review by one fresh reviewer, recorded in
-doc/design_review.rst. At freeze the engine's placed cell area is 701,868 um2, which at 52% utilization gives the
-engine outline of 1870.56 x 1833.30 um (die 3.4293 mm2), and the top's outline is 8309.28 x 2131.92 um (die 17.71
-mm2, 3.90:1) with 40 um channels, a 700 um west end, a 180 um south band and a 110 um north band. Two RTL changes
-were tried for the gate simulation and not taken (runs/release_run.rst); the testbench change that closed it leaves
-the RTL as it was.
+RTL freeze: the RTL is frozen again at commit f1d7247, whose rtl/ tree is that of commit 614ebc6 (2 lag units).
+From here an RTL change needs a reason from a report, a review or a failing test, and a change to the architecture a
+review by one fresh reviewer, recorded in doc/design_review.rst. At freeze the engine's placed standard cells take
+601,298 um2, which at 52% utilization gives an engine of 1847.52 x 1757.70 um (die 3.2474 mm2, 51.89%), and the top
+is 8217.12 x 2056.32 um (die 16.90 mm2, 4.00:1) with 40 um channels, a 700 um west end, a 180 um south band and a
+110 um north band ([runs/freeze_l2.rst](runs/freeze_l2.rst)). The freeze at 4 lag units (commit 8c26951) and its
+sign-off in run 25 stay in runs/ as the earlier freeze; that design is not the product.
 
-Closed: the specification, interface and review table; the reference model; the RTL of both levels; the testbench,
-coverage (in CI) and mutants; the approved-cell script and check; constraints for both modes at both levels; both
-levels through placement with their checks; the clock trees, global and detailed routes, repair stages, the last
-repair stage (two rounds in the engine; at the top two rounds, two that repair hold alone and one for slew), GDS and views
-written from the routed engine one corner per session; the flow's extraction as the sign-off takes it; the
-project's own scripts (flat timing, scan shift, four-state simulation, targets, approved cells), each seen to fail on
-its planted fault. The flat timing script now counts the top's port delays from the top's own registers, as the
-top's timing does; it had read hold misses from the engines' earlier mean arrival.
-
-**Both levels sign off, from a clean checkout.** `make signoff` at commit c31e64d (run 25) rebuilt both levels and
-signed both off: the engine with 29 checks passed, the top with 30 (drc with the kit's deck without its extra
-rules, as a release run of over 10,000 cells takes it; lock not applicable in a clone, and passed on the same files
-at commit 4c4697a and in run 24). Both gate simulations pass 24 of 24 runs. Flat timing, scan shift (38 of 38 top
-chains, 8 of 8 engine chains), the four-state run, the approved-cell check (43 files) and the targets script (19 rows)
-pass in the same run.
-
-The top's clock-tree and global-route stages now route a detoured clock net anew before they time it
-(flow/stages/clock_detours.tcl), as the repair stage after routing already did. In run 20 one register-file tree
-net had gone round engine 0 in the tree stage's global route and cost the top its tree. In run 23 each of the two
-stages found one such net, and the top went from a clean checkout through every stage to its sign-off. Its layout
-repeats exactly: run 22 and run 23 gave the same databases byte for byte.
-
-A strict reading of the kit's antenna deck, which the sign-off does not make, passes on both levels' GDS
-(`make antenna-strict`, run 26, [runs/strict_antenna.rst](runs/strict_antenna.rst)): the worst ratio is 213.6 against
-the kit's limit of 200, within the 220 that the sign-off tool's notes on closing allow under that reading. It is not
-part of `make signoff`; its self-test is part of `make ci`.
+Closed at 2 lag units:
+- The lag-unit choice and the corrected size ([runs/sizing.rst](runs/sizing.rst)); the specification, interface and
+  integration notes; the review table with rows S1 and S2.
+- The reference model and the generated cases, with sub-integrations of 9 rotations, the shortest in which a dump
+  never delays a swap.
+- The testbench, budgeted in core cycles: twelve runs under the 40 s budget, coverage in CI, mutants, and the
+  clamped-set dump as a run of its own outside the twelve (`make bench-clamp`, in `make ci`)
+  ([runs/bench_mutants.rst](runs/bench_mutants.rst)). `make lag-units` runs the short runs at 3 and 4 lag units.
+- Shared tie cells at both levels' placement: one tie cell serves up to 8 loads within 75 um (1,126 in the engine
+  where there had been 7,769).
+- The freeze above, with both levels placed and their floorplan checks passing.
+- The grid stage places every supply via stack clear of the other net's straps: the top's Metal5 straps run midway
+  between two rails (offset 9.45 um), 0.58 um from each rail stack's pad, where they stood 0.03 um from it. The
+  finishing stage no longer mends the grid. It checks, as both grid stages do, that no two supply shapes stand
+  closer than the technology LEF's spacing table asks (`make check-grid-selftest` sees the check fail on a planted
+  box). The engine's grid stage also takes out a TopMetal1 via that crowds a larger one of the same net.
+- The repair stage after routing times the nets that it changes on placement estimates of their Steiner trees and
+  every other net on its extraction, where it had timed the changed nets on wire load models
+  ([runs/grid_cuts_repair_estimates.rst](runs/grid_cuts_repair_estimates.rst)).
+- The engine's last repair has a third round for slew alone, which buffers at its driver each net that the
+  extraction reads over the limit (run 32: no pin over the slew limit, where run 30 had 37).
+- The diode stage (flow/stages/6_diodes.tcl): it traces each gate that the strict antenna reading finds over the
+  kit's limit to its pin, SRAM pins included, and puts a diode on its net ([runs/antenna_diodes.rst](runs/antenna_diodes.rst)).
+  Each level is now filled and streamed once, read strictly, given its diodes and finished again, and `make signoff`
+  ends with the strict reading of both final GDS files.
+- `make handoff` ([runs/handoff.rst](runs/handoff.rst)).
 
 Open (each stands in signoff/pending with its figure):
-- Engine: the cell count is far over the 17,000 estimate at every lag-unit count, and it keeps 4 lag units against
-  the plan's rule (runs/sizing.rst).
+- The engine's port skew: six of the sample store's write-data registers hang on register-tree leaves beside the
+  store, 0.622 ns after the mean of the 205 port registers against 0.5 (run 32).
+- The strict antenna reading of run 32's engine: 238.3 at set B's second accumulator SRAM (A_ADDR[6]) against the
+  tolerance of 220. The diode stage inside the flow, written after run 30, has not run from end to end.
+- `make signoff` at 2 lag units has not passed from a clean checkout, and the top has been run only on run 30's
+  engine, where lvs and levels refuse the failed engine.
+- The top's drc was not measured in run 30: KLayout was killed out of memory at 31.5 GB while other runs shared the
+  machine. It needs the machine to itself, as in run 25.
+- The estimate's cut resistances stay at 2 ohms against the technology LEF's 20: with the LEF's values the
+  engine's global-route stage stopped on one track of overflow in four gcells by the south pins after the antenna
+  repair (run 31).
 
 Noticed and not fixed:
-- The grid stage places each VDD via stack in the bands and the west end 0.03 um from a VSS Metal5 strap; the
-  finishing stage mends it by cutting the straps back (flow/stages/grid_gaps.tcl). The grid stage itself should place
-  them clear.
-- The estimate's via resistance (set_layer_rc, 2 ohms a Via1 to Via4 cut) is a tenth of the technology LEF's, so
-  placement, the clock tree and global routing see the vias lighter than the extraction does.
-- The repair stage's setup repair sizes the nets that it changes on wire load models; the second last-repair round
-  closes setup on the extraction after it.
+- The antenna repair in the engine's global-route stage inserts jumpers and diodes and then routes again with no
+  room for overflow, which is where run 31 stopped; the pin area by the engine's south edge is the tightest part of
+  its global route.
+- Commit fc45128's message reads as if the saturation run had been tried on both faulty copies of the clamp; it
+  was tried on the first only, as runs/bench_mutants.rst says.
+- runs/signoff.csv holds the figures that `--record` wrote: the engine's from run 32 and the top's from run 30,
+  which was routed on run 30's engine.
+- The flow's own report counts antenna diodes as fanout; the sign-off counts them as capacitance.
 - A last-repair round reads a net that its own sizing or hold buffers split with the net's old extracted wire; the
-  hold-only rounds converge on it (0.158 ns lost in run 18, 0.044 ns after the third round, none after the fourth).
-- The top's floor for detailed routing is -1.0 ns at global route; run 18 read -0.613 ns there and +0.150 ns at the end.
-- The first last-repair round at the top reports one signal net detoured after its incremental route (net10002, 4,651
-  um of route for 1,409 um of pins in runs 22 and 23); the later rounds leave it, and timing met on it.
-- The flow's own report counts place7102's antenna diodes as fanout (24 against 8); the sign-off counts 7 loads.
-- Under the strict antenna reading, two gates are over the kit's limit of 200 and within the tolerance: an input
-  of the sample store's SRAM under its A_DIN[29] pin in every engine (213.6; its net reaches its driver only through
-  Metal5) and the input of place7752 at the top (200.4). A diode at the SRAM pin would mend the first at the cost
-  of a new engine layout.
-- The fifth round's buffer at a driver serves nets whose driver has no larger size; the rounds before it still buffer
-  such nets on placement estimates, which is where read_word[12] was missed.
+  hold-only rounds at the top converge on it.
 
 ## Tools
 
@@ -121,9 +141,10 @@ pytest, and the IHP SG13G2 kit with its SRAMs.
 
     make ci
 
-This runs the model's tests, the sign-off tool's function checks (lock, design, bench, coverage, mutants), both
-levels through placement with the floorplan, scan, flow-log and approved-cell checks and their failure tests, the
-strict antenna check's self-test, and the tool's early run on both placed databases.
+This runs the model's tests, the sign-off tool's function checks (lock, design, bench, coverage, mutants), the
+clamped-set dump run, both levels through placement with the floorplan, scan, flow-log and approved-cell checks and
+their failure tests, the self-tests of the strict antenna check and of the grid's spacing check, and the tool's
+early run on both placed databases.
 
 ## Sign-off
 
@@ -131,11 +152,12 @@ strict antenna check's self-test, and the tool's early run on both placed databa
 
 This builds both levels from a clean checkout to GDS (the engine first, then its views from the routed database, one
 corner a session), runs `signoff run` on the engine beside the top's layout, then on the top, then the project's own
-scripts: `flat-timing`, `scan-shift`, `fourstate`, `targets` and `check-cells`, each of which has a `-selftest`
-target that must see it fail on a planted fault. The step results land in build/signoff_steps/. It ran whole from a
-clean checkout at commit c31e64d (run 25, 3 hours 51 minutes at four threads a stage) and every step passed. The strict
-antenna check (`make antenna-strict`, about 22 minutes on the top's GDS) is not part of it, and runs on the GDS files
-that `make signoff` leaves.
+scripts: `flat-timing`, `scan-shift`, `fourstate`, `targets`, `check-cells` and `antenna-strict`, each of which has a
+`-selftest` target that must see it fail on a planted fault. Each level is streamed once before its final finishing
+stage, so that the strict antenna reading of that stream can name the gates that get a diode. The step results land
+in build/signoff_steps/. After a change that moves the main figures, `make signoff SIGNOFF_FLAGS=--record` renews
+runs/signoff.csv. At 2 lag units it has not yet passed (run 30, [runs/closure_l2.rst](runs/closure_l2.rst)); the
+diode stage inside the flow was written after run 30 and has not run from end to end.
 
 `make handoff` copies or writes both levels' GDS, abstract LEF, Liberty at slow, typical and fast, final netlist,
 SPEF at each corner, each mode's SDC and the removed-cell list from the final databases that `make signoff` leaves
