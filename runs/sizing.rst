@@ -57,11 +57,11 @@ and the first placement with shared tie cells at the same commit give:
 ==========================  ===========  =======
 engine                      synthesized  placed
 ==========================  ===========  =======
-cells                       25,284      28,079
-flops                       6,491       6,491
-buffers                     1,307       3,004
-tie cells                   28          1,126
-macros                      5           5
+cells                       25,284       28,079
+flops                       6,491        6,491
+buffers                     1,307        3,004
+tie cells                   28           1,126
+macros                      5            5
 ==========================  ===========  =======
 
 The placement removes the synthesis buffers and the resizer adds its own on
