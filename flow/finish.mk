@@ -38,18 +38,22 @@ $(ENGINE_PNR)/6_route.odb: $(ENGINE_PNR)/6_groute.odb flow/stages/6_droute.tcl
 $(ENGINE_PNR)/6_eco.odb: $(ENGINE_PNR)/6_route.odb flow/stages/6_eco.tcl flow/stages/extract.tcl flow/engine/closure.tcl
 	$(engine_run) -log $(@D)/6_eco.log flow/stages/6_eco.tcl
 
-# Last repair on a new extraction: driver sizes, clock pin slew and hold, with global routing that
-# follows each change; the changed nets routed again
-$(ENGINE_PNR)/6_touch.odb: $(ENGINE_PNR)/6_eco.odb flow/stages/6_touch.tcl flow/stages/extract.tcl flow/engine/closure.tcl
+# Last repair on a new extraction: driver sizes, clock pin slew, the port registers' clock arrival
+# and hold, with global routing that follows each change; the changed nets routed again
+ENGINE_PORT_CLOCKS = flow/stages/port_clocks.tcl flow/engine/port_clocks.tcl
+$(ENGINE_PNR)/6_touch.odb: $(ENGINE_PNR)/6_eco.odb flow/stages/6_touch.tcl flow/stages/extract.tcl flow/engine/closure.tcl \
+  $(ENGINE_PORT_CLOCKS)
 	$(engine_run) -log $(@D)/6_touch.log flow/stages/6_touch.tcl
 
 # A second round, for the pins that the closure settings name from the sign-off's report
-$(ENGINE_PNR)/6_touch2.odb: $(ENGINE_PNR)/6_touch.odb flow/stages/6_touch.tcl flow/stages/extract.tcl flow/engine/closure.tcl
+$(ENGINE_PNR)/6_touch2.odb: $(ENGINE_PNR)/6_touch.odb flow/stages/6_touch.tcl flow/stages/extract.tcl flow/engine/closure.tcl \
+  $(ENGINE_PORT_CLOCKS)
 	TOUCH_ROUND=2 $(engine_run) -log $(@D)/6_touch2.log flow/stages/6_touch.tcl
 
 # A third round for slew and capacitance alone, buffering at its driver each net that the extraction reads
 # over the limit
-$(ENGINE_PNR)/6_touch3.odb: $(ENGINE_PNR)/6_touch2.odb flow/stages/6_touch.tcl flow/stages/extract.tcl flow/engine/closure.tcl
+$(ENGINE_PNR)/6_touch3.odb: $(ENGINE_PNR)/6_touch2.odb flow/stages/6_touch.tcl flow/stages/extract.tcl flow/engine/closure.tcl \
+  $(ENGINE_PORT_CLOCKS)
 	TOUCH_ROUND=3 $(engine_run) -log $(@D)/6_touch3.log flow/stages/6_touch.tcl
 
 # Fill and a first stream, on which the strict antenna reading names the gates that get a diode

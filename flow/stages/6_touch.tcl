@@ -9,7 +9,10 @@
 #   2. takes out buffers that drive nothing (the repair stage left one on each scan_out port whose
 #      output net kept the port's name) and gives each port's net the port's name again;
 #   3. on a fresh extraction, upsizes the drivers of clock nets whose register clock pins have more
-#      slew than the target at the typical corner, or splits those pins off behind a new buffer;
+#      slew than the target at the typical corner, or splits those pins off behind a new buffer; where
+#      the level has port clock settings, reads the port registers' clock arrival against the mean of
+#      all registers, and in the rounds that they name moves the late ones behind new leaf buffers
+#      higher up their tree;
 #   4. on the extraction, grows the drivers of nets over the tightened slew and capacitance limits
 #      and buffers the nets left on placement estimates; then, on the extraction read again, repairs
 #      setup (later rounds) and hold. A net that the buffering split still reads its old extracted
@@ -235,6 +238,21 @@ for {set round 0} {$round < ($hold_only ? 0 : 2)} {incr round} {
   }
 }
 puts "$clock_upsized clock drivers upsized, $clock_split new leaf buffers"
+
+# 3b. Where the level has port clock settings: the port registers' distance from the mean clock
+# arrival on the extraction, and in the rounds that the settings name, the late ones moved behind new
+# leaf buffers higher up their tree (flow/stages/port_clocks.tcl). A later round's extraction reads them.
+if {[file exists flow/$level/port_clocks.tcl]} {
+  source flow/stages/port_clocks.tcl
+  source flow/$level/port_clocks.tcl
+  set port_cells [port_register_cells $block $port_clock_constant_ports]
+  lassign [report_port_arrivals "extracted before repair" $port_clock $port_cells $port_clock_window_ns] late arrivals means
+  if {!$hold_only && !$slew_only && $round_name in $port_clock_rounds && [llength $late]} {
+    set moved [move_late_port_registers $block $port_clock $late $arrivals $means $port_clock_target_ns \
+      $port_clock_buffer $port_clock_fanout $port_clock_levels port_clock_$round_name]
+    puts "$moved late port registers moved"
+  }
+}
 
 # 4. Slew and capacitance on the extraction, with limits tightened by the margins: a driver with a
 # larger approved size of its own kind takes it, which leaves its net and so its extracted
