@@ -15,7 +15,7 @@ help:
 	@echo "make place-engine engine through placement; place-spectrometer for the top"
 	@echo "make signoff      both levels to GDS and the sign-off runs"
 	@echo "make antenna-strict  the strict antenna reading on both levels' GDS (the last step of make signoff)"
-	@echo "make diodes-engine   diodes at the gates that antenna-strict reads over 200, finished again; diodes-spectrometer for the top"
+	@echo "make diodes-engine   diodes at the gates that antenna-strict reads over 200 and buffers at overloaded SRAM outputs, finished again; diodes-spectrometer for the top"
 	@echo "make handoff      both levels' views from the final databases that make signoff leaves, into build/handoff"
 
 include model/model.mk

@@ -1,5 +1,6 @@
 # Diodes at the gates that the strict antenna reading of each level's first stream reads over the
-# kit's limit; the level is then filled and finished again (flow/finish.mk)
+# kit's limit, and in the engine buffers at SRAM outputs that the first finish's extraction reads over
+# their load limit less the macro margin; the level is then filled and finished again (flow/finish.mk)
 
 .PHONY: diodes-engine diodes-spectrometer
 

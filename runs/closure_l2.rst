@@ -56,8 +56,11 @@ Causes:
   Metal5 strap that it overlaps.
 - Port skew. Six of the sample store's write-data registers, which take the
   sample bus from the south pins, hang on leaves of the register tree beside
-  the store, 0.61 ns after the mean of the 205 port registers. This was not
-  fixed in this session (signoff/pending).
+  the store, 0.61 ns after the mean clock arrival of all registers (2.812 ns),
+  from which the port budgets count. This was not fixed in this session
+  (signoff/pending). (An earlier version of this record called the mean that of
+  the 205 port registers; the sign-off's mean is that of all registers, as its
+  clock_arrival figure shows, and is what runs/release_l2.rst measures against.)
 
 The top was routed on run 30's engine views, with setup +0.852 ns and hold
 +0.050 ns (fast) on the flow's own extraction and hold buffers at 5.57% of its

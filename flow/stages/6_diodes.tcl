@@ -1,4 +1,12 @@
-# Diodes at the strict antenna check's gates
+# Diodes at the strict antenna check's gates, and buffers at macro outputs over their load limit
+#
+# The last ECO on the routed database, after the first finish and stream: a diode at each gate that
+# the strict antenna reading of that stream names, and, where the closure settings list macro masters
+# (touch_macro_slew_ns), a buffer at each of their output pins whose net the first finish's extraction
+# reads over the pin's capacitance limit less the macro margin at the slow corner. The last repair
+# round's detailed routing can lengthen a net that no round changed: in run 34 the sample store's
+# B_DOUT[0] net grew from 48 to 63 fF on the flow's nominal extraction in the third round's routing,
+# and the sign-off read 73 fF against the SRAM's 64 at the slow corner.
 
 source flow/stages/kit.tcl
 source flow/$level/closure.tcl
@@ -168,12 +176,78 @@ if {[dict size $pins] != 0} {
   puts "[dict size $pins] pins to protect"
 }
 
+# Macro output pins over their limit less the margin, on the first finish's extraction at the slow
+# corner; each limit is the smallest max_capacitance in the macro's slow Liberty
+proc liberty_cap_limit {file} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set limits [regexp -all -inline {max_capacitance\s*:\s*([\d.eE+-]+)} $text]
+  if {![llength $limits]} {
+    error "no max_capacitance in $file"
+  }
+  return [tcl::mathfunc::min {*}[lmap {- value} $limits {set value}]]
+}
+set heavy_outputs {}
+set macro_masters [expr {[info exists touch_macro_slew_ns] ? [dict keys $touch_macro_slew_ns] : {}}]
+if {[llength $macro_masters]} {
+  read_extraction [file rootname $::env(DIODES_IN)].spef
+  set scale [expr {1.0 - $touch_macro_slew_margin / 100.0}]
+  set checked 0
+  foreach master $macro_masters {
+    set limit [liberty_cap_limit $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib]
+    foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $master"] -filter "direction==output"] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq "" || $net eq "NULL"} continue
+      sta::redirect_string_begin
+      report_net -scene slow -digits 5 [get_full_name $net]
+      set text [sta::redirect_string_end]
+      if {![regexp {Total capacitance: ([\d.]+)-([\d.]+)} $text -> low high]} {
+        error "unread net report for [get_full_name $net]: $text"
+      }
+      incr checked
+      if {$high > $limit * $scale} {
+        dict set heavy_outputs [get_full_name $pin] [list $high $limit]
+        puts [format "macro output %s: %.4f pF at slow, over %.4f (the limit %.4f less %d%%)" [get_full_name $pin] \
+          $high [expr {$limit * $scale}] $limit $touch_macro_slew_margin]
+      }
+    }
+  }
+  puts "$checked macro output nets read, [dict size $heavy_outputs] over the limit less the margin"
+}
+
 # Route the changes incrementally among the wires kept
 foreach {layer adjustment} [expr {[info exists touch_layer_adjustments] ? $touch_layer_adjustments : $layer_adjustments}] {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-if {[dict size $pins]} {
+if {[dict size $pins] || [dict size $heavy_outputs]} {
   global_route -start_incremental
+}
+
+# A buffer at each such pin, which then drives only its stub; the buffer takes the net's loads
+set output_buffers {}
+set number 0
+dict for {name item} $heavy_outputs {
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  set net [$iterm getNet]
+  set loads {}
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} {
+      lappend loads [get_pins [string map {\\ {}} "[[$load getInst] getName]/[[$load getMTerm] getName]"]]
+    }
+  }
+  while {[$block findInst macro_output_$number] ne "NULL"} {
+    incr number
+  }
+  set box [$iterm getBBox]
+  insert_buffer -load_pins $loads -buffer_cell $touch_driver_buffer \
+    -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]] \
+    -buffer_name macro_output_$number -net_name macro_output_net_$number
+  set buffer_net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
+  set buffer [[$buffer_net getFirstOutput] getInst]
+  puts "macro output $name: $touch_driver_buffer [$buffer getName] at the pin drives [llength $loads] loads on [$buffer_net getName]"
+  lappend output_buffers [list $name $buffer $net $buffer_net]
+  incr number
 }
 
 # Put a diode at each pin, on the pin's net
@@ -194,10 +268,10 @@ dict for {name items} $pins {
   lappend diodes [list $name $diode $net $items]
 }
 
-# Legalize the diodes around the other cells, which are held in place
-if {[llength $diodes]} {
+# Legalize the diodes and buffers around the other cells, which are held in place
+if {[llength $diodes] || [llength $output_buffers]} {
   set new {}
-  foreach item $diodes {
+  foreach item [concat $diodes $output_buffers] {
     dict set new [[lindex $item 1] getName] 1
   }
   set held {}
@@ -215,10 +289,17 @@ if {[llength $diodes]} {
   global_connect
 }
 
-# Route the nets that gained a diode again
-if {[llength $diodes]} {
+# Route the nets that gained a diode or a buffer again
+if {[llength $diodes] || [llength $output_buffers]} {
+  set rerouted {}
   foreach item $diodes {
-    set wire [[lindex $item 2] getWire]
+    lappend rerouted [lindex $item 2]
+  }
+  foreach item $output_buffers {
+    lappend rerouted [lindex $item 2] [lindex $item 3]
+  }
+  foreach net $rerouted {
+    set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
@@ -274,8 +355,22 @@ foreach item $diodes {
   puts $line
 }
 puts $report "[llength $diodes] diodes inserted"
+foreach item $output_buffers {
+  lassign $item name buffer net buffer_net
+  if {[$net getWire] eq "NULL" || [$buffer_net getWire] eq "NULL"} {
+    error "macro output $name is not routed through [$buffer getName]"
+  }
+  lassign [dict get $heavy_outputs $name] load limit
+  set box [$buffer getBBox]
+  set line [format "macro output %s: %s at (%.2f, %.2f) on %s, %.4f pF at slow before against the limit %.4f" \
+    $name [$buffer getName] [expr {double([$box xMin]) / $micron}] [expr {double([$box yMin]) / $micron}] \
+    [$buffer_net getName] $load $limit]
+  puts $report $line
+  puts $line
+}
+puts $report "[llength $output_buffers] macro output buffers inserted"
 close $report
-puts "[llength $diodes] diodes inserted, report in $pnr/${stage_name}.rpt"
+puts "[llength $diodes] diodes and [llength $output_buffers] macro output buffers inserted, report in $pnr/${stage_name}.rpt"
 
 check_supplies
 write_stage $stage_out
