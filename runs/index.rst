@@ -431,7 +431,29 @@ DRC counts are the detailed router's own.
      - 0
      - n/a
      - :doc:`closure_l2`
+   * - 34
+     - c2279f7 (repair rounds on run 32's database after its repair stage)
+     - engine
+     - the repair rounds with the port registers' clock arrival, the flow's finishing steps and the engine's sign-off: SIGNOFF FAIL on capacitance at the sample store's B_DOUT[0] and the port skew row that no longer fails (28 passed); port skew 0.316 ns
+     - +1.720 (flow, before the diode stage), +0.740 (sign-off)
+     - 0
+     - +0.044 (flow, fast), +0.071 (sign-off)
+     - n/a
+     - 0
+     - 655,214
+     - :doc:`release_l2`
+   * - 36
+     - 7480e5b (diode stage on run 34's first finish), 5781393 (sign-off)
+     - engine
+     - the diode stage with buffers at SRAM outputs, final finish and the engine's sign-off: SIGNOFF PASS (30 passed); strict antenna reading of the final GDS: no gate over 200
+     - +1.720 (flow), +0.740 (sign-off)
+     - 0
+     - +0.043 (flow, fast), +0.071 (sign-off)
+     - n/a
+     - 0
+     - 655,385
+     - :doc:`release_l2`
 
-Sign-off: :doc:`engine_signoff` (run 8), :doc:`engine_rerun` (run 12), :doc:`last_repair` (run 15, engine) and :doc:`top_signoff` (runs 14 and 15), :doc:`release_run` (runs 16 to 25), :doc:`strict_antenna` (run 26). At 2 lag units: :doc:`freeze_l2` (runs 28 and 29), :doc:`closure_l2` (runs 30 to 33), :doc:`antenna_diodes` (the diode stage on run 25's files) and :doc:`handoff` (run 27). Other records: :doc:`sizing` (lag units and cell counts), :doc:`bench_mutants`
+Sign-off: :doc:`engine_signoff` (run 8), :doc:`engine_rerun` (run 12), :doc:`last_repair` (run 15, engine) and :doc:`top_signoff` (runs 14 and 15), :doc:`release_run` (runs 16 to 25), :doc:`strict_antenna` (run 26). At 2 lag units: :doc:`freeze_l2` (runs 28 and 29), :doc:`closure_l2` (runs 30 to 33), :doc:`release_l2` (runs 34 to 36), :doc:`antenna_diodes` (the diode stage on run 25's files) and :doc:`handoff` (run 27). Other records: :doc:`sizing` (lag units and cell counts), :doc:`bench_mutants`
 (the testbench, coverage and mutants) and :doc:`grid_cuts_repair_estimates` (the grid stage, cut
 resistances and the repair stage's estimates, stage runs on run 25's databases).

@@ -1,0 +1,194 @@
+Port skew, SRAM output loads and the clean sign-off run at two lag units (runs 34 to 36)
+=======================================================================================
+
+Cause of the engine's port skew
+-------------------------------
+
+Run 32's engine failed only the sign-off's port skew: registers on port paths
+must arrive within 0.5 ns of the mean clock arrival of all registers at every
+corner (3% of the period or 500 ps, in a design with macros), since the top's
+budget for each port counts from that mean. Six of the sample store's write
+registers were 0.622 ns late at the slow corner. Their clock path, read with
+OpenSTA on run 32's final database and its slow extraction (a script of our own
+in the build folder, not committed), runs down one branch of the register tree
+whose stages are long wires round the sample store::
+
+    clkbuf_1_0_1_clk_core_regs/X (sg13g2_buf_8)    0.157    2.111
+    clkbuf_2_1_0_clk_core_regs/X (sg13g2_buf_8)    0.187    2.297
+    clkbuf_2_1_1_clk_core_regs/X (sg13g2_buf_8)    0.237    2.534
+    clkbuf_3_2_0_clk_core_regs/X (sg13g2_buf_8)    0.216    2.751
+    clkbuf_4_4_0_clk_core_regs/X (sg13g2_buf_8)    0.294    3.044
+    clkbuf_5_8_0_clk_core_regs/X (sg13g2_buf_8)    0.139    3.183
+    clkbuf_6_16__f_clk_core_regs/X (sg13g2_buf_16) 0.175    3.358
+    clkbuf_leaf_36_clk_core_regs/X (sg13g2_buf_4)  0.269    3.627
+    u_sample_reader/write_data_pin[0]$_DFF_P_/CLK
+
+(times without the sign-off's derates; the sign-off read 3.434 ns against a
+mean of 2.812 ns). The tree builder balances on estimated wires, and the
+branch-balancing step delays whole branches of at least 100 sinks towards the
+latest. Inside the register tree nothing balances a small sub-branch that global
+routing lengthens, and only the port registers on it count against the port
+window.
+
+The mend: port registers in the repair rounds
+---------------------------------------------
+
+The engine's repair rounds on the routed database (flow/stages/6_touch.tcl,
+with flow/stages/port_clocks.tcl and the settings in flow/engine/port_clocks.tcl)
+now read, on each round's own extraction:
+
+- the port registers: the registers reached forward from each input (clocks and
+  the inputs that the functional mode's case analysis holds aside) and back from
+  each output, through cell arcs that the case analysis leaves on, so that the
+  reset synchronizer's bypass mux carries no path. It finds 206 registers where
+  the sign-off counts 205, with the same worst register at the slow corner;
+- each register's clock arrival, midway between early and late, and the mean of
+  all registers, from the constraints' own arrival helper;
+- in the first two rounds, each leaf's registers more than 0.35 ns after the mean
+  move behind a new sg13g2_buf_8 at their centre, fed from the nearest tree net up
+  their path with room under the fanout limit of 8 whose arrival at the path's
+  own buffer, plus the old leaf stage, lands within 0.2 ns of the mean. The
+  round's hold repair follows, and the next round's extraction reads the result.
+
+Run 34: the rounds on run 32's repaired engine, to sign-off
+-----------------------------------------------------------
+
+The three repair rounds ran on run 32's database after the repair stage
+(6_eco.odb) at commit c2279f7, then the flow's own finishing steps: first finish,
+stream, strict antenna reading, diode stage and final finish
+(``make -o build/engine/pnr/6_touch2.odb gds-engine`` in a worktree whose
+build folder held those files), and the engine's sign-off. The second round ran
+outside make while its script was being edited, and its session stopped with an
+error after it had written its database, on a line of the edited file that it read
+after the last command; its database is complete, and the third round and the
+rest ran under make from the committed files.
+
+First round, on its extraction::
+
+    extracted before repair: port registers at slow, mean 2.808 ns, worst +0.615 ns at u_sample_reader/write_data_pin[1]$_DFF_P_/CLK, 7 of 206 beyond 0.350 ns
+    extracted before repair: port registers at fast, mean 1.208 ns, worst +0.254 ns at u_reset_sync/stage2$_DFF_PN0_/CLK, 0 of 206 beyond 0.350 ns
+    extracted before repair: port registers at typ, mean 1.778 ns, worst +0.373 ns at u_reset_sync/stage2$_DFF_PN0_/CLK, 7 of 206 beyond 0.350 ns
+      u_reset_sync/stage2$_DFF_PN0_/CLK: clknet_3_2_0_clk_core_regs, 2 loads, estimate 2.879 ns against the mean 2.808
+    2 late port registers moved from clknet_leaf_225_clk_core_regs (clkbuf_leaf_225_clk_core_regs) to port_clock_1_0 on clknet_3_2_0_clk_core_regs
+      u_sample_reader/write_addr_pin[1]$_DFF_P_/CLK: clknet_3_2_0_clk_core_regs, 3 loads, estimate 2.905 ns against the mean 2.808
+    5 late port registers moved from clknet_leaf_36_clk_core_regs (clkbuf_leaf_36_clk_core_regs) to port_clock_1_1 on clknet_3_2_0_clk_core_regs
+
+Second round, on the extraction after the first round's routing::
+
+    extracted before repair: port registers at slow, mean 2.813 ns, worst +0.320 ns at u_clear_seq/status_ready$_DFF_PN0_/CLK, 0 of 206 beyond 0.350 ns
+    extracted before repair: port registers at fast, mean 1.210 ns, worst +0.113 ns at u_clear_seq/status_ready$_DFF_PN0_/CLK, 0 of 206 beyond 0.350 ns
+    extracted before repair: port registers at typ, mean 1.781 ns, worst +0.177 ns at u_clear_seq/status_ready$_DFF_PN0_/CLK, 0 of 206 beyond 0.350 ns
+
+The first round inserted 76 hold buffers and the second 10; hold on the flow's
+extraction ended at +0.051 ns (fast). The strict antenna reading of the first
+stream found the same gate as in runs 30 and 32 (238.3 at set B's second
+accumulator SRAM, A_ADDR[6]), and the diode stage put one diode on its net.
+
+The engine's sign-off (``signoff run signoff/engine.toml -j 4``) passed port skew
+at every corner and failed two checks::
+
+    pass port_skew/func/slow_1p08V_125C/clk_core: 0.31552 ns (at most 0.5), u_clear_seq/status_ready$_DFF_PN0_/CLK at 3.13, mean 2.814; 0 of 205 port registers over
+    pass port_skew/func/typ_1p20V_25C/clk_core: 0.17467 ns (at most 0.5) ...
+    pass port_skew/func/fast_1p32V_m40C/clk_core: 0.11122 ns (at most 0.5) ...
+    fail pending/port_skew/func/slow_1p08V_125C/clk_core: nothing fails under the pending row engine:clocks:port_skew/func/slow_1p08V_125C/clk_core: remove the row
+    FAIL  electrical   15 of 19 items passed
+      fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_sample_reader/u_sample_ram/u_macro/B_DOUT[0] 72.99 fF (at most 64)
+    figures: ... cell_area_um2=6.5522e+05 power_mw=29.768 setup_slack_ns=0.73981 hold_slack_ns=0.070929
+    SIGNOFF FAIL engine (not signed off): 28 passed; failed: clocks, electrical
+
+The pending row is gone. The capacitance miss is new: the sample store's
+B_DOUT[0] drives one nor2 231 um away, and the flow's nominal extraction read
+its net at 44.9 fF before the first round, 48.1 fF before the third and
+62.6 fF after the third round's detailed routing, which no round changed but
+the router rerouted. In run 32 the same net read 33.3 fF before the third round
+and 48.3 fF at the end. No repair round reads the nets after its own routing,
+and the rounds leave a macro's output to buffering on estimates, which does not
+see a rerouted wire.
+
+The mend: buffers at SRAM outputs in the diode stage
+----------------------------------------------------
+
+The diode stage is the last edit of the routed database, after the first finish,
+whose extraction it now reads. Where the closure settings list macro masters
+(the engine's SRAMs), each macro output whose net reads over the pin's Liberty
+limit less the macro margin (64 fF less 25%, 48 fF) at the slow corner gets a
+sg13g2_buf_8 at the pin, which then drives the old loads; the stage routes the
+changed nets with the diodes' and checks routing and antennas as before
+(flow/stages/6_diodes.tcl). The top lists no macro masters, and its stage is as
+it was.
+
+Run 36: the diode stage on run 34's first finish, to sign-off
+-------------------------------------------------------------
+
+The stage at commit 7480e5b on run 34's first finish::
+
+    macro output u_sample_reader/u_sample_ram/u_macro/B_DOUT[24]: 0.0495 pF at slow, over 0.0480 (the limit 0.0640 less 25%)
+    macro output u_sample_reader/u_sample_ram/u_macro/B_DOUT[25]: 0.0480 pF at slow, over 0.0480 (the limit 0.0640 less 25%)
+    macro output u_sample_reader/u_sample_ram/u_macro/B_DOUT[27]: 0.0542 pF at slow, over 0.0480 (the limit 0.0640 less 25%)
+    macro output u_sample_reader/u_sample_ram/u_macro/B_DOUT[28]: 0.0586 pF at slow, over 0.0480 (the limit 0.0640 less 25%)
+    macro output u_sample_reader/u_sample_ram/u_macro/B_DOUT[29]: 0.0639 pF at slow, over 0.0480 (the limit 0.0640 less 25%)
+    macro output u_sample_reader/u_sample_ram/u_macro/B_DOUT[1]: 0.0532 pF at slow, over 0.0480 (the limit 0.0640 less 25%)
+    macro output u_sample_reader/u_sample_ram/u_macro/B_DOUT[0]: 0.0733 pF at slow, over 0.0480 (the limit 0.0640 less 25%)
+    288 macro output nets read, 7 over the limit less the margin
+    antenna nets left: 0
+    router violations left: 0
+    1 diodes and 7 macro output buffers inserted
+
+The final finish and stream followed under make, then the engine's sign-off
+(``signoff run signoff/engine.toml -j 4``) at commit 5781393, whose pending list
+no longer has the port skew row::
+
+    PASS  electrical   19 of 19 items passed
+      slew/func/slow_1p08V_125C: 0 pins over; worst u_sample_reader/u_sample_ram/u_macro/A_DIN[31] 0.4361 ns (at most 0.5952)
+      capacitance/func/slow_1p08V_125C: 0 pins over; worst u_sample_reader/u_sample_ram/u_macro/B_DOUT[2] 42.51 fF (at most 64)
+    PASS  clocks       10 of 10 items passed
+      port_skew/func/slow_1p08V_125C/clk_core: 0.31553 ns (at most 0.5), u_clear_seq/status_ready$_DFF_PN0_/CLK at 3.13, mean 2.814
+    figures: bench_channel_msps=5.5003 synth_cells=25279 die_area_um2=3.2474e+06 cell_area_um2=6.5538e+05
+      power_mw=29.768 setup_slack_ns=0.73981 hold_slack_ns=0.070939
+    SIGNOFF PASS engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+This is the first engine sign-off that passes at 2 lag units. It was made from
+run 32's database after the repair stage, with the rounds and stages of commits
+c2279f7 and 7480e5b run on it, not from a clean checkout; run 35 is that.
+The strict antenna reading of run 36's final GDS
+(``scripts/antenna/strict_antenna.py``, the reading that ``make antenna-strict``
+runs) found no gate over the kit's limit::
+
+    strict antenna check of .../engine/final/engine.gds (top engine): 0 markers, 0 gate shapes; tolerance 1.10 over the kit's limits (Ant.b 200, Ant.d 20)
+    PASS: 0 gate shapes over the kit's limit, none over the tolerance; worst ratio 0.0
+
+Run 35: make signoff from a clean checkout
+------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a clean clone of commit 1c7f8d0
+beside the specification's limits (build folder under /var/cache, empty at the
+start), from 04:31. It reached the engine's global-route stage, where it was
+stopped by mistake at 04:48 (a kill meant for run 34's stage reached this run's
+router), and ``make signoff`` went on in the same clone at 04:52 from the
+clock-tree database that it had built. While the engine was in its repair stage,
+the clone was brought forward to commit c2279f7, before the first repair round
+started, and to 7480e5b and 5781393 before the diode stage started; those
+commits change only files that the stages still to run read (the repair rounds'
+script, two new files of their own, the diode stage, a comment in the Makefile,
+records and the pending list), and none that a stage already built depends on.
+The engine's databases after the repair stage and after the clock tree are
+bit-identical to run 32's (same MD5), as the flow repeats exactly at 4 threads,
+and every later engine stage repeated runs 34 and 36: the same 7 port registers
+moved, the same diode and the same 7 SRAM output buffers, and the same figures
+on the flow's report::
+
+    routed slow setup WNS 1.720 TNS 0.000, hold WNS 0.081 TNS 0.000
+    routed fast setup WNS 4.695 TNS 0.000, hold WNS 0.043 TNS 0.000
+    hold buffers 18262 um2 of 655385 um2 cell area, 2.79%
+
+The engine's sign-off, beside the top's layout::
+
+    figures: bench_channel_msps=5.5003 synth_cells=25279 die_area_um2=3.2474e+06 core_area_um2=3.2217e+06
+      cell_area_um2=6.5538e+05 wire_length_um=1.8883e+06 power_mw=29.768 period_ns=11.363
+      setup_slack_ns=0.73981 hold_slack_ns=0.070939
+    SIGNOFF PASS engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+(record is not applicable, since ``--record`` wrote the figures to
+runs/signoff.csv.)
+
+RUN35_TOP

@@ -12,20 +12,22 @@ sub-integration to the host.
 ![Routed top at 2 lag units, streamed from its GDS in run 30: the west end, four engines with their accumulator SRAMs, the south and north bands](doc/images/spectrometer_layout.png)
 
 The design moved from 4 lag units to 2 by the plan's sizing rule, and the RTL was frozen again at commit f1d7247
-with a new outline. **Neither level is signed off at 2 lag units yet.**
+with a new outline. **The engine is signed off at 2 lag units (SIGNOFF PASS in runs 35 and 36); the top is not yet.**
 
-- Run 30 took `make signoff` from a clean checkout through both levels. The engine's sign-off failed on slew (37
-  pins), port skew (0.609 ns against 0.5) and TopVia1 spacing at one place. The top's sign-off passed 27 checks.
-  Its drc did not finish, because KLayout ran out of memory (31.5 GB) beside other runs, and lvs and levels refuse
-  an engine whose own sign-off failed. The project's scripts passed, apart from the strict antenna reading.
-- The flow now mends the slew and the TopVia1 spacing at their cause. Run 32 rebuilt the engine with both mends:
-  its sign-off passed 28 checks, slew and drc among them, and failed only on port skew (0.622 ns against 0.5).
-- The strict antenna reading finds one SRAM address pin over the tolerance in both engines. The diode stage clears
-  it (run 33), and the flow now runs that stage inside its finishing stages.
+- The engine's port skew is mended: the repair rounds on the routed database move port registers that arrive late
+  against the mean clock arrival behind new leaf buffers higher up the register tree (0.316 ns against 0.5, where
+  run 32 read 0.622). The diode stage also buffers SRAM outputs whose nets the first finish reads over their load
+  limit less a margin (run 34 had failed the sample store's B_DOUT[0] at 72.99 fF against 64).
+- Run 36 took those stages on run 32's repaired engine to SIGNOFF PASS (30 checks); the strict antenna reading of
+  its GDS finds no gate over 200.
+- Run 35 is `make signoff` from a clean checkout: its engine repeated run 36 exactly and passed its sign-off. The
+  top's layout and sign-off and the project's scripts were still running when this was written
+  ([runs/release_l2.rst](runs/release_l2.rst)).
+- Run 30's top passed 27 checks on run 30's engine; its drc did not finish (KLayout out of memory beside other runs).
 
-Layout figures come from runs 29, 30 and 32 (commits f1d7247, 5b4190c and 6c0b1fa), each named in its row, and the
-layout pictures are run 32's engine and run 30's top ([runs/closure_l2.rst](runs/closure_l2.rst)). The last sign-off
-of both levels, run 25 at 4 lag units, stays in runs/ and is not the product.
+Layout figures come from runs 29, 30 and 35 (commits f1d7247, 5b4190c and 1c7f8d0 to 5781393), each named in its
+row, and the layout pictures are run 32's engine and run 30's top ([runs/closure_l2.rst](runs/closure_l2.rst)). The
+last sign-off of both levels, run 25 at 4 lag units, stays in runs/ and is not the product.
 
 ## Targets and results
 
