@@ -207,6 +207,10 @@ proc cluster_tree {block net_name size leaf_buffer tree_buffer} {
 
 if {[llength $taps]} {
   foreach tap $taps {
+    # The builder's long-wire repair buffers tap nets too: in run 35's top two repeaters on the south_0
+    # tap held 480 of its 711 sinks, which the clustering took for two loads, and the split below then
+    # hung 43 and 18 buffers on them, over the fanout limit of 8. They go, so that every sink is clustered.
+    flatten_clock_net $block [[$tap findITerm X] getNet] clkbuf_*
     cluster_tree $block [[[$tap findITerm X] getNet] getName] $clock_cluster_size $clock_leaf_buffer $clock_tree_buffer
   }
   foreach net [$block getNets] {
