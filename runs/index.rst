@@ -453,7 +453,29 @@ DRC counts are the detailed router's own.
      - 0
      - 655,385
      - :doc:`release_l2`
+   * - 35
+     - 1c7f8d0 (through the engine's repair stage), c2279f7 (repair rounds), 7480e5b and 5781393 (diode stage on)
+     - both
+     - make signoff from a clean checkout: engine SIGNOFF PASS (29 passed); top SIGNOFF FAIL on fanout at two clock repeaters (29 passed, drc, lvs and levels among them); flat timing FAIL (fast hold -0.026 ns); scan shift, four-state, targets, check-cells and the strict antenna reading of both levels pass
+     - engine +1.720 (flow), +0.740 (sign-off); top +0.696 (flow), +0.916 (sign-off)
+     - 0
+     - engine +0.043 (flow, fast), +0.071 (sign-off); top -0.006 (flow, fast), +0.052 (sign-off)
+     - 0
+     - 0
+     - engine 655,385; top 428,841
+     - :doc:`release_l2`
+   * - 37
+     - d4c1047
+     - top
+     - the top again from its clock tree on run 35's engine and placement, with the tap repeaters taken off: tree stage with no pin over the fanout limit; still running at this record's commit
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`release_l2`
 
-Sign-off: :doc:`engine_signoff` (run 8), :doc:`engine_rerun` (run 12), :doc:`last_repair` (run 15, engine) and :doc:`top_signoff` (runs 14 and 15), :doc:`release_run` (runs 16 to 25), :doc:`strict_antenna` (run 26). At 2 lag units: :doc:`freeze_l2` (runs 28 and 29), :doc:`closure_l2` (runs 30 to 33), :doc:`release_l2` (runs 34 to 36), :doc:`antenna_diodes` (the diode stage on run 25's files) and :doc:`handoff` (run 27). Other records: :doc:`sizing` (lag units and cell counts), :doc:`bench_mutants`
+Sign-off: :doc:`engine_signoff` (run 8), :doc:`engine_rerun` (run 12), :doc:`last_repair` (run 15, engine) and :doc:`top_signoff` (runs 14 and 15), :doc:`release_run` (runs 16 to 25), :doc:`strict_antenna` (run 26). At 2 lag units: :doc:`freeze_l2` (runs 28 and 29), :doc:`closure_l2` (runs 30 to 33), :doc:`release_l2` (runs 34 to 37), :doc:`antenna_diodes` (the diode stage on run 25's files) and :doc:`handoff` (run 27). Other records: :doc:`sizing` (lag units and cell counts), :doc:`bench_mutants`
 (the testbench, coverage and mutants) and :doc:`grid_cuts_repair_estimates` (the grid stage, cut
 resistances and the repair stage's estimates, stage runs on run 25's databases).

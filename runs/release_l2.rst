@@ -1,5 +1,5 @@
-Port skew, SRAM output loads and the clean sign-off run at two lag units (runs 34 to 36)
-=======================================================================================
+Port skew, SRAM output loads and the clean sign-off run at two lag units (runs 34 to 37)
+========================================================================================
 
 Cause of the engine's port skew
 -------------------------------
@@ -191,4 +191,150 @@ The engine's sign-off, beside the top's layout::
 (record is not applicable, since ``--record`` wrote the figures to
 runs/signoff.csv.)
 
-RUN35_TOP
+The top's layout ran on those views beside the engine's sign-off. Its last
+repair round, which buffers for slew alone, left the flow's fast hold at
+-0.006 ns on one top register's scan data input (u_sample_fifo.read_valid,
+SCD)::
+
+    routed slow setup WNS 0.696 TNS 0.000, hold WNS 0.110 TNS 0.000
+    routed fast setup WNS 3.970 TNS 0.000, hold WNS -0.006 TNS -0.006
+    hold buffers 21161 um2 of 428841 um2 cell area, 4.93%
+
+The strict antenna reading of the top's first stream found two gate shapes at
+200.0, within the tolerance, on one hold buffer's input; the diode stage put a
+diode on its net (u_reg_file.access_wdata[31]). The top's sign-off failed one
+check::
+
+    FAIL  electrical   13 of 19 items passed
+      fail fanout/func/slow_1p08V_125C: 2 pins over; worst max_length9431/X 43 (at most 8), wire9430/X 18 (at most 8)
+      (and the same at typ and fast, and in the shift mode)
+    PASS  slack        39 of 39 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  drc          3 of 3 items passed
+      deck ran 590 KLayout rules
+    PASS  levels       1 of 1 items passed
+      engine build/signoff/engine/report.json says PASS
+    figures: bench_channel_msps=5.5003 synth_cells=11953 die_area_um2=1.6897e+07 cell_area_um2=4.2884e+05
+      power_mw=135.8 setup_slack_ns=0.91584 hold_slack_ns=0.052084
+    SIGNOFF FAIL spectrometer (not signed off): 29 passed; failed: electrical
+
+This is the first measurement of the top's drc at 2 lag units (the sign-off ran
+alone on the machine, 1,416 s into its run); lvs and levels pass on run 35's
+signed-off engine. Static IR drop is 0.148% on VDD and 0.161% on VSS against 1%.
+
+Cause of the fanout miss. The clock tree stage gives each region of the strip a
+tap and clusters the tap's sinks into a tree of its own. Before the clustering,
+the tree builder's long-wire repair had put two repeaters (wire9430 and
+max_length9431) on the south_0 tap's net, in front of 480 of its 711 sinks. The
+clustering took each repeater for one load and left its sinks behind it; the
+stage's split of nets over the fanout limit, one level deep, then hung 18 and 43
+buffers of 8 sinks each on the two repeaters. Run 30's builder had found one
+long wire instead of two (the pin net's, which the stage already takes out), so
+the fault did not show there: the tap's clustering made 89 first-level buffers
+in run 30 and 30 in run 35. The tree stage now takes the builder's repeaters off
+each tap's net before it clusters (commit d4c1047). The engine has no taps, so
+its tree stage is unchanged by this.
+
+The fanout miss could not be mended by the last edit of the routed database:
+cloning the repeaters on their input nets broke the fanout limit there (10 loads
+against 8, a clone test of our own on run 35's first finish, not kept), and a
+new level of buffers under them would have made those sinks about 0.05 ns later
+at the fast corner, where paths into them hold by 0.05 ns (OpenSTA on run 35's
+final top, one corner a session).
+
+The project's scripts, with the views of run 35's engine:
+
+- flat-timing: FLAT TIMING FAIL. Both levels' netlists in one session, each
+  engine with its own extraction, read fast hold at -0.026 ns (4 endpoints,
+  0.062 ns in all): u_north1.return_data[4] and [45] (-0.026 and -0.007 ns, from
+  engine 1's dump data), u_engine0/u_sample_reader/write_data_pin[15] (-0.022 ns,
+  from the top's sample bus) and the top's u_sample_fifo.read_valid SCD
+  (-0.006 ns). Setup and the slow corner pass (slow hold +0.061 ns). The top's
+  sign-off, which reads the engine through its views, has hold at +0.052 ns. Run
+  30's flat timing read +0.026 ns at the fast corner on its own engine.
+- scan-shift: 38 of 38 chains shift; fourstate: FOURSTATE PASS.
+- targets: TARGETS PASS, 19 rows; check-cells: 51 files hold only approved cells.
+- antenna-strict: both final GDS files read no gate over the kit's limit::
+
+    strict antenna check of .../engine/final/engine.gds (top engine): 0 markers, 0 gate shapes
+    PASS: 0 gate shapes over the kit's limit, none over the tolerance; worst ratio 0.0
+    strict antenna check of .../spectrometer/final/spectrometer.gds (top spectrometer): 0 markers, 0 gate shapes
+    PASS: 0 gate shapes over the kit's limit, none over the tolerance; worst ratio 0.0
+
+The step results, as ``make signoff`` printed them (255 minutes in all, from
+the restart)::
+
+    0 signoff-engine
+    0 layout-spectrometer
+    1 signoff-spectrometer
+    2 flat-timing
+    0 scan-shift
+    0 fourstate
+    0 targets
+    0 check-cells
+    0 antenna-strict
+    SIGNOFF PASS engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF FAIL spectrometer (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt, faults, record
+
+``--record`` wrote both levels' figures to runs/signoff.csv, which is committed
+from this run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 30 (engine, top)
+     - Run 35 (engine, top)
+   * - sign-off
+     - FAIL (slew, port skew, TopVia1); FAIL (27 passed, drc not measured)
+     - PASS; FAIL (fanout at two clock repeaters)
+   * - setup at the sign-off (slow)
+     - +1.254; +1.055 ns
+     - +0.740; +0.916 ns
+   * - hold at the sign-off
+     - +0.070; +0.062 ns
+     - +0.071; +0.052 ns
+   * - port skew (engine, slow)
+     - 0.609 ns
+     - 0.316 ns
+   * - power (workload run)
+     - 29.76; 133.48 mW
+     - 29.77; 135.80 mW
+   * - cell area
+     - 654,937; 420,826 um2
+     - 655,385; 428,841 um2
+   * - flat timing, fast hold
+     - +0.026 ns
+     - -0.026 ns (4 endpoints)
+   * - strict antenna reading
+     - engine 238.3 (FAIL); top none over 200
+     - none over 200 at either level
+
+Against run 25, the last sign-off at 4 lag units (both levels SIGNOFF PASS), the
+engine's die is 5% smaller (3.2474 against 3.4293 mm2), its cell area 655,385
+against 757,810 um2 and its power 29.77 against 33.49 mW; the top's power is
+135.80 against 150.82 mW.
+
+Run 37: the top from its clock tree again
+-----------------------------------------
+
+With the tree stage's mend, the top's layout ran again from its clock tree in a
+clean clone of commit d4c1047 whose build folder held copies of run 35's engine
+(its final database, GDS and views, unchanged) and of run 35's top through
+placement, all dated after the checkout so that make rebuilt only the top from
+its clock tree (``make gds-spectrometer`` with the sign-off's engine views). Its
+tree stage took the two repeaters off the south_0 tap and clustered all 711 sinks
+(89 first-level buffers), and the stage's own report has no pin over the fanout
+limit::
+
+    2 buffers taken off clock_tap_net_south_0, 711 sinks
+    clock_tap_net_south_0: level 0, 89 buffers
+    clock_tap_net_south_0: level 1, 12 buffers
+    clock_tap_net_south_0: level 2, 2 buffers
+    max fanout
+    _07947_/Y                                 8      8      0 (MET)
+
+The run goes on to the top's sign-off and the scripts, in that clone, with the
+step results in its build folder (build/signoff_steps). Its sign-off had not
+started when this record was committed, and none of its results are claimed
+here.

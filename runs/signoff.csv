@@ -1,29 +1,29 @@
 name,figure,value
 engine,bench_channel_msps,5.5003
-engine,cell_area_um2,654937
+engine,cell_area_um2,655385
 engine,core_area_um2,3.22166e+06
 engine,die_area_um2,3.24739e+06
 engine,excepted_endpoints,248
 engine,exceptions,8
-engine,hold_slack_ns,0.070416
+engine,hold_slack_ns,0.070939
 engine,max_delays_ns,5
 engine,period_ns,11.363
-engine,power_mw,29.7573
-engine,setup_slack_ns,0.782284
+engine,power_mw,29.7685
+engine,setup_slack_ns,0.739814
 engine,synth_cells,25279
 engine,timed_endpoints,27155
-engine,wire_length_um,1.88606e+06
+engine,wire_length_um,1.88833e+06
 spectrometer,bench_channel_msps,5.5003
-spectrometer,cell_area_um2,420826
+spectrometer,cell_area_um2,428841
 spectrometer,core_area_um2,1.68211e+07
 spectrometer,die_area_um2,1.6897e+07
 spectrometer,excepted_endpoints,5876
 spectrometer,exceptions,15
-spectrometer,hold_slack_ns,0.062162
+spectrometer,hold_slack_ns,0.052084
 spectrometer,max_delays_ns,26.363
 spectrometer,period_ns,11.363
-spectrometer,power_mw,133.484
-spectrometer,setup_slack_ns,1.05499
+spectrometer,power_mw,135.799
+spectrometer,setup_slack_ns,0.915843
 spectrometer,synth_cells,11953
 spectrometer,timed_endpoints,21913
-spectrometer,wire_length_um,3.25825e+06
+spectrometer,wire_length_um,3.2445e+06

@@ -7,53 +7,56 @@ the conjugates of itself and the 31 samples before it with 2 lag units in a 16-c
 folds the products into 128 pulsar phase bins held in two ping-pong sets of SRAM. A dump port streams each finished
 sub-integration to the host.
 
-![Routed engine at 2 lag units, streamed from its GDS in run 32: four accumulator SRAMs in the corners, the sample store in the channel](doc/images/engine_layout.png)
+![Routed engine at 2 lag units, streamed from its GDS in run 35: four accumulator SRAMs in the corners, the sample store in the channel](doc/images/engine_layout.png)
 
-![Routed top at 2 lag units, streamed from its GDS in run 30: the west end, four engines with their accumulator SRAMs, the south and north bands](doc/images/spectrometer_layout.png)
+![Routed top at 2 lag units, streamed from its GDS in run 35: the west end, four engines with their accumulator SRAMs, the south and north bands](doc/images/spectrometer_layout.png)
 
 The design moved from 4 lag units to 2 by the plan's sizing rule, and the RTL was frozen again at commit f1d7247
-with a new outline. **The engine is signed off at 2 lag units (SIGNOFF PASS in runs 35 and 36); the top is not yet.**
+with a new outline. **The engine is signed off at 2 lag units (SIGNOFF PASS in runs 35 and 36). The top is not: in
+run 35 its sign-off failed one check, fanout at two clock buffers, and the project's flat timing missed fast hold by
+0.026 ns.**
 
+- Run 35 is `make signoff` from a clean checkout (commits 1c7f8d0 to 5781393, [runs/release_l2.rst](runs/release_l2.rst)).
+  Its engine passed its sign-off, and the strict antenna reading of its GDS finds no gate over 200.
 - The engine's port skew is mended: the repair rounds on the routed database move port registers that arrive late
   against the mean clock arrival behind new leaf buffers higher up the register tree (0.316 ns against 0.5, where
   run 32 read 0.622). The diode stage also buffers SRAM outputs whose nets the first finish reads over their load
   limit less a margin (run 34 had failed the sample store's B_DOUT[0] at 72.99 fF against 64).
-- Run 36 took those stages on run 32's repaired engine to SIGNOFF PASS (30 checks); the strict antenna reading of
-  its GDS finds no gate over 200.
-- Run 35 is `make signoff` from a clean checkout: its engine repeated run 36 exactly and passed its sign-off. The
-  top's layout and sign-off and the project's scripts were still running when this was written
-  ([runs/release_l2.rst](runs/release_l2.rst)).
-- Run 30's top passed 27 checks on run 30's engine; its drc did not finish (KLayout out of memory beside other runs).
+- Run 35's top passed 29 checks, drc, lvs and levels among them (the first drc measurement at 2 lag units), and
+  failed electrical: two repeaters of the tree builder on one region tap drive 43 and 18 buffers against a fanout
+  limit of 8. The tree stage now takes such repeaters off each tap before it clusters (commit d4c1047).
+- Run 37, the top again from its clock tree on run 35's engine with that mend, was still running when this was
+  written; its tree stage has no pin over the fanout limit. Its sign-off has not been read.
 
-Layout figures come from runs 29, 30 and 35 (commits f1d7247, 5b4190c and 1c7f8d0 to 5781393), each named in its
-row, and the layout pictures are run 32's engine and run 30's top ([runs/closure_l2.rst](runs/closure_l2.rst)). The
-last sign-off of both levels, run 25 at 4 lag units, stays in runs/ and is not the product.
+Layout figures come from runs 29 and 35 (commits f1d7247 and 1c7f8d0 to 5781393), each named in its row, and the
+layout pictures are run 35's engine and top. The last sign-off of both levels, run 25 at 4 lag units, stays in runs/
+and is not the product.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 88 MHz (11.363 ns) | engine setup +0.782 ns (slow) in its sign-off run 32; top +1.055 ns (slow) in its sign-off run 30 | runs 30 and 32 |
-| engine setup and hold | 0 ns | setup +0.782 ns, hold +0.070 ns, every corner and mode | engine sign-off, run 32 |
-| engine power | | 29.76 mW in the workload run | engine sign-off, run 32 |
-| channel rate | 5.5 Msps | 5.5003 Msps (`bench_channel_msps`) | signoff bench, workload run, run 30 |
+| core clock | 88 MHz (11.363 ns) | engine setup +0.740 ns (slow) in its sign-off, run 35; top +0.916 ns (slow) in its sign-off, run 35 (which failed fanout) | run 35 |
+| engine setup and hold | 0 ns | setup +0.740 ns, hold +0.071 ns, every corner and mode | engine sign-off, run 35 |
+| engine power | | 29.77 mW in the workload run | engine sign-off, run 35 |
+| channel rate | 5.5 Msps | 5.5003 Msps (`bench_channel_msps`) | signoff bench, workload run, run 35 |
 | testbench | twelve runs, under 40 s | twelve pass in 27.8 s of simulation CPU in run 30's engine sign-off and 38.2 s in a CI run on a loaded machine; the clamp run passes in 16 to 24 s outside them | signoff bench, [runs/bench_mutants.rst](runs/bench_mutants.rst) |
 | coverage | 90% lines and branches | 99.2% lines, 98.6% branches, checked in CI | signoff coverage, commit f7d2b0b |
 | mutants | 85% of 30, 70% of 20 in control | 93.3%, 95.0% (survivors 17, 26 and 101) | signoff mutants, commit f7d2b0b and run 30 |
-| engine cells | 17,000 estimate, corrected to about 25,000 | 25,284 synthesized, 28,079 placed, 32,361 final (see Size) | runs/sizing.rst, runs 29 and 30 |
+| engine cells | 17,000 estimate, corrected to about 25,000 | 25,284 synthesized, 28,079 placed, 32,383 final (see Size) | runs/sizing.rst, runs 29 and 35 |
 | engine utilization | 52% | 51.89% (601,298 of 1,158,865 um2) | floorplan at freeze, run 29 |
 | channels between engines | at most 40 um | 40.00 um | floorplan check, run 29 |
 | engine outline | follows from 52% | 1847.52 x 1757.70 um, die 3.2474 mm2 | run 29 |
 | top outline | 4:1 strip | 8217.12 x 2056.32 um, 4.00:1, die 16.90 mm2 | run 29 |
-| top setup and hold | 0 ns | setup +1.055 ns (slow), hold +0.062 ns, worst over corners and modes; flat timing of both levels in one session: setup +0.852 ns, hold +0.108 ns (slow) and +0.026 ns (fast) | top sign-off, run 30 |
-| top power | | 133.48 mW in the workload run, each engine counted with its own run-30 figure (29.76 mW) | top sign-off, run 30 |
-| hold buffers | under 10% of cell area | engine 2.75% (18,037 of 654,937 um2, run 32), top 5.57% (23,420 of 420,826 um2, run 30), on the flow's own report | finishing stage, runs 30 and 32 |
-| approved cells | no removed cell | none in both levels' synthesized and final netlists and databases (6 files in the targets script, 43 in check-cells) | run 30 |
-| phase latency | 4 cycles, equal | 4 cycles at every engine on the final netlists (targets script, 19 rows pass) | targets script, run 30 |
-| scan shift | every chain | engine 8 of 8, top 38 of 38 chains on the final netlists; the four-state reset run passes | run 30 |
-| static IR drop | 2.0% engine, 1.0% top | engine 0.121% (run 30), top 0.094% (run 30) | sign-off ir, run 30 |
-| sign-off | SIGNOFF PASS at both levels | **not reached.** Engine: SIGNOFF FAIL in run 30 (slew, port skew, TopVia1), SIGNOFF FAIL in run 32 on port skew alone (28 checks passed); top: SIGNOFF FAIL on run 30's engine (27 checks passed; drc not measured, killed out of memory; lvs and levels follow the engine's failure) | runs 30 and 32 |
-| antenna, strict reading | every gate within 200 | engine 238.3 at one SRAM address pin in runs 30 and 32, none over 200 after the diode stage (run 33); the top's own gates none over 200 (run 30) | strict antenna reading, runs 30, 32, 33 |
+| top setup and hold | 0 ns | setup +0.916 ns (slow), hold +0.052 ns, worst over corners and modes, on the engine's views; flat timing of both levels in one session: setup +0.696 ns, hold +0.061 ns (slow) and **-0.026 ns (fast, 4 endpoints, 3 of them at the engines' ports)** | top sign-off and flat-timing, run 35 |
+| top power | | 135.80 mW in the workload run, each engine counted with its own run-35 figure (29.77 mW) | top sign-off, run 35 |
+| hold buffers | under 10% of cell area | engine 2.79% (18,262 of 655,385 um2), top 4.93% (21,161 of 428,841 um2), on the flow's own report | finishing stage, run 35 |
+| approved cells | no removed cell | none in both levels' synthesized and final netlists and databases (6 files in the targets script, 51 in check-cells) | run 35 |
+| phase latency | 4 cycles, equal | 4 cycles at every engine on the final netlists (targets script, 19 rows pass) | targets script, run 35 |
+| scan shift | every chain | engine 8 of 8, top 38 of 38 chains on the final netlists; the four-state reset run passes | run 35 |
+| static IR drop | 2.0% engine, 1.0% top | engine 0.121%, top 0.161% (VSS; VDD 0.148%) | sign-off ir, runs 36 and 35 |
+| sign-off | SIGNOFF PASS at both levels | **engine: SIGNOFF PASS** in run 35 (clean checkout, 29 passed, record not applicable under `--record`) and run 36 (30 passed). **Top: not reached.** SIGNOFF FAIL in run 35 on fanout alone (29 passed, drc, lvs and levels among them); run 37 with the mend had not reached its sign-off | runs 35 and 36 |
+| antenna, strict reading | every gate within 200 | engine: none over 200 on run 35's final GDS, after one diode at an SRAM address pin; top: none over 200 on run 35's final GDS, after one diode on a hold buffer's input, where the first stream read two shapes at 200.0 | strict antenna reading (`make antenna-strict`), run 35 |
 
 ## Size
 
@@ -61,11 +64,11 @@ The plan's rule sets the lag-unit count after trial synthesis to the one whose e
 estimate. That is 2 lag units, and the planned engine size is corrected to about 25,000 synthesized cells, since about
 4,800 of its 6,491 flops are storage that every lag-unit count needs ([runs/sizing.rst](runs/sizing.rst)).
 
-| cells | estimate | corrected | synthesized | placed (run 29) | final (run 30) |
+| cells | estimate | corrected | synthesized | placed (run 29) | final (run 35) |
 |---|---|---|---|---|---|
-| engine | 17,000 | about 25,000 | 25,284 | 28,079 | 32,361 |
-| top's own logic | 11,000 | | 11,953 | 15,056 | 21,283 |
-| whole core (four engines and the top) | 79,000 | about 111,000 | 113,089 | 127,372 | 150,727 |
+| engine | 17,000 | about 25,000 | 25,284 | 28,079 | 32,383 |
+| top's own logic | 11,000 | | 11,953 | 15,056 | 21,532 |
+| whole core (four engines and the top) | 79,000 | about 111,000 | 113,089 | 127,372 | 151,064 |
 
 Synthesized counts are from `make synth-engine` and `make synth-spectrometer` at commit f1d7247, before scan, with
 the five memories in the engine. Placed and final counts include buffers, tie cells and memories; final counts
@@ -106,17 +109,24 @@ Closed at 2 lag units:
   kit's limit to its pin, SRAM pins included, and puts a diode on its net ([runs/antenna_diodes.rst](runs/antenna_diodes.rst)).
   Each level is now filled and streamed once, read strictly, given its diodes and finished again, and `make signoff`
   ends with the strict reading of both final GDS files.
+- The engine's port registers: each repair round on the routed database reads the port registers' clock arrival
+  against the mean of all registers, and the first two move the late ones behind new leaf buffers higher up the
+  register tree (flow/stages/port_clocks.tcl; run 35: 7 registers moved, port skew 0.316 ns against 0.5).
+- SRAM output loads: the diode stage, the last edit of the routed database, buffers each SRAM output whose net the
+  first finish's extraction reads over its Liberty limit less 25% (run 35: 7 of the sample store's outputs).
+- The engine's sign-off: SIGNOFF PASS from a clean checkout (run 35).
+- The strict antenna reading of both levels' final GDS: no gate over the kit's limit (run 35).
+- The top's drc, lvs and levels pass (run 35).
 - `make handoff` ([runs/handoff.rst](runs/handoff.rst)).
 
 Open (each stands in signoff/pending with its figure):
-- The engine's port skew: six of the sample store's write-data registers hang on register-tree leaves beside the
-  store, 0.622 ns after the mean of the 205 port registers against 0.5 (run 32).
-- The strict antenna reading of run 32's engine: 238.3 at set B's second accumulator SRAM (A_ADDR[6]) against the
-  tolerance of 220. The diode stage inside the flow, written after run 30, has not run from end to end.
-- `make signoff` at 2 lag units has not passed from a clean checkout, and the top has been run only on run 30's
-  engine, where lvs and levels refuse the failed engine.
-- The top's drc was not measured in run 30: KLayout was killed out of memory at 31.5 GB while other runs shared the
-  machine. It needs the machine to itself, as in run 25.
+- The top's fanout at two clock repeaters (43 and 18 against 8, run 35). The tree stage's mend (commit d4c1047)
+  is in run 37, whose tree stage reads no pin over the limit; run 37's sign-off has not been read.
+- The project's flat timing of both levels: fast hold at -0.026 ns on 4 endpoints in run 35, three of them on paths
+  between the top's pipeline flops and the engines' port registers. The top's sign-off, which reads the engines
+  through their views, has its worst hold at +0.052 ns; the views' slack on these three paths was not read. Run 30
+  passed the flat timing at +0.026 ns. This is not mended.
+- `make signoff` at 2 lag units has not passed: in run 35 the top's sign-off and flat timing failed as above.
 - The estimate's cut resistances stay at 2 ohms against the technology LEF's 20: with the LEF's values the
   engine's global-route stage stopped on one track of overflow in four gcells by the south pins after the antenna
   repair (run 31).
@@ -127,8 +137,15 @@ Noticed and not fixed:
   its global route.
 - Commit fc45128's message reads as if the saturation run had been tried on both faulty copies of the clamp; it
   was tried on the first only, as runs/bench_mutants.rst says.
-- runs/signoff.csv holds the figures that `--record` wrote: the engine's from run 32 and the top's from run 30,
-  which was routed on run 30's engine.
+- runs/signoff.csv holds the figures that `--record` wrote in run 35: the engine's, which passed its sign-off, and
+  the top's, whose sign-off failed on fanout alone.
+- The last repair round's detailed routing reroutes nets that no round changed, and no round reads them again:
+  that is how the sample store's B_DOUT[0] grew from 48 to 63 fF (run 34). The diode stage now reads SRAM outputs on
+  the first finish; other nets rest on the margins of the rounds.
+- The port-register search finds 206 registers where the sign-off counts 205; the worst register at the slow corner
+  is the same.
+- The top's last repair round, which buffers for slew alone, left the flow's fast hold at -0.006 ns on one scan data
+  input (u_sample_fifo.read_valid); the sign-off, with its own extraction, read the top's hold at +0.052 ns.
 - The flow's own report counts antenna diodes as fanout; the sign-off counts them as capacitance.
 - A last-repair round reads a net that its own sizing or hold buffers split with the net's old extracted wire; the
   hold-only rounds at the top converge on it.
@@ -158,8 +175,8 @@ scripts: `flat-timing`, `scan-shift`, `fourstate`, `targets`, `check-cells` and 
 `-selftest` target that must see it fail on a planted fault. Each level is streamed once before its final finishing
 stage, so that the strict antenna reading of that stream can name the gates that get a diode. The step results land
 in build/signoff_steps/. After a change that moves the main figures, `make signoff SIGNOFF_FLAGS=--record` renews
-runs/signoff.csv. At 2 lag units it has not yet passed (run 30, [runs/closure_l2.rst](runs/closure_l2.rst)); the
-diode stage inside the flow was written after run 30 and has not run from end to end.
+runs/signoff.csv. At 2 lag units it has not yet passed: run 35 ([runs/release_l2.rst](runs/release_l2.rst)) signed
+off the engine, and the top failed fanout at two clock buffers, mended since, and the flat timing's fast hold.
 
 `make handoff` copies or writes both levels' GDS, abstract LEF, Liberty at slow, typical and fast, final netlist,
 SPEF at each corner, each mode's SDC and the removed-cell list from the final databases that `make signoff` leaves
