@@ -251,7 +251,13 @@ The project's scripts, with the views of run 35's engine:
   from the top's sample bus) and the top's u_sample_fifo.read_valid SCD
   (-0.006 ns). Setup and the slow corner pass (slow hold +0.061 ns). The top's
   sign-off, which reads the engine through its views, has hold at +0.052 ns. Run
-  30's flat timing read +0.026 ns at the fast corner on its own engine.
+  30's flat timing read +0.026 ns at the fast corner on its own engine. OpenSTA
+  on run 35's final top at the fast corner with the engines' fast views and the
+  functional constraints (a script of our own, not committed) read two of these
+  paths at +0.015 ns (engine 1's dump_data[4] into u_north1.return_data[4]) and
+  +0.056 ns (u_south0's sample_data[15] into engine 0's pin): on these paths the
+  views are 0.04 to 0.08 ns more hopeful than the flat session. Nothing was
+  changed for it.
 - scan-shift: 38 of 38 chains shift; fourstate: FOURSTATE PASS.
 - targets: TARGETS PASS, 19 rows; check-cells: 51 files hold only approved cells.
 - antenna-strict: both final GDS files read no gate over the kit's limit::

@@ -124,8 +124,10 @@ Open (each stands in signoff/pending with its figure):
   is in run 37, whose tree stage reads no pin over the limit; run 37's sign-off has not been read.
 - The project's flat timing of both levels: fast hold at -0.026 ns on 4 endpoints in run 35, three of them on paths
   between the top's pipeline flops and the engines' port registers. The top's sign-off, which reads the engines
-  through their views, has its worst hold at +0.052 ns; the views' slack on these three paths was not read. Run 30
-  passed the flat timing at +0.026 ns. This is not mended.
+  through their views, has its worst hold at +0.052 ns. OpenSTA on run 35's final top with the engines' fast views
+  read two of these paths at +0.015 ns (u_north1.return_data[4]) and +0.056 ns (engine 0's sample_data[15] pin), so
+  the views are 0.04 to 0.08 ns more hopeful than the flat session there. Run 30 passed the flat timing at
+  +0.026 ns. This is not mended.
 - `make signoff` at 2 lag units has not passed: in run 35 the top's sign-off and flat timing failed as above.
 - The estimate's cut resistances stay at 2 ohms against the technology LEF's 20: with the LEF's values the
   engine's global-route stage stopped on one track of overflow in four gcells by the south pins after the antenna
