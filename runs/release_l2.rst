@@ -340,7 +340,26 @@ limit::
     max fanout
     _07947_/Y                                 8      8      0 (MET)
 
-The run goes on to the top's sign-off and the scripts, in that clone, with the
-step results in its build folder (build/signoff_steps). Its sign-off had not
-started when this record was committed, and none of its results are claimed
-here.
+The layout ended at 09:56 after 81 minutes. The strict antenna reading of its
+first stream found no gate over the kit's limit, so the diode stage added
+nothing. The last repair round, for slew alone, again left the flow's fast hold
+just under zero::
+
+    routed slow setup WNS 0.416 TNS 0.000, hold WNS 0.155 TNS 0.000
+    routed fast setup WNS 3.927 TNS 0.000, hold WNS -0.001 TNS -0.001
+    hold buffers 22130 um2 of 420752 um2 cell area, 5.26%
+
+The run goes on to the top's sign-off (started at 09:56) and the scripts, in that
+clone, with the step results in its build folder (build/signoff_steps).
+By 10:23 the top's sign-off had passed every check that it had finished (lock,
+design, size, structure, equiv, crossings, antenna, placement, parasitics,
+electrical, slack, corners, routing, grid, clocks, constrained, exceptions, sdc
+and power), electrical among them with no pin over the fanout limit::
+
+    PASS  electrical   19 of 19 items passed, 772 s
+    PASS  slack        39 of 39 items passed, 774 s
+    PASS  clocks       22 of 22 items passed, 829 s
+
+Its other checks (bench, macros, lvs, drc, gatesim, ir, rtl, mutants, levels and
+the rest) and the scripts were still running when this record was committed. No
+verdict of run 37 is claimed here.
