@@ -467,7 +467,7 @@ DRC counts are the detailed router's own.
    * - 37
      - d4c1047
      - top
-     - the top again from its clock tree on run 35's engine and placement, with the tap repeaters taken off: tree stage with no pin over the fanout limit; still running at this record's commit
+     - the top again from its clock tree on run 35's engine and placement, with the tap repeaters taken off: tree stage with no pin over the fanout limit; its sign-off passed electrical and slack, and was still running at this record's commit
      - n/a
      - n/a
      - n/a

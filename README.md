@@ -25,8 +25,9 @@ run 35 its sign-off failed one check, fanout at two clock buffers, and the proje
 - Run 35's top passed 29 checks, drc, lvs and levels among them (the first drc measurement at 2 lag units), and
   failed electrical: two repeaters of the tree builder on one region tap drive 43 and 18 buffers against a fanout
   limit of 8. The tree stage now takes such repeaters off each tap before it clusters (commit d4c1047).
-- Run 37, the top again from its clock tree on run 35's engine with that mend, was still running when this was
-  written; its tree stage has no pin over the fanout limit. Its sign-off has not been read.
+- Run 37, the top again from its clock tree on run 35's engine with that mend, was still in its sign-off when this
+  was written: the 20 checks that had finished passed, electrical (fanout) and slack among them. Its verdict, and
+  the scripts after it, are not in this commit.
 
 Layout figures come from runs 29 and 35 (commits f1d7247 and 1c7f8d0 to 5781393), each named in its row, and the
 layout pictures are run 35's engine and top. The last sign-off of both levels, run 25 at 4 lag units, stays in runs/
@@ -55,7 +56,7 @@ and is not the product.
 | phase latency | 4 cycles, equal | 4 cycles at every engine on the final netlists (targets script, 19 rows pass) | targets script, run 35 |
 | scan shift | every chain | engine 8 of 8, top 38 of 38 chains on the final netlists; the four-state reset run passes | run 35 |
 | static IR drop | 2.0% engine, 1.0% top | engine 0.121%, top 0.161% (VSS; VDD 0.148%) | sign-off ir, runs 36 and 35 |
-| sign-off | SIGNOFF PASS at both levels | **engine: SIGNOFF PASS** in run 35 (clean checkout, 29 passed, record not applicable under `--record`) and run 36 (30 passed). **Top: not reached.** SIGNOFF FAIL in run 35 on fanout alone (29 passed, drc, lvs and levels among them); run 37 with the mend had not reached its sign-off | runs 35 and 36 |
+| sign-off | SIGNOFF PASS at both levels | **engine: SIGNOFF PASS** in run 35 (clean checkout, 29 passed, record not applicable under `--record`) and run 36 (30 passed). **Top: not reached.** SIGNOFF FAIL in run 35 on fanout alone (29 passed, drc, lvs and levels among them); run 37 with the mend passed electrical, and its verdict is not in this commit | runs 35 to 37 |
 | antenna, strict reading | every gate within 200 | engine: none over 200 on run 35's final GDS, after one diode at an SRAM address pin; top: none over 200 on run 35's final GDS, after one diode on a hold buffer's input, where the first stream read two shapes at 200.0 | strict antenna reading (`make antenna-strict`), run 35 |
 
 ## Size
@@ -121,7 +122,7 @@ Closed at 2 lag units:
 
 Open (each stands in signoff/pending with its figure):
 - The top's fanout at two clock repeaters (43 and 18 against 8, run 35). The tree stage's mend (commit d4c1047)
-  is in run 37, whose tree stage reads no pin over the limit; run 37's sign-off has not been read.
+  is in run 37, whose sign-off passed electrical; run 37's verdict is not in this commit.
 - The project's flat timing of both levels: fast hold at -0.026 ns on 4 endpoints in run 35, three of them on paths
   between the top's pipeline flops and the engines' port registers. The top's sign-off, which reads the engines
   through their views, has its worst hold at +0.052 ns. OpenSTA on run 35's final top with the engines' fast views
