@@ -54,7 +54,7 @@ $(ENGINE_PNR)/4_place.odb: $(ENGINE_PNR)/3_pdn.odb flow/stages/4_place.tcl flow/
 # engine with ideal clocks; make signoff takes them from the routed engine and its parasitics.
 ENGINE_VIEW_SOURCE ?= $(ENGINE_PNR)/4_place.odb
 ENGINE_VIEW_SPEF ?=
-$(ENGINE_VIEWS)/engine_%.lib: $(ENGINE_VIEW_SOURCE) flow/stages/views.tcl
+$(ENGINE_VIEWS)/engine_%.lib: $(ENGINE_VIEW_SOURCE) flow/stages/views.tcl flow/stages/view_margins.tcl
 	mkdir -p $(@D)
 	CORNER=$* VIEW_DB=$(ENGINE_VIEW_SOURCE) $(if $(ENGINE_VIEW_SPEF),VIEW_SPEF=$(ENGINE_VIEW_SPEF)) \
 	  $(engine_run) -log $(ENGINE_VIEWS)/views_$*.log flow/stages/views.tcl

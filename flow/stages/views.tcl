@@ -86,3 +86,7 @@ if {$corner eq "typ"} {
   close $file
   puts "wrote $views/engine.lef with TopMetal1 free between the supply straps"
 }
+
+# Sign-off derates in the checks, and the earliest arrivals at the fast corner
+source flow/stages/view_margins.tcl
+view_sign_off_margins $views/engine_$corner.lib $corner
