@@ -496,8 +496,11 @@ if {$round_name > 1 && !$hold_only && !$slew_only && [info exists touch_later_se
 
 # Hold on the extraction, where a corner is under the margin
 set hold_worst [tcl::mathfunc::min {*}[lmap corner {slow fast typ} {sta::worst_slack -min -scene $corner}]]
-if {!$slew_only && $hold_worst < $touch_hold_margin} {
-  repair_timing -hold -hold_margin $touch_hold_margin \
+# A hold-only round may take a margin of its own from the closure settings
+set touch_round_hold_margin [expr {$hold_only && [info exists touch_hold_only_margin] ? $touch_hold_only_margin : $touch_hold_margin}]
+if {!$slew_only && $hold_worst < $touch_round_hold_margin} {
+  puts "hold repair with a margin of $touch_round_hold_margin ns"
+  repair_timing -hold -hold_margin $touch_round_hold_margin \
     {*}[expr {[info exists hold_buffer_percent] ? [list -max_buffer_percent $hold_buffer_percent] : {}}]
 }
 report_corners "extracted after repair"

@@ -49,6 +49,11 @@ puts -nonewline $file $text
 close $file
 puts "wrote $model"
 
+# Sign-off derates in the checks, and the earliest arrivals at the fast corner, as in the
+# engine's views
+source flow/stages/view_margins.tcl
+view_sign_off_margins $model $corner
+
 # Abstract with the typical corner
 if {$corner eq "typ"} {
   write_abstract_lef -bloat_occupied_layers $folder/$level.lef
