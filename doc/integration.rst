@@ -93,7 +93,14 @@ The Makefile builds these views for both levels:
        on TopMetal1. The top blocks Metal1 to TopMetal1 and has its supply
        pins on TopMetal2.
    * - Liberty
-     - timing models at the slow corner (1.08 V, 125 C) and the fast corner
+     - timing models at the slow (1.08 V, 125 C), typical (1.20 V, 25 C)
+       and fast (1.32 V, -40 C) corners, one session a corner. Their setup
+       and hold figures carry the constraints' derates of 5%, and the fast
+       model's clock-to-output arcs give each output's earliest derated
+       arrival once the chip's early derate of 0.95 is on them, since the
+       chip repairs and signs off hold at that corner. Read for setup, those
+       arcs are early by the block's spread between its earliest and latest
+       arrivals (0.053 ns at the engine's dump_data[4] in run 35).
    * - netlist
      - final Verilog netlist with scan
    * - SPEF

@@ -360,6 +360,106 @@ and power), electrical among them with no pin over the fanout limit::
     PASS  slack        39 of 39 items passed, 774 s
     PASS  clocks       22 of 22 items passed, 829 s
 
-Its other checks (bench, macros, lvs, drc, gatesim, ir, rtl, mutants, levels and
-the rest) and the scripts were still running when this record was committed. No
-verdict of run 37 is claimed here.
+The session that ran it ended at about 10:29 and stopped the sign-off with it,
+after coverage had passed (1,741 s). By then lvs had stopped with an error, not a
+finding on the layout: the clone's build folder held no sign-off folder of the
+engine, which lay in run 35's own clone::
+
+    ERROR lvs          10 of 11 items passed, 1086 s
+            error inside/engine: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+
+The next session started the top's sign-off again at 10:50 with run 35's engine
+sign-off folder copied in, and stopped it five minutes later to leave the memory to
+runs 38 and 39, which carry the two changes below. Run 37 has no verdict, and its
+scripts did not run. Its layout was read again for the second change below.
+
+The engine's views against flat timing
+--------------------------------------
+
+Run 35's flat timing missed fast hold by 0.026 ns at u_north1.return_data[4], where
+the top's timing on the engine's views read +0.015 ns. The two sessions agree on the
+top's side of the path; they differ inside the engine. A session on run 35's engine
+alone at the fast corner, with its constraints, read these figures (ns)::
+
+    derated   dump_data[4]: min-fall 1.301379 max-fall 1.491647 min-rise 1.298854 max-rise 1.489594
+    derated   sample_data[15] hold margin: rise 0.936494 fall 0.970267
+    underated dump_data[4]: min-fall 1.369873 max-fall 1.420617 min-rise 1.367215 max-rise 1.418661
+    underated sample_data[15] hold margin: rise 0.860787 fall 0.895538
+
+The view gave dump_data[4] a clock-to-output delay of 1.42162 ns at its smallest
+load and sample_data[15] hold figures of 0.86079 and 0.89554 ns: the latest arrival
+without derates, and the hold margin without derates. write_timing_model sets the
+constraints' derates aside while it builds the model and gives an output the latest
+arrival of its paths. At the top, the early cell derate of 0.95 on 1.4206 gives
+1.350 ns where the engine's own earliest derated arrival is 1.301 ns, and a hold
+check at an input lacks the late derate on the engine's capture clock, 0.076 ns on
+sample_data[15]. Those are the 0.041 and 0.078 ns by which the views read run 35's
+two boundary paths better than flat timing.
+
+The views stage now writes each setup and hold figure again from the engine's own
+session with its derates, and at the fast corner moves each clock-to-output table so
+that the top's early derate gives the engine's earliest derated arrival
+(flow/stages/view_margins.tcl, commit b2b9812). The slow and typical views keep the
+latest arrival, which the top's late derate scales as the engine does; the fast
+view's clock-to-output arcs are then early for setup too: the top's late derate on
+dump_data[4]'s moved table gives 1.438 ns where the engine's latest derated arrival
+is 1.492 ns, 0.053 ns early, and the top's fast setup slack is 3.9 ns. Before it writes, the
+stage reads each figure again without derates and stops unless it equals the
+model's to 1 ps. On run 35's engine all 516 figures agreed within 0.00001 ns at
+both corners, and a model with one hold figure moved by 0.1 ns stopped the stage::
+
+    Error: views_tamper.tcl, 102 the hold check of dump_read (rise) reads 0.85559 ns without derates, the model's is 0.95559
+
+On run 35's top layout, with the engine's fast view written again, the top's timing
+of the three boundary endpoints came within 8 ps of flat timing (ns, fast corner,
+hold, the top's own session with the constraints' derates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - views as written
+     - views with the derates
+     - flat timing
+   * - u_north1.return_data[4]
+     - +0.015
+     - -0.034
+     - -0.026
+   * - u_north1.return_data[45]
+     - +0.032
+     - -0.015
+     - -0.007
+   * - u_engine0 sample_data[15] (write_data_pin[15] inside)
+     - +0.056
+     - -0.019
+     - -0.022
+
+The hand-off's timing models of the top take the same correction; on run 35's top
+at the fast corner its 396 figures agreed with the model within 0.00001 ns before
+they were rewritten. These sessions ran on copies of the stage files, outside the
+checkout.
+
+The hold-only rounds' margin
+----------------------------
+
+With the engine's views corrected, run 37's top still read -0.001 ns of fast hold
+after its last round, at the scan data input of
+u_dump_output.gen_entry[4].entry_word[37]. Its path (u_reg_file.u_request_sync.stage1,
+hold12827, wire8523) is the same in the databases after the third, fourth and
+fifth rounds. The fourth round, a hold-only round, found it at -0.001 ns and its
+repair reported every endpoint at +0.050 ns. Its repair was repeated on the third
+round's database with the fourth round's extraction (5 hold buffers, as in the
+round). stage1's output net kept its three loads (hold12827, ANTENNA_121 and the
+synchronizer's second stage), but after the repair the session timed it on an
+estimate, 0.070 pF against 0.035 pF extracted, and the path read
++0.076 ns with no change of its own::
+
+    0.035    0.081    0.191    3.644 v u_reg_file.u_request_sync.stage1$_DFF_PN0_/Q   (before)
+    0.070    0.153    0.232    3.685 v u_reg_file.u_request_sync.stage1$_DFF_PN0_/Q   (after)
+                                       -0.001   slack (VIOLATED)                           (before)
+                                        0.076   slack (MET)                                (after)
+
+Routing and extraction took the 0.077 ns back, and the fifth round repairs slew
+alone. The hold-only rounds of the top now repair to a margin of 0.10 ns
+(touch_hold_only_margin, commit d89987d); the engine sets none, and its rounds are
+unchanged.

@@ -110,14 +110,14 @@ set touch_cap_margin 30
 set touch_max_slew_ns 2.507
 set touch_max_capacitance_pf 0.3
 set touch_hold_margin 0.05
-# The hold-only rounds repair to a larger margin. A hold buffer changes its driver's net, which the
-# round then times on a placement estimate until the next round's extraction, and the estimate
-# credits that net's other paths with delay that routing takes back: in run 37's fourth round
-# u_reg_file.u_request_sync.stage1's output net read 0.070 pF on the estimate against 0.035 pF
-# extracted, once a hold buffer hung on another of its branches, and the scan path from it to
-# u_dump_output.gen_entry[4].entry_word[37] went from -0.001 to +0.076 ns at the fast corner on the
-# estimate with no change of its own. Routed and extracted it read -0.001 ns again, which the slew
-# round after it left, and the flat timing failed on it. 0.10 ns lies above that 0.077 ns.
+# The hold-only rounds repair to a larger margin. The hold repair leaves some nets that it did not
+# change timed on an estimate until the next round's extraction, and the estimate can
+# credit their paths with delay that routing takes back: after run 37's fourth round's repair,
+# u_reg_file.u_request_sync.stage1's output net, with the same three loads, read 0.070 pF against
+# 0.035 pF extracted, and the scan path from it to u_dump_output.gen_entry[4].entry_word[37] went
+# from -0.001 to +0.076 ns at the fast corner with no change of its own. Routed and extracted it
+# read -0.001 ns again, which the slew round after it left, and flat timing failed on it. 0.10 ns
+# lies above that 0.077 ns.
 set touch_hold_only_margin 0.10
 # Antenna repair and detailed routing rounds after the changed nets are routed
 set touch_antenna_rounds 3

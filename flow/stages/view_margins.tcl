@@ -14,9 +14,9 @@
 # the fast corner moves each clock-to-output table so that the top's early cell derate on it
 # gives the block's earliest derated arrival. The slow and typical views keep the latest
 # arrival, which the top's late derate scales as the block does. The fast view's clock-to-output
-# arcs are then early for setup too, by the block's late-to-early spread (about 0.19 ns on
-# dump_data[4]); the top's fast-corner setup slack is several nanoseconds and flat timing reads
-# setup on the netlists themselves.
+# arcs are then early for setup too (0.053 ns on dump_data[4]: 1.05 times the moved 1.370 ns against
+# the block's latest derated 1.492 ns); the top's fast-corner setup slack is several nanoseconds, and
+# flat timing reads setup on the netlists themselves.
 #
 # Before writing, each check is read again without derates and must equal the model's own
 # figure to 1 ps, so that the measurement is seen to take the same paths as the model.
