@@ -467,7 +467,7 @@ DRC counts are the detailed router's own.
    * - 37
      - d4c1047
      - top
-     - the top again from its clock tree on run 35's engine and placement, with the tap repeaters taken off: tree stage with no pin over the fanout limit; its sign-off passed electrical and slack, and was still running at this record's commit
+     - the top again from its clock tree on run 35's engine and placement, with the tap repeaters taken off: tree stage with no pin over the fanout limit; its sign-off passed 20 checks, electrical and slack among them, and was stopped with its session before its verdict (lvs had errored for want of the engine's sign-off folder in the clone)
      - n/a
      - n/a
      - n/a
@@ -475,7 +475,29 @@ DRC counts are the detailed router's own.
      - n/a
      - n/a
      - :doc:`release_l2`
+   * - 38
+     - d89987d
+     - both
+     - make signoff from a clean checkout; the engine repeated run 35's bit for bit; not ended at this record's commit
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`release_l2`
+   * - 39
+     - d89987d
+     - top
+     - the top from its floorplan on run 35's engine, with the engine's views written again with the sign-off derates and the hold-only rounds at 0.10 ns: top SIGNOFF PASS (30 passed); flat timing PASS (fast hold +0.016 ns)
+     - +0.723 (flow), +0.993 (sign-off)
+     - 0
+     - +0.009 (flow, fast), +0.057 (sign-off)
+     - 0
+     - 0
+     - 425,319
+     - :doc:`release_l2`
 
-Sign-off: :doc:`engine_signoff` (run 8), :doc:`engine_rerun` (run 12), :doc:`last_repair` (run 15, engine) and :doc:`top_signoff` (runs 14 and 15), :doc:`release_run` (runs 16 to 25), :doc:`strict_antenna` (run 26). At 2 lag units: :doc:`freeze_l2` (runs 28 and 29), :doc:`closure_l2` (runs 30 to 33), :doc:`release_l2` (runs 34 to 37), :doc:`antenna_diodes` (the diode stage on run 25's files) and :doc:`handoff` (run 27). Other records: :doc:`sizing` (lag units and cell counts), :doc:`bench_mutants`
+Sign-off: :doc:`engine_signoff` (run 8), :doc:`engine_rerun` (run 12), :doc:`last_repair` (run 15, engine) and :doc:`top_signoff` (runs 14 and 15), :doc:`release_run` (runs 16 to 25), :doc:`strict_antenna` (run 26). At 2 lag units: :doc:`freeze_l2` (runs 28 and 29), :doc:`closure_l2` (runs 30 to 33), :doc:`release_l2` (runs 34 to 39), :doc:`antenna_diodes` (the diode stage on run 25's files) and :doc:`handoff` (run 27). Other records: :doc:`sizing` (lag units and cell counts), :doc:`bench_mutants`
 (the testbench, coverage and mutants) and :doc:`grid_cuts_repair_estimates` (the grid stage, cut
 resistances and the repair stage's estimates, stage runs on run 25's databases).

@@ -463,3 +463,99 @@ Routing and extraction took the 0.077 ns back, and the fifth round repairs slew
 alone. The hold-only rounds of the top now repair to a margin of 0.10 ns
 (touch_hold_only_margin, commit d89987d); the engine sets none, and its rounds are
 unchanged.
+
+Run 38: make signoff from a clean checkout at d89987d
+-----------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit d89987d beside the
+limits (clone /work/rel9, started 10:56). Its engine came out bit for bit as run
+35's: the final database and netlist have the same MD5 sums, and so does its fast
+view from the corrected views stage and run 39's below. Its record follows in the
+next commit.
+
+Run 39: the top again from its floorplan, ahead of run 38
+---------------------------------------------------------
+
+So that the top's result would be known before run 38 reached it, the top ran again
+from its floorplan in a clean clone of d89987d (/work/rel10) whose build folder held
+copies of run 35's engine (final database, GDS, netlist and SPEF, the database
+identical to run 38's) and of run 35's synthesized top, dated after the checkout.
+make wrote the engine's three views again with the corrected views stage (516
+figures agreed with the model without derates at each corner) and built the top to
+GDS with the sign-off's views (``make gds-spectrometer``), from 10:58 to 12:45.
+
+The repair rounds after routing, fast corner, hold (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - before
+     - margin
+     - endpoints under it
+     - hold buffers
+     - after
+   * - 1
+     - -0.138
+     - 0.05
+     - 285
+     - 151
+     - +0.050
+   * - 2
+     - -0.123
+     - 0.05
+     - 64
+     - 9
+     - +0.050
+   * - 3 (hold only)
+     - -0.113
+     - 0.10
+     - 698
+     - 69
+     - +0.100
+   * - 4 (hold only)
+     - +0.029
+     - 0.10
+     - 58
+     - 18
+     - +0.100
+   * - 5 (slew only)
+     - +0.060
+     - none
+     - n/a
+     - 0
+     - +0.060
+
+The fourth round began above zero for the first time, where run 37's had begun at
+-0.001 ns. The first finish read::
+
+    routed slow setup WNS 0.723 TNS 0.000, hold WNS 0.227 TNS 0.000
+    routed fast setup WNS 3.830 TNS 0.000, hold WNS 0.009 TNS 0.000
+    hold buffers 26040 um2 of 425319 um2 cell area, 6.12%
+
+The strict reading of the first stream found no gate over the kit's limit (no
+diode). Flat timing on the final netlists and SPEF passed (12:47, 3.5 minutes)::
+
+    corner  mode   parasitics  clocks      setup WNS  TNS    hold WNS  TNS    violating setup/hold  boundary setup  boundary hold  time
+    slow    func   extracted   propagated  0.829      0.000  0.081     0.000  0/0                   2.837           0.201          109
+    slow    shift  extracted   propagated  1.906      0.000  0.081     0.000  0/0                   1.906           0.201          102
+    fast    func   extracted   propagated  3.863      0.000  0.016     0.000  0/0                   6.684           0.016          107
+    fast    shift  extracted   propagated  6.703      0.000  0.016     0.000  0/0                   6.703           0.016          109
+    FLAT TIMING PASS
+
+The top's sign-off (``signoff run signoff/spectrometer.toml -j 4 --record``, with
+run 35's engine sign-off folder in the build folder) passed, 12:50 to 13:27::
+
+    PASS  electrical   19 of 19 items passed, 412 s
+    PASS  slack        39 of 39 items passed, 413 s
+    PASS  lvs          10 of 10 items passed, 1215 s
+    PASS  drc          3 of 3 items passed, 1476 s
+    PASS  ir           2 of 2 items passed, 1655 s
+    PASS  gatesim      24 of 24 items passed, 1876 s
+    PASS  mutants      2 of 2 items passed, 2202 s
+    figures: ... cell_area_um2=4.2532e+05 wire_length_um=3.2415e+06 power_mw=133.57 period_ns=11.363 setup_slack_ns=0.99319 hold_slack_ns=0.05697 ...
+    SIGNOFF PASS spectrometer: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Its static IR drop was 0.086% on VDD and 0.084% on VSS. This is the first top
+sign-off that passes at 2 lag units; it is a stage run on copied engine files, not
+the clean run that the issue asks for, which is run 38.

@@ -12,22 +12,25 @@ sub-integration to the host.
 ![Routed top at 2 lag units, streamed from its GDS in run 35: the west end, four engines with their accumulator SRAMs, the south and north bands](doc/images/spectrometer_layout.png)
 
 The design moved from 4 lag units to 2 by the plan's sizing rule, and the RTL was frozen again at commit f1d7247
-with a new outline. **The engine is signed off at 2 lag units (SIGNOFF PASS in runs 35 and 36). The top is not: in
-run 35 its sign-off failed one check, fanout at two clock buffers, and the project's flat timing missed fast hold by
-0.026 ns.**
+with a new outline. **The engine is signed off at 2 lag units (SIGNOFF PASS in runs 35 and 36). The top passed its
+sign-off and the project's flat timing in run 39, a stage run of the top on run 35's engine at commit d89987d.
+Run 38, `make signoff` from a clean checkout at d89987d, was still running when this was written.**
 
 - Run 35 is `make signoff` from a clean checkout (commits 1c7f8d0 to 5781393, [runs/release_l2.rst](runs/release_l2.rst)).
-  Its engine passed its sign-off, and the strict antenna reading of its GDS finds no gate over 200.
+  Its engine passed its sign-off, and the strict antenna reading of its GDS finds no gate over 200. Its top failed
+  fanout at two clock repeaters (mended in commit d4c1047) and the flat timing's fast hold (-0.026 ns).
+- The engine's views now carry the sign-off derates (commit b2b9812). write_timing_model sets the constraints'
+  derates aside and gives each output its latest arrival, so the top had read hold on the engine's boundary 0.04 to
+  0.08 ns better than flat timing. Each setup and hold figure is now written from the engine's own session with its
+  derates, and the fast view's clock-to-output arcs give the earliest derated arrival.
+- The top's hold-only repair rounds repair to 0.10 ns (commit d89987d): the hold repair had left one net timed on
+  an estimate that credited a scan path with 0.077 ns that routing took back (-0.001 ns in run 37).
+- Run 39: with both changes the top passed its sign-off (SIGNOFF PASS, 30 passed: setup +0.993 ns, hold +0.057 ns,
+  133.57 mW) and flat timing (fast hold +0.016 ns, slow setup +0.829 ns).
 - The engine's port skew is mended: the repair rounds on the routed database move port registers that arrive late
   against the mean clock arrival behind new leaf buffers higher up the register tree (0.316 ns against 0.5, where
   run 32 read 0.622). The diode stage also buffers SRAM outputs whose nets the first finish reads over their load
   limit less a margin (run 34 had failed the sample store's B_DOUT[0] at 72.99 fF against 64).
-- Run 35's top passed 29 checks, drc, lvs and levels among them (the first drc measurement at 2 lag units), and
-  failed electrical: two repeaters of the tree builder on one region tap drive 43 and 18 buffers against a fanout
-  limit of 8. The tree stage now takes such repeaters off each tap before it clusters (commit d4c1047).
-- Run 37, the top again from its clock tree on run 35's engine with that mend, was still in its sign-off when this
-  was written: the 20 checks that had finished passed, electrical (fanout) and slack among them. Its verdict, and
-  the scripts after it, are not in this commit.
 
 Layout figures come from runs 29 and 35 (commits f1d7247 and 1c7f8d0 to 5781393), each named in its row, and the
 layout pictures are run 35's engine and top. The last sign-off of both levels, run 25 at 4 lag units, stays in runs/
@@ -37,7 +40,7 @@ and is not the product.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 88 MHz (11.363 ns) | engine setup +0.740 ns (slow) in its sign-off, run 35; top +0.916 ns (slow) in its sign-off, run 35 (which failed fanout) | run 35 |
+| core clock | 88 MHz (11.363 ns) | engine setup +0.740 ns (slow) in its sign-off, run 35; top +0.993 ns (slow) in its sign-off, run 39 | runs 35 and 39 |
 | engine setup and hold | 0 ns | setup +0.740 ns, hold +0.071 ns, every corner and mode | engine sign-off, run 35 |
 | engine power | | 29.77 mW in the workload run | engine sign-off, run 35 |
 | channel rate | 5.5 Msps | 5.5003 Msps (`bench_channel_msps`) | signoff bench, workload run, run 35 |
@@ -49,14 +52,14 @@ and is not the product.
 | channels between engines | at most 40 um | 40.00 um | floorplan check, run 29 |
 | engine outline | follows from 52% | 1847.52 x 1757.70 um, die 3.2474 mm2 | run 29 |
 | top outline | 4:1 strip | 8217.12 x 2056.32 um, 4.00:1, die 16.90 mm2 | run 29 |
-| top setup and hold | 0 ns | setup +0.916 ns (slow), hold +0.052 ns, worst over corners and modes, on the engine's views; flat timing of both levels in one session: setup +0.696 ns, hold +0.061 ns (slow) and **-0.026 ns (fast, 4 endpoints, 3 of them at the engines' ports)** | top sign-off and flat-timing, run 35 |
-| top power | | 135.80 mW in the workload run, each engine counted with its own run-35 figure (29.77 mW) | top sign-off, run 35 |
-| hold buffers | under 10% of cell area | engine 2.79% (18,262 of 655,385 um2), top 4.93% (21,161 of 428,841 um2), on the flow's own report | finishing stage, run 35 |
+| top setup and hold | 0 ns | setup +0.993 ns (slow), hold +0.057 ns, worst over corners and modes, on the engine's views; flat timing of both levels in one session: setup +0.829 ns (slow), hold +0.081 ns (slow) and +0.016 ns (fast) | top sign-off and flat-timing, run 39 |
+| top power | | 133.57 mW in the workload run, each engine counted with its own run-35 figure (29.77 mW) | top sign-off, run 39 |
+| hold buffers | under 10% of cell area | engine 2.79% (18,262 of 655,385 um2, run 35), top 6.12% (26,040 of 425,319 um2, run 39), on the flow's own report | finishing stage, runs 35 and 39 |
 | approved cells | no removed cell | none in both levels' synthesized and final netlists and databases (6 files in the targets script, 51 in check-cells) | run 35 |
 | phase latency | 4 cycles, equal | 4 cycles at every engine on the final netlists (targets script, 19 rows pass) | targets script, run 35 |
 | scan shift | every chain | engine 8 of 8, top 38 of 38 chains on the final netlists; the four-state reset run passes | run 35 |
-| static IR drop | 2.0% engine, 1.0% top | engine 0.121%, top 0.161% (VSS; VDD 0.148%) | sign-off ir, runs 36 and 35 |
-| sign-off | SIGNOFF PASS at both levels | **engine: SIGNOFF PASS** in run 35 (clean checkout, 29 passed, record not applicable under `--record`) and run 36 (30 passed). **Top: not reached.** SIGNOFF FAIL in run 35 on fanout alone (29 passed, drc, lvs and levels among them); run 37 with the mend passed electrical, and its verdict is not in this commit | runs 35 to 37 |
+| static IR drop | 2.0% engine, 1.0% top | engine 0.121% (run 36), top 0.086% (VDD; VSS 0.084%, run 39) | sign-off ir, runs 36 and 39 |
+| sign-off | SIGNOFF PASS at both levels | **engine: SIGNOFF PASS** in run 35 (clean checkout, 29 passed, record not applicable under `--record`) and run 36 (30 passed). **Top: SIGNOFF PASS in run 39** (30 passed), a stage run of the top on run 35's engine at commit d89987d; run 35's top had failed fanout alone. The clean run at d89987d, run 38, had not ended at this commit | runs 35, 36, 38 and 39 |
 | antenna, strict reading | every gate within 200 | engine: none over 200 on run 35's final GDS, after one diode at an SRAM address pin; top: none over 200 on run 35's final GDS, after one diode on a hold buffer's input, where the first stream read two shapes at 200.0 | strict antenna reading (`make antenna-strict`), run 35 |
 
 ## Size
@@ -117,19 +120,17 @@ Closed at 2 lag units:
   first finish's extraction reads over its Liberty limit less 25% (run 35: 7 of the sample store's outputs).
 - The engine's sign-off: SIGNOFF PASS from a clean checkout (run 35).
 - The strict antenna reading of both levels' final GDS: no gate over the kit's limit (run 35).
-- The top's drc, lvs and levels pass (run 35).
+- The top's drc, lvs and levels pass (runs 35 and 39).
+- The top's fanout at the clock taps (run 35: 43 and 18 against 8): the tree stage takes the tree builder's
+  repeaters off each tap before it clusters (commit d4c1047); run 39's sign-off passed electrical.
+- Flat timing of both levels: the engine's views carry the sign-off derates and the top's hold-only rounds repair to
+  0.10 ns; run 39 passed it (fast hold +0.016 ns).
 - `make handoff` ([runs/handoff.rst](runs/handoff.rst)).
 
 Open (each stands in signoff/pending with its figure):
-- The top's fanout at two clock repeaters (43 and 18 against 8, run 35). The tree stage's mend (commit d4c1047)
-  is in run 37, whose sign-off passed electrical; run 37's verdict is not in this commit.
-- The project's flat timing of both levels: fast hold at -0.026 ns on 4 endpoints in run 35, three of them on paths
-  between the top's pipeline flops and the engines' port registers. The top's sign-off, which reads the engines
-  through their views, has its worst hold at +0.052 ns. OpenSTA on run 35's final top with the engines' fast views
-  read two of these paths at +0.015 ns (u_north1.return_data[4]) and +0.056 ns (engine 0's sample_data[15] pin), so
-  the views are 0.04 to 0.08 ns more hopeful than the flat session there. Run 30 passed the flat timing at
-  +0.026 ns. This is not mended.
-- `make signoff` at 2 lag units has not passed: in run 35 the top's sign-off and flat timing failed as above.
+- `make signoff` from a clean checkout at 2 lag units has not yet passed as a whole: run 35 signed off the engine
+  and failed the top's fanout and the flat timing; both pass in run 39, a stage run of the top, and run 38 (the
+  clean run at commit d89987d) was still running when this was written.
 - The estimate's cut resistances stay at 2 ohms against the technology LEF's 20: with the LEF's values the
   engine's global-route stage stopped on one track of overflow in four gcells by the south pins after the antenna
   repair (run 31).
@@ -147,8 +148,10 @@ Noticed and not fixed:
   the first finish; other nets rest on the margins of the rounds.
 - The port-register search finds 206 registers where the sign-off counts 205; the worst register at the slow corner
   is the same.
-- The top's last repair round, which buffers for slew alone, left the flow's fast hold at -0.006 ns on one scan data
-  input (u_sample_fifo.read_valid); the sign-off, with its own extraction, read the top's hold at +0.052 ns.
+- The top's last repair round, which buffers for slew alone, took the flow's fast hold from +0.060 to +0.009 ns in
+  run 39 (-0.006 ns in run 35); no hold repair follows it, so its margin rests on the hold-only rounds' 0.10 ns.
+- The fast views' clock-to-output arcs, moved to the earliest derated arrival, read setup at the fast corner up to
+  about 0.05 ns early; flat timing reads setup on the netlists (fast +3.863 ns in run 39).
 - The flow's own report counts antenna diodes as fanout; the sign-off counts them as capacitance.
 - A last-repair round reads a net that its own sizing or hold buffers split with the net's old extracted wire; the
   hold-only rounds at the top converge on it.
