@@ -135,3 +135,20 @@ Not covered
   obstruction is taken out between the supply straps.
 - ``make handoff-selftest`` needs a complete hand-off, so it is not part of
   ``make ci``.
+
+Run 39
+------
+
+``make handoff`` ran again on run 39's folders (run 35's engine with its views
+written again by the corrected views stage, and run 39's top), with the default
+paths, after the top's sign-off and the scripts had passed there::
+
+    HANDOFF COMPLETE: 30 views, 341.5 MB in build/handoff
+
+The engine's three Liberty models are its views as the views stage writes them,
+and the top's are written by flow/stages/handoff_views.tcl. Both now carry the
+sign-off derates in every setup and hold figure, and at the fast corner give each
+clocked output its earliest derated arrival (runs/release_l2.rst, "The engine's
+views against flat timing"). At each of the top's three corners the 396 figures
+read again without derates agreed with write_timing_model's within 0.00001 ns
+before they were rewritten.

@@ -559,3 +559,21 @@ run 35's engine sign-off folder in the build folder) passed, 12:50 to 13:27::
 Its static IR drop was 0.086% on VDD and 0.084% on VSS. This is the first top
 sign-off that passes at 2 lag units; it is a stage run on copied engine files, not
 the clean run that the issue asks for, which is run 38.
+
+The project's scripts then ran on run 39's files in that clone (13:30 to 13:55),
+each passing::
+
+    SCAN SHIFT PASS engine: 8 of 8 chains shift
+    SCAN SHIFT PASS spectrometer: 38 of 38 chains shift
+    FOURSTATE PASS
+    TARGETS PASS: 19 rows
+    PASS: 51 files hold only approved cells
+    PASS: 0 gate shapes over the kit's limit, none over the tolerance; worst ratio 0.0
+
+(the last line is the strict antenna reading of the top's final GDS; that of the
+engine's final GDS, run 35's, found 0 markers too). ``make handoff`` on
+the same folders wrote the top's three timing models with the sign-off derates
+(396 figures at each corner agreed with the model without derates) and passed its
+own check::
+
+    HANDOFF COMPLETE: 30 views, 341.5 MB in build/handoff
