@@ -152,3 +152,7 @@ clocked output its earliest derated arrival (runs/release_l2.rst, "The engine's
 views against flat timing"). At each of the top's three corners the 396 figures
 read again without derates agreed with write_timing_model's within 0.00001 ns
 before they were rewritten.
+
+Run 38, ``make signoff`` from a clean checkout at commit d89987d, was followed in
+the same clone by ``make handoff`` with the default paths, which wrote the same
+30 views (341.5 MB) and passed its check.

@@ -478,13 +478,13 @@ DRC counts are the detailed router's own.
    * - 38
      - d89987d
      - both
-     - make signoff from a clean checkout; the engine repeated run 35's bit for bit; not ended at this record's commit
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
+     - make signoff from a clean checkout: engine SIGNOFF PASS (29 passed, bit for bit run 35's engine), top SIGNOFF PASS (30 passed, the same databases as run 39); flat timing, scan shift, four-state, targets, check-cells and the strict antenna reading pass
+     - engine +1.720 (flow), +0.740 (sign-off); top +0.723 (flow), +0.993 (sign-off)
+     - 0
+     - engine +0.043 (flow, fast), +0.071 (sign-off); top +0.009 (flow, fast), +0.057 (sign-off)
+     - 0
+     - 0
+     - engine 655,385; top 425,319
      - :doc:`release_l2`
    * - 39
      - d89987d

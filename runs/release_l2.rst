@@ -468,10 +468,171 @@ Run 38: make signoff from a clean checkout at d89987d
 -----------------------------------------------------
 
 ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit d89987d beside the
-limits (clone /work/rel9, started 10:56). Its engine came out bit for bit as run
-35's: the final database and netlist have the same MD5 sums, and so does its fast
-view from the corrected views stage and run 39's below. Its record follows in the
-next commit.
+limits (clone /work/rel9, build folder empty at the start, started 10:56, 4 threads
+a stage). The lock was compared: the clone's limits equal the specification's. A
+first start of it at 10:36, from commit 849941c, was stopped by hand at 10:55 in
+the engine's global route, and its clone and build folder were removed, so that
+the run would carry the two changes above from a clean checkout.
+The engine came out bit for bit as run 35's: its final database and netlist have
+the same MD5 sums (bc3bdbc4... and 82e03b95...), and its fast view from the
+corrected views stage equals run 39's (68c559d3...). The top's final database and
+netlist equal run 39's (06e99e6b... and 28165c86...), so run 39's repair rounds
+and finishing figures above are run 38's too.
+
+Step results (build/signoff_steps/status, exit status and step)::
+
+    0 signoff-engine
+    0 layout-spectrometer
+    0 signoff-spectrometer
+    0 flat-timing
+    0 scan-shift
+    0 fourstate
+    0 targets
+    0 check-cells
+    0 antenna-strict
+
+It ended at 15:40:56, after 4 hours 45 minutes, with exit status 0.
+
+The two sign-off runs::
+
+    figures: bench_channel_msps=5.5003 synth_cells=25279 die_area_um2=3.2474e+06 core_area_um2=3.2217e+06 cell_area_um2=6.5538e+05 wire_length_um=1.8883e+06 power_mw=29.768 period_ns=11.363 setup_slack_ns=0.73981 hold_slack_ns=0.070939 timed_endpoints=27155 exceptions=8 excepted_endpoints=248 max_delays_ns=5
+    SIGNOFF PASS engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    figures: bench_channel_msps=5.5003 synth_cells=11953 die_area_um2=1.6897e+07 core_area_um2=1.6821e+07 cell_area_um2=4.2532e+05 wire_length_um=3.2415e+06 power_mw=133.57 period_ns=11.363 setup_slack_ns=0.99319 hold_slack_ns=0.05697 timed_endpoints=21916 exceptions=15 excepted_endpoints=5882 max_delays_ns=26.363
+    SIGNOFF PASS spectrometer: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Worst paths, read from the sign-off runs' timing reports (timing/MODE/CORNER/setup.rpt
+and hold.rpt) and the flat sessions' reports, slack in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - where
+     - check
+     - slack
+     - from
+     - to
+   * - engine, shift, slow
+     - setup
+     - +0.740
+     - rst_core_n (5 ns bound)
+     - status_saturated
+   * - engine, func, slow
+     - setup
+     - +1.752
+     - g_acc_port[1].u_acc_port/u_acc_ram/u_macro (SRAM read)
+     - g_acc_port[1].u_acc_port/capture[36]
+   * - engine, func, fast
+     - hold
+     - +0.071
+     - g_lag_unit[1].u_lag_unit/carry_real[10]
+     - g_lag_unit[1].u_lag_unit/sum_real[10]
+   * - top, func, slow
+     - setup
+     - +0.993
+     - dump_ready (input port)
+     - u_dump_output.dump_data[18]
+   * - top, func, fast
+     - hold
+     - +0.057
+     - u_engine1 (its view)
+     - u_north1.return_data[11]
+   * - flat, func, slow
+     - setup
+     - +0.829
+     - dump_ready (input port)
+     - u_dump_output.dump_data[18]
+   * - flat, func, fast
+     - hold
+     - +0.016
+     - u_engine1/u_dump_reader/dump_data[11]
+     - u_north1.return_data[11]
+
+The flat session and the top's sign-off name the same worst hold path; the sign-off
+reads it 0.041 ns higher. The flow's own report on the engines' views read the top's
+fast hold at +0.009 ns, within 0.007 ns of the flat session; the sign-off's reading
+was not examined further.
+
+Flat timing::
+
+    corner  mode   parasitics  clocks      setup WNS  TNS    hold WNS  TNS    violating setup/hold  boundary setup  boundary hold  time
+    slow    func   extracted   propagated  0.829      0.000  0.081     0.000  0/0                   2.837           0.201          112
+    slow    shift  extracted   propagated  1.906      0.000  0.081     0.000  0/0                   1.906           0.201          121
+    fast    func   extracted   propagated  3.863      0.000  0.016     0.000  0/0                   6.684           0.016          109
+    fast    shift  extracted   propagated  6.703      0.000  0.016     0.000  0/0                   6.703           0.016          104
+
+The scripts after it::
+
+    SCAN SHIFT PASS engine: 8 of 8 chains shift
+    SCAN SHIFT PASS spectrometer: 38 of 38 chains shift
+    FOURSTATE PASS
+    TARGETS PASS: 19 rows
+    PASS: 51 files hold only approved cells
+    strict antenna check of /work/rel9/build/engine/final/engine.gds (top engine): 0 markers, 0 gate shapes; tolerance 1.10 over the kit's limits (Ant.b 200, Ant.d 20)
+    strict antenna check of /work/rel9/build/spectrometer/final/spectrometer.gds (top spectrometer): 0 markers, 0 gate shapes; tolerance 1.10 over the kit's limits (Ant.b 200, Ant.d 20)
+
+The engine's diode stage put one diode on an accumulator SRAM's address pin
+(g_acc_port[3], A_ADDR[6]) and buffered 7 of the sample store's outputs, as in run
+35; the top's first stream read no gate over the limit, and its diode stage added
+nothing.
+
+``make handoff`` then ran in the same clone on run 38's final files (15:42 to
+15:46)::
+
+    HANDOFF COMPLETE: 30 views, 341.5 MB in build/handoff
+
+``--record`` wrote both levels' figures to runs/signoff.csv, which is committed from
+this run. The layout pictures in the README are streamed from run 38's final GDS
+files (``flow/stages/layout_picture.py``, 1600 pixels for the engine and 2400 for
+the top); the engine's picture is byte for byte run 35's.
+
+Against run 25, the last sign-off at 4 lag units, and run 35 (sign-off figures;
+run 25's from its record in runs/release_run.rst, and the top's die and cell area
+from runs/signoff.csv at commit c31e64d, the figures that run 25's top matched in
+its record check; the engine's cell area of run 25 is the flow's report):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 25 (engine; top)
+     - Run 35 (engine; top)
+     - Run 38 (engine; top)
+   * - lag units, channel rate
+     - 4, 11.0 Msps
+     - 2, 5.5 Msps
+     - 2, 5.5 Msps
+   * - sign-off
+     - PASS; PASS
+     - PASS; FAIL (fanout)
+     - PASS; PASS
+   * - setup at the sign-off (slow)
+     - +0.735; +0.144 ns
+     - +0.740; +0.916 ns
+     - +0.740; +0.993 ns
+   * - hold at the sign-off
+     - +0.068; +0.065 ns
+     - +0.071; +0.052 ns
+     - +0.071; +0.057 ns
+   * - power (workload run)
+     - 33.49; 150.82 mW
+     - 29.77; 135.80 mW
+     - 29.77; 133.57 mW
+   * - die area
+     - 3.4293; 17.7147 mm2
+     - 3.2474; 16.8970 mm2
+     - 3.2474; 16.8970 mm2
+   * - cell area (sign-off)
+     - 757,810 (flow); 429,514 um2
+     - 655,385; 428,841 um2
+     - 655,385; 425,319 um2
+   * - hold buffers (flow)
+     - 1.84%; 4.39%
+     - 2.79%; 4.93%
+     - 2.79%; 6.12%
+   * - flat timing, fast hold
+     - +0.015 ns
+     - -0.026 ns (FAIL)
+     - +0.016 ns
 
 Run 39: the top again from its floorplan, ahead of run 38
 ---------------------------------------------------------

@@ -14,16 +14,16 @@ engine,synth_cells,25279
 engine,timed_endpoints,27155
 engine,wire_length_um,1.88833e+06
 spectrometer,bench_channel_msps,5.5003
-spectrometer,cell_area_um2,428841
+spectrometer,cell_area_um2,425319
 spectrometer,core_area_um2,1.68211e+07
 spectrometer,die_area_um2,1.6897e+07
-spectrometer,excepted_endpoints,5876
+spectrometer,excepted_endpoints,5882
 spectrometer,exceptions,15
-spectrometer,hold_slack_ns,0.052084
+spectrometer,hold_slack_ns,0.05697
 spectrometer,max_delays_ns,26.363
 spectrometer,period_ns,11.363
-spectrometer,power_mw,135.799
-spectrometer,setup_slack_ns,0.915843
+spectrometer,power_mw,133.574
+spectrometer,setup_slack_ns,0.993191
 spectrometer,synth_cells,11953
-spectrometer,timed_endpoints,21913
-spectrometer,wire_length_um,3.2445e+06
+spectrometer,timed_endpoints,21916
+spectrometer,wire_length_um,3.24148e+06

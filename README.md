@@ -7,14 +7,16 @@ the conjugates of itself and the 31 samples before it with 2 lag units in a 16-c
 folds the products into 128 pulsar phase bins held in two ping-pong sets of SRAM. A dump port streams each finished
 sub-integration to the host.
 
-![Routed engine at 2 lag units, streamed from its GDS in run 35: four accumulator SRAMs in the corners, the sample store in the channel](doc/images/engine_layout.png)
+![Routed engine at 2 lag units, streamed from its GDS in run 38: four accumulator SRAMs in the corners, the sample store in the channel](doc/images/engine_layout.png)
 
-![Routed top at 2 lag units, streamed from its GDS in run 35: the west end, four engines with their accumulator SRAMs, the south and north bands](doc/images/spectrometer_layout.png)
+![Routed top at 2 lag units, streamed from its GDS in run 38: the west end, four engines with their accumulator SRAMs, the south and north bands](doc/images/spectrometer_layout.png)
 
 The design moved from 4 lag units to 2 by the plan's sizing rule, and the RTL was frozen again at commit f1d7247
-with a new outline. **The engine is signed off at 2 lag units (SIGNOFF PASS in runs 35 and 36). The top passed its
-sign-off and the project's flat timing in run 39, a stage run of the top on run 35's engine at commit d89987d.
-Run 38, `make signoff` from a clean checkout at d89987d, was still running when this was written.**
+with a new outline. **Both levels are signed off at 2 lag units: `make signoff` from a clean checkout at commit
+d89987d (run 38, [runs/release_l2.rst](runs/release_l2.rst)) gave SIGNOFF PASS for the engine (29 checks) and
+the top (30 checks), and every script after them passed: flat timing, scan shift, four-state, targets, approved
+cells and the strict antenna reading.** Figures in this README are run 38's unless a row names another run; the
+commits after d89987d change text, comments and run records only.
 
 - Run 35 is `make signoff` from a clean checkout (commits 1c7f8d0 to 5781393, [runs/release_l2.rst](runs/release_l2.rst)).
   Its engine passed its sign-off, and the strict antenna reading of its GDS finds no gate over 200. Its top failed
@@ -25,25 +27,26 @@ Run 38, `make signoff` from a clean checkout at d89987d, was still running when 
   derates, and the fast view's clock-to-output arcs give the earliest derated arrival.
 - The top's hold-only repair rounds repair to 0.10 ns (commit d89987d): the hold repair had left one net timed on
   an estimate that credited a scan path with 0.077 ns that routing took back (-0.001 ns in run 37).
-- Run 39: with both changes the top passed its sign-off (SIGNOFF PASS, 30 passed: setup +0.993 ns, hold +0.057 ns,
-  133.57 mW) and flat timing (fast hold +0.016 ns, slow setup +0.829 ns).
+- Run 39, the top alone on run 35's engine at d89987d, ran ahead of run 38 and gave the same databases; with both
+  changes the top passed its sign-off (setup +0.993 ns, hold +0.057 ns, 133.57 mW) and flat timing (fast hold
+  +0.016 ns, slow setup +0.829 ns), and `make handoff` wrote all 30 views.
 - The engine's port skew is mended: the repair rounds on the routed database move port registers that arrive late
   against the mean clock arrival behind new leaf buffers higher up the register tree (0.316 ns against 0.5, where
   run 32 read 0.622). The diode stage also buffers SRAM outputs whose nets the first finish reads over their load
   limit less a margin (run 34 had failed the sample store's B_DOUT[0] at 72.99 fF against 64).
 
-Layout figures come from runs 29 and 35 (commits f1d7247 and 1c7f8d0 to 5781393), each named in its row, and the
-layout pictures are run 35's engine and top. The last sign-off of both levels, run 25 at 4 lag units, stays in runs/
+Layout figures come from runs 29 and 38 (commits f1d7247 and d89987d), each named in its row, and the layout
+pictures are run 38's engine and top. The last sign-off of both levels, run 25 at 4 lag units, stays in runs/
 and is not the product.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 88 MHz (11.363 ns) | engine setup +0.740 ns (slow) in its sign-off, run 35; top +0.993 ns (slow) in its sign-off, run 39 | runs 35 and 39 |
-| engine setup and hold | 0 ns | setup +0.740 ns, hold +0.071 ns, every corner and mode | engine sign-off, run 35 |
-| engine power | | 29.77 mW in the workload run | engine sign-off, run 35 |
-| channel rate | 5.5 Msps | 5.5003 Msps (`bench_channel_msps`) | signoff bench, workload run, run 35 |
+| core clock | 88 MHz (11.363 ns) | engine setup +0.740 ns (slow), top +0.993 ns (slow), each in its sign-off | run 38 |
+| engine setup and hold | 0 ns | setup +0.740 ns, hold +0.071 ns, every corner and mode | engine sign-off, run 38 |
+| engine power | | 29.77 mW in the workload run | engine sign-off, run 38 |
+| channel rate | 5.5 Msps | 5.5003 Msps (`bench_channel_msps`) | signoff bench, workload run, run 38 |
 | testbench | twelve runs, under 40 s | twelve pass in 27.8 s of simulation CPU in run 30's engine sign-off and 38.2 s in a CI run on a loaded machine; the clamp run passes in 16 to 24 s outside them | signoff bench, [runs/bench_mutants.rst](runs/bench_mutants.rst) |
 | coverage | 90% lines and branches | 99.2% lines, 98.6% branches, checked in CI | signoff coverage, commit f7d2b0b |
 | mutants | 85% of 30, 70% of 20 in control | 93.3%, 95.0% (survivors 17, 26 and 101) | signoff mutants, commit f7d2b0b and run 30 |
@@ -52,15 +55,15 @@ and is not the product.
 | channels between engines | at most 40 um | 40.00 um | floorplan check, run 29 |
 | engine outline | follows from 52% | 1847.52 x 1757.70 um, die 3.2474 mm2 | run 29 |
 | top outline | 4:1 strip | 8217.12 x 2056.32 um, 4.00:1, die 16.90 mm2 | run 29 |
-| top setup and hold | 0 ns | setup +0.993 ns (slow), hold +0.057 ns, worst over corners and modes, on the engine's views; flat timing of both levels in one session: setup +0.829 ns (slow), hold +0.081 ns (slow) and +0.016 ns (fast) | top sign-off and flat-timing, run 39 |
-| top power | | 133.57 mW in the workload run, each engine counted with its own run-35 figure (29.77 mW) | top sign-off, run 39 |
-| hold buffers | under 10% of cell area | engine 2.79% (18,262 of 655,385 um2, run 35), top 6.12% (26,040 of 425,319 um2, run 39), on the flow's own report | finishing stage, runs 35 and 39 |
-| approved cells | no removed cell | none in both levels' synthesized and final netlists and databases (6 files in the targets script, 51 in check-cells) | run 35 |
-| phase latency | 4 cycles, equal | 4 cycles at every engine on the final netlists (targets script, 19 rows pass) | targets script, run 35 |
-| scan shift | every chain | engine 8 of 8, top 38 of 38 chains on the final netlists; the four-state reset run passes | run 35 |
-| static IR drop | 2.0% engine, 1.0% top | engine 0.121% (run 36), top 0.086% (VDD; VSS 0.084%, run 39) | sign-off ir, runs 36 and 39 |
-| sign-off | SIGNOFF PASS at both levels | **engine: SIGNOFF PASS** in run 35 (clean checkout, 29 passed, record not applicable under `--record`) and run 36 (30 passed). **Top: SIGNOFF PASS in run 39** (30 passed), a stage run of the top on run 35's engine at commit d89987d; run 35's top had failed fanout alone. The clean run at d89987d, run 38, had not ended at this commit | runs 35, 36, 38 and 39 |
-| antenna, strict reading | every gate within 200 | engine: none over 200 on run 35's final GDS, after one diode at an SRAM address pin; top: none over 200 on run 35's final GDS, after one diode on a hold buffer's input, where the first stream read two shapes at 200.0 | strict antenna reading (`make antenna-strict`), run 35 |
+| top setup and hold | 0 ns | setup +0.993 ns (slow), hold +0.057 ns, worst over corners and modes, on the engine's views; flat timing of both levels in one session: setup +0.829 ns (slow), hold +0.081 ns (slow) and +0.016 ns (fast) | top sign-off and flat-timing, run 38 |
+| top power | | 133.57 mW in the workload run, each engine counted with its own figure (29.77 mW) | top sign-off, run 38 |
+| hold buffers | under 10% of cell area | engine 2.79% (18,262 of 655,385 um2), top 6.12% (26,040 of 425,319 um2), on the flow's own report | finishing stage, run 38 |
+| approved cells | no removed cell | none in both levels' synthesized and final netlists and databases (6 files in the targets script, 51 in check-cells) | run 38 |
+| phase latency | 4 cycles, equal | 4 cycles at every engine on the final netlists (targets script, 19 rows pass) | targets script, run 38 |
+| scan shift | every chain | engine 8 of 8, top 38 of 38 chains on the final netlists; the four-state reset run passes | run 38 |
+| static IR drop | 2.0% engine, 1.0% top | engine 0.121% (run 36), top 0.086% (VDD; VSS 0.084%) | sign-off ir, runs 36 and 38 |
+| sign-off | SIGNOFF PASS at both levels | **engine: SIGNOFF PASS** (29 passed), **top: SIGNOFF PASS** (30 passed), from a clean checkout | runs/signoff.csv, run 38 |
+| antenna, strict reading | every gate within 200 | engine: none over 200 on the final GDS, after one diode at an SRAM address pin; top: no gate over 200 on its first stream, so no diode, and none on the final GDS | strict antenna reading (`make antenna-strict`), run 38 |
 
 ## Size
 
@@ -68,11 +71,11 @@ The plan's rule sets the lag-unit count after trial synthesis to the one whose e
 estimate. That is 2 lag units, and the planned engine size is corrected to about 25,000 synthesized cells, since about
 4,800 of its 6,491 flops are storage that every lag-unit count needs ([runs/sizing.rst](runs/sizing.rst)).
 
-| cells | estimate | corrected | synthesized | placed (run 29) | final (run 35) |
+| cells | estimate | corrected | synthesized | placed (run 29) | final (run 38) |
 |---|---|---|---|---|---|
 | engine | 17,000 | about 25,000 | 25,284 | 28,079 | 32,383 |
-| top's own logic | 11,000 | | 11,953 | 15,056 | 21,532 |
-| whole core (four engines and the top) | 79,000 | about 111,000 | 113,089 | 127,372 | 151,064 |
+| top's own logic | 11,000 | | 11,953 | 15,056 | 21,672 |
+| whole core (four engines and the top) | 79,000 | about 111,000 | 113,089 | 127,372 | 151,204 |
 
 Synthesized counts are from `make synth-engine` and `make synth-spectrometer` at commit f1d7247, before scan, with
 the five memories in the engine. Placed and final counts include buffers, tie cells and memories; final counts
@@ -118,19 +121,17 @@ Closed at 2 lag units:
   register tree (flow/stages/port_clocks.tcl; run 35: 7 registers moved, port skew 0.316 ns against 0.5).
 - SRAM output loads: the diode stage, the last edit of the routed database, buffers each SRAM output whose net the
   first finish's extraction reads over its Liberty limit less 25% (run 35: 7 of the sample store's outputs).
-- The engine's sign-off: SIGNOFF PASS from a clean checkout (run 35).
-- The strict antenna reading of both levels' final GDS: no gate over the kit's limit (run 35).
-- The top's drc, lvs and levels pass (runs 35 and 39).
+- `make signoff` from a clean checkout at 2 lag units: both sign-offs and every script pass (run 38).
+- The engine's sign-off: SIGNOFF PASS from a clean checkout (runs 35 and 38).
+- The strict antenna reading of both levels' final GDS: no gate over the kit's limit (runs 35 and 38).
+- The top's sign-off, drc, lvs and levels among its checks (runs 38 and 39).
 - The top's fanout at the clock taps (run 35: 43 and 18 against 8): the tree stage takes the tree builder's
-  repeaters off each tap before it clusters (commit d4c1047); run 39's sign-off passed electrical.
+  repeaters off each tap before it clusters (commit d4c1047); runs 38 and 39 passed electrical.
 - Flat timing of both levels: the engine's views carry the sign-off derates and the top's hold-only rounds repair to
-  0.10 ns; run 39 passed it (fast hold +0.016 ns).
+  0.10 ns; runs 38 and 39 passed it (fast hold +0.016 ns).
 - `make handoff` ([runs/handoff.rst](runs/handoff.rst)).
 
 Open (each stands in signoff/pending with its figure):
-- `make signoff` from a clean checkout at 2 lag units has not yet passed as a whole: run 35 signed off the engine
-  and failed the top's fanout and the flat timing; both pass in run 39, a stage run of the top, and run 38 (the
-  clean run at commit d89987d) was still running when this was written.
 - The estimate's cut resistances stay at 2 ohms against the technology LEF's 20: with the LEF's values the
   engine's global-route stage stopped on one track of overflow in four gcells by the south pins after the antenna
   repair (run 31).
@@ -141,15 +142,17 @@ Noticed and not fixed:
   its global route.
 - Commit fc45128's message reads as if the saturation run had been tried on both faulty copies of the clamp; it
   was tried on the first only, as runs/bench_mutants.rst says.
-- runs/signoff.csv holds the figures that `--record` wrote in run 35: the engine's, which passed its sign-off, and
-  the top's, whose sign-off failed on fanout alone.
+- runs/signoff.csv holds the figures that `--record` wrote in run 38, where both sign-offs passed.
 - The last repair round's detailed routing reroutes nets that no round changed, and no round reads them again:
   that is how the sample store's B_DOUT[0] grew from 48 to 63 fF (run 34). The diode stage now reads SRAM outputs on
   the first finish; other nets rest on the margins of the rounds.
 - The port-register search finds 206 registers where the sign-off counts 205; the worst register at the slow corner
   is the same.
 - The top's last repair round, which buffers for slew alone, took the flow's fast hold from +0.060 to +0.009 ns in
-  run 39 (-0.006 ns in run 35); no hold repair follows it, so its margin rests on the hold-only rounds' 0.10 ns.
+  run 38 (-0.006 ns in run 35); no hold repair follows it, so its margin rests on the hold-only rounds' 0.10 ns.
+- The top's sign-off reads its worst hold path (u_engine1 to u_north1.return_data[11]) at +0.057 ns, where the
+  flat session reads +0.016 ns and the flow's own report on the engine's views +0.009 ns; the sign-off's reading
+  was not examined further.
 - The fast views' clock-to-output arcs, moved to the earliest derated arrival, read setup at the fast corner up to
   about 0.05 ns early; flat timing reads setup on the netlists (fast +3.863 ns in run 39).
 - The flow's own report counts antenna diodes as fanout; the sign-off counts them as capacitance.
@@ -181,8 +184,8 @@ scripts: `flat-timing`, `scan-shift`, `fourstate`, `targets`, `check-cells` and 
 `-selftest` target that must see it fail on a planted fault. Each level is streamed once before its final finishing
 stage, so that the strict antenna reading of that stream can name the gates that get a diode. The step results land
 in build/signoff_steps/. After a change that moves the main figures, `make signoff SIGNOFF_FLAGS=--record` renews
-runs/signoff.csv. At 2 lag units it has not yet passed: run 35 ([runs/release_l2.rst](runs/release_l2.rst)) signed
-off the engine, and the top failed fanout at two clock buffers, mended since, and the flat timing's fast hold.
+runs/signoff.csv. At 2 lag units it passed every step from a clean checkout at commit d89987d in 4 hours 45
+minutes on 4 threads a stage (run 38, [runs/release_l2.rst](runs/release_l2.rst)).
 
 `make handoff` copies or writes both levels' GDS, abstract LEF, Liberty at slow, typical and fast, final netlist,
 SPEF at each corner, each mode's SDC and the removed-cell list from the final databases that `make signoff` leaves
