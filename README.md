@@ -154,7 +154,7 @@ Noticed and not fixed:
   flat session reads +0.016 ns and the flow's own report on the engine's views +0.009 ns; the sign-off's reading
   was not examined further.
 - The fast views' clock-to-output arcs, moved to the earliest derated arrival, read setup at the fast corner up to
-  about 0.05 ns early; flat timing reads setup on the netlists (fast +3.863 ns in run 39).
+  about 0.05 ns early; flat timing reads setup on the netlists (fast +3.863 ns in runs 38 and 39).
 - The flow's own report counts antenna diodes as fanout; the sign-off counts them as capacitance.
 - A last-repair round reads a net that its own sizing or hold buffers split with the net's old extracted wire; the
   hold-only rounds at the top converge on it.
