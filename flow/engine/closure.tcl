@@ -94,6 +94,15 @@ set touch_later_grow_pins {u_sample_reader/u_sample_ram/u_macro/A_DIN[21]}
 # on u_preacc's nets that the placement had put on both sides of the sample store
 set touch_later_setup_margin 0.40
 
+# The second round first puts a buffer at each driver on a slow-corner path under that margin whose slew
+# exceeds this limit and that has no larger size. Run 44's sign-off read 1.820 and 1.715 ns on the
+# outputs of u_preacc/_1392_ (sg13g2_nand3_1) and _1390_ (sg13g2_xnor2_1), whose nets run round the
+# sample store; no other driver on a path under 0.40 ns there had more than 1.06 ns without a larger
+# size being approved. A buffer of touch_driver_buffer at each of the two read +0.693 ns of setup in
+# place of -0.107 ns on run 44's final extraction, with the two new nets on placement estimates.
+set touch_setup_buffer_rounds {2}
+set touch_setup_buffer_slew_ns 1.0
+
 # A third round repairs slew and capacitance alone and buffers each net left over the slow corner's
 # limit less 10% at its driver. In the first engine at 2 lag units, sg13g2_o21ai_1 drivers in the
 # flush controller reached the set B ports round the sample store at 3.52 ns against 2.507 on the

@@ -487,6 +487,71 @@ foreach {port value} $freed_ports {
 }
 report_corners "extracted after sizing"
 
+# 4b. In the rounds that the closure settings name, each driver on a slow-corner path under the setup
+# margin whose slew there exceeds touch_setup_buffer_slew_ns, and that has no larger approved size,
+# gets touch_driver_buffer at its output, which then drives the net's loads. Setup repair on
+# placement estimates cannot mend such a net: in runs 42 and 44 global placement put
+# u_preacc/_1390_ (sg13g2_xnor2_1) and _1392_ (sg13g2_nand3_1) on opposite sides of the sample store,
+# which neither vertical layer crosses, so that their nets run round it (0.13 and 0.12 pF, 1.7 and
+# 1.8 ns of slew on the extraction); the estimates saw them straight, and the repair's credit was lost
+# when the changed nets were routed. A strong buffer's delay changes little with the wire that its
+# net gets. The nets that the buffers change are timed on placement estimates; every other net keeps
+# its extraction. Drivers with a larger size are left to the setup repair's sizing, which keeps the
+# extracted net.
+set setup_buffers 0
+if {!$hold_only && !$slew_only && [info exists touch_setup_buffer_rounds] && $round_name in $touch_setup_buffer_rounds} {
+  set candidates {}
+  foreach path_end [find_timing_paths -path_delay max -scene slow -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max $touch_later_setup_margin] {
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] ne "output"} continue
+      set name [get_full_name $pin]
+      if {[dict exists $candidates $name]} continue
+      set slew [get_property $pin slew_max]
+      if {$slew > $touch_setup_buffer_slew_ns} {
+        dict set candidates $name [list $slew [get_property $path_end slack]]
+      }
+    }
+  }
+  puts "[dict size $candidates] drivers on paths under the setup margin with a slew over $touch_setup_buffer_slew_ns ns"
+  if {[dict size $candidates] > 0} {
+    # Placement estimates for the nets that the buffers change, the extraction for every other net
+    estimate_parasitics -placement
+    read_extraction $pnr/${stage_out}_before.spef
+  }
+  dict for {name item} $candidates {
+    lassign $item slew slack
+    set pin [get_pins $name]
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    set db_net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    set driver [$db_net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock] || [$db_net getSigType] eq "CLOCK" || [llength [$db_net getBTerms]] > 0} {
+      puts "driver $name ($master) on a macro, clock or port net is left to the setup repair"
+      continue
+    }
+    if {[llength [larger_sizes $master]] > 0} {
+      puts "driver $name ($master) has a larger size and is left to the setup repair"
+      continue
+    }
+    set loads {}
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+      }
+    }
+    set box [[$driver getInst] getBBox]
+    insert_buffer -load_pins $loads -buffer_cell $touch_driver_buffer \
+      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]] \
+      -buffer_name touch_setup_${round_name}_$setup_buffers -net_name touch_setup_net_${round_name}_$setup_buffers
+    puts [format "driver %s (%s, %.3f ns of slew, path slack %.3f ns): %s at its output for %d loads" \
+      $name $master $slew $slack $touch_driver_buffer [llength $loads]]
+    incr setup_buffers
+  }
+  puts "$setup_buffers buffers at drivers of setup paths"
+  report_corners "after buffers at setup paths' drivers"
+}
+
 # Setup on the extraction in a later round, where the closure settings give a margin: the repair
 # stage's setup repair sized the nets that it changed on wire load models
 if {$round_name > 1 && !$hold_only && !$slew_only && [info exists touch_later_setup_margin]} {
