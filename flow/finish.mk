@@ -60,8 +60,8 @@ $(ENGINE_PNR)/6_touch2.odb: $(ENGINE_PNR)/6_touch.odb flow/stages/6_touch.tcl fl
   $(ENGINE_PORT_CLOCKS)
 	TOUCH_ROUND=2 $(engine_run) -log $(@D)/6_touch2.log flow/stages/6_touch.tcl
 
-# A third round for slew and capacitance alone, buffering at its driver each net that the extraction reads
-# over the limit
+# A third round for slew and capacitance, buffering at its driver each net that the extraction reads
+# over the limit, and then for hold
 $(ENGINE_PNR)/6_touch3.odb: $(ENGINE_PNR)/6_touch2.odb flow/stages/6_touch.tcl flow/stages/extract.tcl flow/engine/closure.tcl \
   $(ENGINE_PORT_CLOCKS)
 	TOUCH_ROUND=3 $(engine_run) -log $(@D)/6_touch3.log flow/stages/6_touch.tcl

@@ -103,10 +103,17 @@ set touch_later_setup_margin 0.40
 set touch_setup_buffer_rounds {2}
 set touch_setup_buffer_slew_ns 1.0
 
-# A third round repairs slew and capacitance alone and buffers each net left over the slow corner's
+# A third round repairs slew and capacitance, with no setup repair, and buffers each net left over the slow corner's
 # limit less 10% at its driver. In the first engine at 2 lag units, sg13g2_o21ai_1 drivers in the
 # flush controller reached the set B ports round the sample store at 3.52 ns against 2.507 on the
 # flow's own extraction, which the first two rounds had left to buffering on estimates.
 set touch_slew_rounds {3}
+# The third round then repairs hold on its extraction, with the same margin. The second round moves
+# port registers behind new clock buffers on estimates, and its hold repair ended at +0.050 ns (fast)
+# in run 42 and again in run 46, but once its changes were routed the third round's extraction read
+# -0.086 ns in both (in run 46 at u_sample_reader/index_pin[5], a scan path from
+# u_phase_binner/phase_pin[26] to a register whose clock came 0.4 ns later), and no later stage
+# repairs hold: run 42's sign-off failed on it.
+set touch_slew_hold_rounds {3}
 set touch_driver_buffer sg13g2_buf_8
 set touch_driver_buffer_margin 10

@@ -37,11 +37,11 @@ set hold_only [expr {[info exists touch_hold_only_rounds] && $round_name in $tou
 if {$hold_only} {
   puts "round $round_name repairs hold alone"
 }
-# A slew round that the closure settings name sizes and buffers for slew and capacitance alone, with
-# no setup or hold repair
+# A slew round that the closure settings name sizes and buffers for slew and capacitance, with no setup
+# repair and no hold repair unless the settings name it for hold too
 set slew_only [expr {[info exists touch_slew_rounds] && $round_name in $touch_slew_rounds}]
 if {$slew_only} {
-  puts "round $round_name repairs slew and capacitance alone"
+  puts "round $round_name repairs slew and capacitance[expr {[info exists touch_slew_hold_rounds] && $round_name in $touch_slew_hold_rounds ? ", then hold" : " alone"}]"
 }
 set source_db $pnr/$stage_in
 
@@ -566,7 +566,10 @@ if {$round_name > 1 && !$hold_only && !$slew_only && [info exists touch_later_se
 set hold_worst [tcl::mathfunc::min {*}[lmap corner {slow fast typ} {sta::worst_slack -min -scene $corner}]]
 # A hold-only round may take a margin of its own from the closure settings
 set touch_round_hold_margin [expr {$hold_only && [info exists touch_hold_only_margin] ? $touch_hold_only_margin : $touch_hold_margin}]
-if {!$slew_only && $hold_worst < $touch_round_hold_margin} {
+# A slew round that the closure settings name repairs hold after its sizing and buffering, where it is
+# the last round and the round before it moved port registers' clocks on estimates
+set slew_hold [expr {$slew_only && [info exists touch_slew_hold_rounds] && $round_name in $touch_slew_hold_rounds}]
+if {(!$slew_only || $slew_hold) && $hold_worst < $touch_round_hold_margin} {
   puts "hold repair with a margin of $touch_round_hold_margin ns"
   repair_timing -hold -hold_margin $touch_round_hold_margin \
     {*}[expr {[info exists hold_buffer_percent] ? [list -max_buffer_percent $hold_buffer_percent] : {}}]
