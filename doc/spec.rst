@@ -656,8 +656,8 @@ share one row of accumulator ports along the channel. The sample store sits in
 the middle of the channel in R0, with its pin edge facing south, and the lag
 window, lag units and pre-accumulators fill the channel around it. A vertical
 spine between the macro columns joins the channel to the south edge, which
-holds the clock, reset, scan input, sample, slot, phase and cfg pins, and to
-the north edge, which holds the dump, status and scan output pins. The macros
+holds the clock, reset, scan input and output, sample, slot, phase and cfg
+pins, and to the north edge, which holds the dump and status pins. The macros
 block Metal1 to Metal4, so only horizontal Metal5 crosses them.
 
 Utilization is placed standard-cell area with scan, before the clock tree,
