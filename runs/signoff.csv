@@ -1,18 +1,18 @@
 name,figure,value
 engine,bench_channel_msps,5.5003
-engine,cell_area_um2,655385
+engine,cell_area_um2,660474
 engine,core_area_um2,3.22166e+06
 engine,die_area_um2,3.24739e+06
-engine,excepted_endpoints,248
+engine,excepted_endpoints,250
 engine,exceptions,8
-engine,hold_slack_ns,0.070939
+engine,hold_slack_ns,0.050006
 engine,max_delays_ns,5
 engine,period_ns,11.363
-engine,power_mw,29.7685
-engine,setup_slack_ns,0.739814
+engine,power_mw,29.9609
+engine,setup_slack_ns,0.682537
 engine,synth_cells,25279
-engine,timed_endpoints,27155
-engine,wire_length_um,1.88833e+06
+engine,timed_endpoints,27156
+engine,wire_length_um,1.94753e+06
 spectrometer,bench_channel_msps,5.5003
 spectrometer,cell_area_um2,425319
 spectrometer,core_area_um2,1.68211e+07
