@@ -122,10 +122,14 @@ $(SPECTROMETER_PNR)/6_touch4.odb: $(SPECTROMETER_PNR)/6_touch3.odb flow/stages/6
 $(SPECTROMETER_PNR)/6_touch5.odb: $(SPECTROMETER_PNR)/6_touch4.odb flow/stages/6_touch.tcl flow/stages/extract.tcl flow/spectrometer/closure.tcl
 	TOUCH_ROUND=5 $(spectrometer_run) -log $(@D)/6_touch5.log flow/stages/6_touch.tcl
 
+# Metal-only ECO: the nets that the closure settings name lose their wires and are routed again
+$(SPECTROMETER_PNR)/6_reroute.odb: $(SPECTROMETER_PNR)/6_touch5.odb flow/stages/eco_reroute.tcl flow/spectrometer/closure.tcl
+	ECO_IN=6_touch5.odb ECO_OUT=6_reroute.odb $(spectrometer_run) -log $(@D)/6_reroute.log flow/stages/eco_reroute.tcl
+
 # Fill and a first stream for the strict antenna reading, as in the engine
-$(SPECTROMETER_FIRST)/spectrometer.odb: $(SPECTROMETER_PNR)/6_touch5.odb flow/stages/7_finish.tcl flow/stages/grid_gaps.tcl flow/spectrometer/closure.tcl
+$(SPECTROMETER_FIRST)/spectrometer.odb: $(SPECTROMETER_PNR)/6_reroute.odb flow/stages/7_finish.tcl flow/stages/grid_gaps.tcl flow/spectrometer/closure.tcl
 	mkdir -p $(@D)
-	FINISH_IN=6_touch5.odb FINAL=$(@D) $(spectrometer_run) -log $(SPECTROMETER_PNR)/7_first.log flow/stages/7_finish.tcl
+	FINISH_IN=6_reroute.odb FINAL=$(@D) $(spectrometer_run) -log $(SPECTROMETER_PNR)/7_first.log flow/stages/7_finish.tcl
 
 $(SPECTROMETER_FIRST)/spectrometer.def: $(SPECTROMETER_FIRST)/spectrometer.odb
 	test -f $@

@@ -1,7 +1,8 @@
-# Metal-only ECO: the nets named in ECO_NETS lose their detailed wires and are routed again on their
-# global-route guides, every other wire kept. For a violation that the sign-off's routing check reads
-# on a routed database where the flow's own router reported none. Reads $PNR/$ECO_IN, writes
-# $PNR/$ECO_OUT.
+# Metal-only ECO: the nets named in ECO_NETS, or else in the closure settings' reroute_nets, lose their
+# detailed wires and are routed again on their global-route guides, every other wire kept. For a
+# violation that the sign-off's routing check reads on a routed database where the flow's own router
+# reported none. Reads $PNR/$ECO_IN, writes $PNR/$ECO_OUT; with no net named, writes the database
+# through unchanged.
 
 source flow/stages/kit.tcl
 source flow/$level/closure.tcl
@@ -13,9 +14,11 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_lay
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-set names $::env(ECO_NETS)
+set names [expr {[info exists ::env(ECO_NETS)] ? $::env(ECO_NETS) : [expr {[info exists reroute_nets] ? $reroute_nets : {}}]}]
 if {![llength $names]} {
-  error "ECO_NETS names no net"
+  puts "no net to route again"
+  write_stage $::env(ECO_OUT)
+  return
 }
 foreach name $names {
   set net [$block findNet $name]
