@@ -334,6 +334,10 @@ sign-off of both levels. What was not tried: timing the repair's changed
 nets on global routes in place of Steiner estimates, and keeping the cone
 on one side of the store in placement.
 
+Runs 46 and 47 then closed the engine with the new estimate, by a buffer at
+each slow driver of a setup path that has no larger size and a hold repair in
+the slew round (:doc:`release_1_0`).
+
 .. figure:: ../doc/images/engine_layout_run44.png
    :width: 100%
 

@@ -563,10 +563,43 @@ DRC counts are the detailed router's own.
      - 0
      - 428,059
      - :doc:`cut_resistance`
+   * - 46
+     - 03dc77c, 7eabe68
+     - engine
+     - run 42's stages up to the first round, then the second round with buffers at slow drivers of setup paths and the third round with hold repair: SIGNOFF PASS
+     - +0.683 (flow and sign-off)
+     - 0
+     - +0.050 (fast, flow and sign-off)
+     - 0
+     - 0
+     - 660,474
+     - :doc:`release_1_0`
+   * - 47
+     - 7eabe68
+     - engine
+     - make signoff from a clean clone (the release run): SIGNOFF PASS, and SIGNOFF PASS with --release
+     - +0.683 (flow and sign-off)
+     - 0
+     - +0.050 (fast, flow and sign-off)
+     - 0
+     - 0
+     - 660,474
+     - :doc:`release_1_0`
+   * - 47
+     - 7eabe68
+     - top
+     - make signoff from a clean clone (the release run), on run 47's engine: @TOPVERDICT@
+     - +0.392 (flow), @TOPSETUP@ (sign-off)
+     - 0
+     - +0.015 (fast, flow), @TOPHOLD@ (sign-off)
+     - 0
+     - 0
+     - 425,460
+     - :doc:`release_1_0`
 
 :doc:`history` tells how runs 25 to 39 led from the last sign-off at 4 lag units
 to the sign-off at 2, with what was closed and what was noticed and not fixed.
 
-Sign-off: :doc:`engine_signoff` (run 8), :doc:`engine_rerun` (run 12), :doc:`last_repair` (run 15, engine) and :doc:`top_signoff` (runs 14 and 15), :doc:`release_run` (runs 16 to 25), :doc:`strict_antenna` (run 26). At 2 lag units: :doc:`freeze_l2` (runs 28 and 29), :doc:`closure_l2` (runs 30 to 33), :doc:`release_l2` (runs 34 to 39), :doc:`cut_resistance` (runs 40 to 45, the estimate's cut resistances), :doc:`antenna_diodes` (the diode stage on run 25's files) and :doc:`handoff` (run 27). Other records: :doc:`boundary_hold` (the hold difference at the engine's pins, on run 38's files), :doc:`handoff_release` (the hand-off's listing and cell script, on run 38's files), :doc:`sizing` (lag units and cell counts), :doc:`bench_mutants`
+Sign-off: :doc:`engine_signoff` (run 8), :doc:`engine_rerun` (run 12), :doc:`last_repair` (run 15, engine) and :doc:`top_signoff` (runs 14 and 15), :doc:`release_run` (runs 16 to 25), :doc:`strict_antenna` (run 26). At 2 lag units: :doc:`freeze_l2` (runs 28 and 29), :doc:`closure_l2` (runs 30 to 33), :doc:`release_l2` (runs 34 to 39), :doc:`cut_resistance` (runs 40 to 45, the estimate's cut resistances), :doc:`release_1_0` (runs 46 and 47, release 1.0), :doc:`antenna_diodes` (the diode stage on run 25's files) and :doc:`handoff` (run 27). Other records: :doc:`boundary_hold` (the hold difference at the engine's pins, on run 38's files), :doc:`handoff_release` (the hand-off's listing and cell script, on run 38's files), :doc:`sizing` (lag units and cell counts), :doc:`bench_mutants`
 (the testbench, coverage and mutants) and :doc:`grid_cuts_repair_estimates` (the grid stage, cut
 resistances and the repair stage's estimates, stage runs on run 25's databases).

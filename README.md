@@ -13,64 +13,63 @@ The picture is drawn from run 38's final GDS of the top by `make readme-picture`
 
 ## Status
 
-The last sign-off of both levels is run 38: `make signoff` from a clean checkout at commit d89987d gave SIGNOFF PASS
-for the engine and for the top at 2 lag units, and every script of the project after them passed. The figures
-below are that run's. **The current commit is not signed off.** Since run 38 the parasitic estimate takes the
-technology LEF's cut resistances and the sign-off reads the kit's own standard-cell Liberty, and with both the
-engine still misses setup at sign-off by 0.107 ns (run 44), while the top signs off on run 38's engine (run 45).
-The release run is still to come. [runs/index.rst](runs/index.rst) holds the table of runs,
-[runs/cut_resistance.rst](runs/cut_resistance.rst) the runs since run 38, and [runs/history.rst](runs/history.rst)
-how runs 25 to 39 led from the earlier sign-off at 4 lag units to run 38.
+**Release 1.0 is not made yet, and the current commit is not signed off by a whole `make signoff`.** Run 47 was the
+release run: `make signoff` from a clean clone of commit 7eabe68 beside the specification's limits. Its engine signed
+off (SIGNOFF PASS, and SIGNOFF PASS again with `--release`), and the project's scripts passed, but the top's sign-off
+failed on one Metal1 minimum-area violation (net8720) that the router had not reported. Commit 7135093 adds a
+metal-only ECO stage that routes that net again, and run 48, the top of run 47 from its fifth round with that stage,
+signed off (SIGNOFF PASS, 30 checks). A whole `make signoff` at the current commit, the release runs at both levels and the tag v1.0 are still to
+come. The figures below are run 47's unless the row says otherwise. [runs/release_1_0.rst](runs/release_1_0.rst)
+records runs 46 to 48, [runs/index.rst](runs/index.rst) holds the table of runs, and
+[runs/history.rst](runs/history.rst) tells how runs 25 to 39 led to run 38, the last whole sign-off of both levels
+(commit d89987d, on the older estimate).
 
 ## Targets and results
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels | engine PASS (29 checks), top PASS (30 checks) | 38 (d89987d) |
-| setup, slow corner | clk_core 11.363 ns (88 MHz), clk_link 20 ns, clk_reg 50 ns and shift 40 ns, with 3% uncertainty and 5% OCV | engine +0.740 ns, top +0.993 ns, worst over clocks and modes | 38 (d89987d) |
-| hold, slow and fast corners | 50 ps uncertainty | engine +0.071 ns, top +0.057 ns | 38 (d89987d) |
-| port budgets of the top | link in 8 ns, dump out and dump_ready in 5.1 ns, register port 25 ns, shift 16 ns, sg13g2_buf_4 drive and 20 fF load | met within the top's setup and hold above (its worst setup path starts at dump_ready) | 38 (d89987d) |
-| timing across the hierarchy | both levels flat in one session | setup +0.829 ns (slow), hold +0.016 ns (fast) | 38 (d89987d) |
-| channel rate | at least 5.5 Msps | 5.5003 Msps in the workload run | 38 (d89987d) |
-| cells, buffers and ties aside | engine 34,000, top's own logic 22,000 | engine 23,944, top 11,298 (25,279 and 11,953 synthesized) | 38 (d89987d) |
-| engine macro area | at least 2,062,800 um2 | 2,062,801 um2 | 38 (d89987d) |
-| die area | engine at most 3,247,386 um2, top at most 16,897,029 um2 | 3,247,386 and 16,897,028 um2 (the goals came after the run, so its sign-off did not read them) | 38 (d89987d) |
-| engine utilization at RTL freeze | 52% within one point | 51.89% (601,298 of 1,158,857 um2) | 38 (d89987d) |
-| channels between engines | at most 40 um | 40.00 um | 38 (d89987d) |
-| outline | top a 4:1 strip with the link pins south, the dump pins north, register port and clocks west | top 8217.12 x 2056.32 um (4.00:1), engine 1847.52 x 1757.70 um | 38 (d89987d) |
-| pin sides, keep-outs, macro orientation | as in the floorplan | floorplan checks pass at both levels | 29 (f1d7247) |
-| routing layers | engine signals to Metal5 and its grid to TopMetal1, top signals to TopMetal1 and its grid to TopMetal2 | no net above those layers at either level | 38 (d89987d) |
-| static IR drop | engine 2.0%, top 1.0%, 3% in all | engine 0.121% (VDD) and 0.11% (VSS), top 0.086% and 0.084%, sum 0.207% and 0.194% | 38 (d89987d) |
-| hold buffers | under 10% of cell area | engine 2.79% (18,262 of 655,385 um2), top 6.12% (26,040 of 425,319 um2) | 38 (d89987d) |
-| approved cells | no removed cell in any netlist or routed database | none in 51 files | 38 (d89987d) |
-| phase latency | at most 4 cycles, equal at every engine | 4 cycles at each of the four engines | 38 (d89987d) |
-| scan | full scan, every chain shifts | engine 8 of 8 chains, top 38 of 38, and the four-state reset run passes | 38 (d89987d) |
-| testbench | twelve runs in a 40 s budget, 90% of lines and branches, 85% of mutants (70% in control) | twelve pass in 30.0 s (engine's sign-off) and 24.6 s (top's), coverage 100% and 99.3% (engine), 99.2% and 98.6% (top), mutants 93.3% at both levels, 80% and 95% in control | 38 (d89987d) |
-| antenna, strict reading | no gate over the kit's ratio of 200 | none on either level's final GDS | 38 (d89987d) |
-| power | no limit | engine 29.77 mW, top 133.57 mW with each engine at its own figure, in the workload run | 38 (d89987d) |
+| sign-off | SIGNOFF PASS at both levels | engine PASS (29 checks; 30 with `--release`), top FAIL on routing alone (29 checks passed); top PASS (30 checks) with the reroute stage | 47 (7eabe68), 48 (7135093) |
+| setup, slow corner | clk_core 11.363 ns (88 MHz), clk_link 20 ns, clk_reg 50 ns and shift 40 ns, with 3% uncertainty and 5% OCV | engine +0.683 ns, top +0.392 ns, worst over clocks and modes | 47 (7eabe68) |
+| hold, slow and fast corners | 50 ps uncertainty | engine +0.050 ns, top +0.015 ns | 47 (7eabe68) |
+| port budgets of the top | link in 8 ns, dump out and dump_ready in 5.1 ns, register port 25 ns, shift 16 ns, sg13g2_buf_4 drive and 20 fF load | met within the top's setup and hold above | 47 (7eabe68) |
+| timing across the hierarchy | both levels flat in one session | setup +0.392 ns (slow), hold +0.015 ns (fast); at the engine boundary +0.320 ns (slow hold) and +0.105 ns (fast hold) | 47 (7eabe68) |
+| channel rate | at least 5.5 Msps | 5.5003 Msps in the workload run | 47 (7eabe68) |
+| cells, buffers and ties aside | engine 34,000, top's own logic 22,000 | engine 23,944, top 11,298 (25,279 and 11,953 synthesized) | 47 (7eabe68) |
+| engine macro area | at least 2,062,800 um2 | 2,062,801 um2 | 47 (7eabe68) |
+| die area | engine at most 3,247,386 um2, top at most 16,897,029 um2 | 3,247,386 and 16,897,028 um2 (goals check passes at both levels) | 47 (7eabe68) |
+| engine utilization at RTL freeze | 52% within one point | 51.90% (601,405 of 1,158,857 um2) | 47 (7eabe68) |
+| channels between engines | at most 40 um | 40.00 um | 47 (7eabe68) |
+| outline | top a 4:1 strip with the link pins south, the dump pins north, register port and clocks west | top 8217.12 x 2056.32 um (4.00:1), engine 1847.52 x 1757.70 um | 47 (7eabe68) |
+| pin sides, keep-outs, macro orientation | as in the floorplan | floorplan checks pass at both levels | CI at 8b65067 |
+| routing layers | engine signals to Metal5 and its grid to TopMetal1, top signals to TopMetal1 and its grid to TopMetal2 | no net above those layers at either level | 47 (7eabe68) |
+| static IR drop | engine 2.0%, top 1.0%, 3% in all | engine 0.247% (VDD) and 0.322% (VSS), top 0.086% and 0.084%, sum 0.334% and 0.406% | 47 (7eabe68) |
+| hold buffers | under 10% of cell area | engine 3.76% (24,828 of 660,474 um2), top 6.23% (26,519 of 425,460 um2) | 47 (7eabe68) |
+| approved cells | no removed cell in any netlist or routed database | none in 51 files | 47 (7eabe68) |
+| phase latency | at most 4 cycles, equal at every engine | 4 cycles at each of the four engines | 47 (7eabe68) |
+| scan | full scan, every chain shifts | engine 8 of 8 chains, top 38 of 38, and the four-state reset run passes | 47 (7eabe68) |
+| testbench | twelve runs in a 40 s budget, 90% of lines and branches, 85% of mutants (70% in control) | twelve pass in 27.2 s (engine's sign-off) and 30.8 s (top's), coverage 100% and 99.3% (engine), 99.2% and 98.6% (top), mutants 93.3% at both levels, 80% and 95% in control | 47 (7eabe68) |
+| antenna, strict reading | no gate over the kit's ratio of 200 | none on either level's final GDS | 47 (7eabe68) |
+| power | no limit | engine 29.96 mW, top 134.47 mW with each engine at its own figure, in the workload run | 47 (7eabe68) |
 
 ## What is closed and what is open
 
-Run 38 signed off both levels from a clean checkout, every script of the project passed, and `make handoff` wrote
-all its views. The RTL is frozen at commit f1d7247, so an RTL change needs a reason from a report, a review or a
-failing test. [runs/history.rst](runs/history.rst) lists what was closed on the way and what was noticed and not
-fixed. Closed since run 38:
+The RTL is frozen at commit f1d7247, so an RTL change needs a reason from a report, a review or a failing test.
+Closed since the sign-off of run 38:
 
 - The estimate takes each cut's resistance from the technology LEF (20 ohms a Via1 to Via4 cut, was 2), and the
-  engine's south pin edge keeps room for its inputs' hold chains, so the global route that stopped run 31 is clean
-  (run 41).
+  engine's south pin edge keeps room for its inputs' hold chains, so the global route that stopped run 31 is clean.
 - The sign-off reads the kit's own Liberty revision, as the flow and flat timing do. On the platform's older copy
   run 38's top read hold 0.048 ns kinder ([runs/boundary_hold.rst](runs/boundary_hold.rst)).
-- A slew round of the last repair leaves the clock tree alone, which mended the top's last two misses (run 45).
+- A slew round of the last repair leaves the clock tree alone. The engine's second round buffers slow drivers of setup
+  paths that have no larger size, and its third round repairs hold after its slew repair: with the new estimate the
+  engine went from -0.107 ns of setup and -0.086 ns of hold to +0.683 and +0.050 ns and signed off (runs 46 and 47).
 - `make handoff` also delivers the approved-cell script and a listing of every view with its commit, and
-  doc/integration.rst covers chip integration, with the margins for timing the top on the engine's models.
+  doc/integration.rst covers chip integration, with the margins for timing the top on the engine's models (measured
+  on run 38, see its opening).
 
-Open, as listed in signoff/pending:
-
-- The engine misses setup at sign-off with the new estimate: -0.143 ns in run 42 and -0.107 ns in run 44, on
-  u_preacc's nets that placement puts on both sides of the sample store.
-- `make signoff` has not run whole on a commit with the new estimate, so the release run and release 1.0 are still
-  to come. runs/signoff.csv still holds run 38's figures.
+Open, as listed in signoff/pending: a whole `make signoff` at the current commit, whose top now has the reroute stage,
+and after it the release runs at both levels, `make handoff`, the release notes and the tag v1.0. The top's fast-corner
+hold is thin (+0.015 ns in run 47, after the slew round took it from +0.048 ns).
 
 ## Tools
 
