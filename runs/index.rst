@@ -588,10 +588,21 @@ DRC counts are the detailed router's own.
    * - 47
      - 7eabe68
      - top
-     - make signoff from a clean clone (the release run), on run 47's engine: @TOPVERDICT@
-     - +0.392 (flow), @TOPSETUP@ (sign-off)
+     - make signoff from a clean clone (the release run), on run 47's engine: SIGNOFF FAIL on routing alone (one Metal1 minimum-area violation on net8720); every script passes
+     - +0.392 (flow), +0.392 (sign-off)
      - 0
-     - +0.015 (fast, flow), @TOPHOLD@ (sign-off)
+     - +0.015 (fast, flow), +0.015 (sign-off)
+     - 0
+     - 0
+     - 425,460
+     - :doc:`release_1_0`
+   * - 48
+     - 7135093
+     - top
+     - run 47's top from its fifth round with the metal-only reroute stage, on run 47's engine: SIGNOFF PASS
+     - +0.392 (flow and sign-off)
+     - 0
+     - +0.015 (fast, flow and sign-off)
      - 0
      - 0
      - 425,460
