@@ -9,7 +9,7 @@ sub-integration to the host. The core holds 20 SRAM macros, five in each engine.
 
 ![Routed top: the west end, then four engines, each with its accumulator SRAMs in the corners and its sample store in the middle channel](doc/images/spectrometer_layout.png)
 
-The picture is drawn from run 38's final GDS of the top by `make readme-picture` (flow/stages/layout_picture.py).
+The picture is drawn from run 48's final GDS of the top by flow/stages/layout_picture.py at 1600 pixels, as `make readme-picture` does.
 
 ## Status
 
