@@ -237,3 +237,62 @@ then reads its database. Run 48 took run 47's build folder up to the fifth
 round, in a clean clone of 7135093, and ran ``make gds-spectrometer`` on run
 47's engine views: the stage routed net8720 again on its 13 guides, with 0
 violations after the router's last iteration and no antenna net.
+The flow's figures at the finishing stage are run 47's (setup +0.392 ns,
+fast hold +0.015 ns, hold buffers 6.23%). Its sign-off, with ``--record``,
+passed::
+
+    figures: bench_channel_msps=5.5003 synth_cells=11953 die_area_um2=1.6897e+07 core_area_um2=1.6821e+07
+      cell_area_um2=4.2546e+05 wire_length_um=3.2154e+06 power_mw=134.47 period_ns=11.363
+      setup_slack_ns=0.39176 hold_slack_ns=0.015187 ...
+    SIGNOFF PASS spectrometer: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+and its figures renewed the top's rows of runs/signoff.csv. The project's
+scripts on run 48's files passed: flat timing (the same figures as run 47's),
+scan shift (8 of 8 and 38 of 38 chains), the four-state reset run, the
+targets script, the approved-cell check (52 files, the reroute stage's
+database among them) and the strict antenna reading (no gate shape over the kit's limit on either GDS).
+
+Run 48 is not a whole ``make signoff``: its top took run 47's stages up to
+the fifth round, which commit 7135093 does not change, and its engine is run
+47's. The release still needs one whole ``make signoff`` at the current commit.
+
+.. figure:: ../doc/images/spectrometer_layout.png
+   :width: 100%
+
+   Run 48's top, drawn from its final GDS at 1600 pixels by
+   flow/stages/layout_picture.py: the west end, then the four engines.
+
+The top's release run on run 48
+-------------------------------
+
+``signoff run signoff/spectrometer.toml -j 4 --release`` ran at commit
+88c55bf (run 48's top rows in runs/signoff.csv, signoff/pending with the
+release rows), in a third clone whose build folder links run 48's top, run
+47's engine and the engine's sign-off report of run 47 that the levels check
+reads. It passed, with the record compared::
+
+    SIGNOFF PASS spectrometer: 31 passed; not applicable: frozen, rebuilt, faults
+
+With the engine's release run above, both levels pass the release bars on
+the layouts of runs 47 and 48. This is not release 1.0: the top's layout did
+not come from one whole ``make signoff``, and no commit is tagged.
+
+Noticed and left alone
+----------------------
+
+- ``make signoff SIGNOFF_FLAGS=--record`` writes runs/signoff.csv in the
+  checkout when the engine's sign-off ends, before the top's final stage
+  runs, so run 47's top source.txt reads "tree dirty" with that one file. A
+  ``make signoff`` without ``--record``, on a committed record, avoids it.
+- The reroute stage names its nets. It mends the violation that run 47's
+  sign-off found, and would not see a new one on another net; the routing
+  checker that the sign-off reads did not report it in any round. The same
+  kind of violation met run 21.
+- The top's fifth round, which repairs slew alone, took the fast corner's hold
+  from +0.048 ns to +0.021 ns on its extraction, and the sign-off read
+  +0.015 ns. The top has no hold repair after that round.
+- The engine's static drop rose from 0.121% and 0.110% (run 38) to 0.247% and
+  0.322%, worst at hold buffers by the south pins, within its 2% share.
+- The engine's second round leaves one detoured net (u_preacc/_0288_, pins
+  208 um apart, route 626 um) after its incremental global route, as its log
+  reports in runs 46 and 47.

@@ -18,7 +18,7 @@ release run: `make signoff` from a clean clone of commit 7eabe68 beside the spec
 off (SIGNOFF PASS, and SIGNOFF PASS again with `--release`), and the project's scripts passed, but the top's sign-off
 failed on one Metal1 minimum-area violation (net8720) that the router had not reported. Commit 7135093 adds a
 metal-only ECO stage that routes that net again, and run 48, the top of run 47 from its fifth round with that stage,
-signed off (SIGNOFF PASS, 30 checks). A whole `make signoff` at the current commit, the release runs at both levels and the tag v1.0 are still to
+signed off (SIGNOFF PASS, 30 checks; 31 with `--release`), and the project's scripts passed on it. A whole `make signoff` at the current commit, the release runs at both levels and the tag v1.0 are still to
 come. The figures below are run 47's unless the row says otherwise. [runs/release_1_0.rst](runs/release_1_0.rst)
 records runs 46 to 48, [runs/index.rst](runs/index.rst) holds the table of runs, and
 [runs/history.rst](runs/history.rst) tells how runs 25 to 39 led to run 38, the last whole sign-off of both levels
@@ -28,7 +28,7 @@ records runs 46 to 48, [runs/index.rst](runs/index.rst) holds the table of runs,
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels | engine PASS (29 checks; 30 with `--release`), top FAIL on routing alone (29 checks passed); top PASS (30 checks) with the reroute stage | 47 (7eabe68), 48 (7135093) |
+| sign-off | SIGNOFF PASS at both levels | engine PASS (29 checks; 30 with `--release`), top FAIL on routing alone (29 checks passed); top PASS (30 checks; 31 with `--release`) with the reroute stage | 47 (7eabe68), 48 (7135093) |
 | setup, slow corner | clk_core 11.363 ns (88 MHz), clk_link 20 ns, clk_reg 50 ns and shift 40 ns, with 3% uncertainty and 5% OCV | engine +0.683 ns, top +0.392 ns, worst over clocks and modes | 47 (7eabe68) |
 | hold, slow and fast corners | 50 ps uncertainty | engine +0.050 ns, top +0.015 ns | 47 (7eabe68) |
 | port budgets of the top | link in 8 ns, dump out and dump_ready in 5.1 ns, register port 25 ns, shift 16 ns, sg13g2_buf_4 drive and 20 fF load | met within the top's setup and hold above | 47 (7eabe68) |
