@@ -18,8 +18,8 @@ release run: `make signoff` from a clean clone of commit 7eabe68 beside the spec
 off (SIGNOFF PASS, and SIGNOFF PASS again with `--release`), and the project's scripts passed, but the top's sign-off
 failed on one Metal1 minimum-area violation (net8720) that the router had not reported. Commit 7135093 adds a
 metal-only ECO stage that routes that net again, and run 48, the top of run 47 from its fifth round with that stage,
-signed off (SIGNOFF PASS, 30 checks; 31 with `--release`), and the project's scripts passed on it. A whole `make signoff` at the current commit, the release runs at both levels and the tag v1.0 are still to
-come. The figures below are run 47's unless the row says otherwise. [runs/release_1_0.rst](runs/release_1_0.rst)
+signed off (SIGNOFF PASS, 30 checks; 31 with `--release`), and the project's scripts passed on it. A whole
+`make signoff` at the current commit, the release runs at both levels and the tag v1.0 are still to come. The figures below are run 47's unless the row says otherwise. [runs/release_1_0.rst](runs/release_1_0.rst)
 records runs 46 to 48, [runs/index.rst](runs/index.rst) holds the table of runs, and
 [runs/history.rst](runs/history.rst) tells how runs 25 to 39 led to run 38, the last whole sign-off of both levels
 (commit d89987d, on the older estimate).
@@ -62,7 +62,8 @@ Closed since the sign-off of run 38:
   run 38's top read hold 0.048 ns kinder ([runs/boundary_hold.rst](runs/boundary_hold.rst)).
 - A slew round of the last repair leaves the clock tree alone. The engine's second round buffers slow drivers of setup
   paths that have no larger size, and its third round repairs hold after its slew repair: with the new estimate the
-  engine went from -0.107 ns of setup and -0.086 ns of hold to +0.683 and +0.050 ns and signed off (runs 46 and 47).
+  engine went from -0.107 ns of setup (run 44) and -0.086 ns of hold (run 42) to +0.683 and +0.050 ns and signed off
+  (runs 46 and 47).
 - `make handoff` also delivers the approved-cell script and a listing of every view with its commit, and
   doc/integration.rst covers chip integration, with the margins for timing the top on the engine's models (measured
   on run 38, see its opening).
