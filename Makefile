@@ -17,6 +17,8 @@ help:
 	@echo "make antenna-strict  the strict antenna reading on both levels' GDS (the last step of make signoff)"
 	@echo "make diodes-engine   diodes at the gates that antenna-strict reads over 200 and buffers at overloaded SRAM outputs, finished again; diodes-spectrometer for the top"
 	@echo "make handoff      both levels' views from the final databases that make signoff leaves, the approved-cell script and a listing of every view with its commit, into build/handoff"
+	@echo "make integration-figures  the pin, strap and clock tables of the integration notes, from build/handoff"
+	@echo "make boundary-figures  the engine's models against flat timing at its pins, on the final files"
 	@echo "make readme-picture  the README's layout picture of the top, from the final GDS that make signoff leaves"
 
 include model/model.mk

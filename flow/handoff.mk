@@ -30,7 +30,7 @@ for mode in $(HANDOFF_MODES); do \
 done
 endef
 
-.PHONY: handoff handoff-selftest integration-figures
+.PHONY: handoff handoff-selftest integration-figures boundary-figures
 
 # The final files and the commit records beside them are no prerequisites, so that no stage is
 # ever rebuilt from here: the target stops when one is missing, empty or older than its level's
@@ -137,4 +137,22 @@ integration-figures:
 	  CORNER=$$corner SDC=flow/constraints/spectrometer_func.sdc $(call handoff_run,spectrometer,$(HANDOFF_TOP)) \
 	    -log $(HANDOFF_LOG)/figures/clocks_$$corner.log flow/stages/handoff_clocks.tcl > /dev/null || exit 1; \
 	  sed -n '/^clock arrival on/,$$p' $(HANDOFF_LOG)/figures/clocks_$$corner.log; \
+	done
+
+# Engine models against flat timing at the engines' pins (integration notes, Timing on the engine's
+# models): four sta readings of the top on the final files, at the fast and slow corners with the
+# engines as their models and flat, and the comparison of each pair
+BOUNDARY_OUT ?= build/boundary
+BOUNDARY_READINGS = fast-view fast-flat slow-view slow-flat
+boundary-figures:
+	mkdir -p $(BOUNDARY_OUT)
+	for reading in $(BOUNDARY_READINGS); do \
+	  BOUNDARY_CORNER=$${reading%-*} BOUNDARY_ENGINE=$${reading#*-} BOUNDARY_OUT=$(BOUNDARY_OUT)/$$reading \
+	  BOUNDARY_THREADS=$(THREADS) $(STA) -no_init -no_splash -exit scripts/boundary/reading.tcl \
+	    > $(BOUNDARY_OUT)/$$reading.log 2>&1 || { tail -5 $(BOUNDARY_OUT)/$$reading.log; exit 1; }; \
+	  grep -qx complete $(BOUNDARY_OUT)/$$reading/summary.txt || { echo "the $$reading reading did not complete"; exit 1; }; \
+	done
+	for corner in fast slow; do \
+	  $(PYTHON) scripts/boundary/compare.py $(BOUNDARY_OUT)/$$corner-view/boundary.tsv \
+	    $(BOUNDARY_OUT)/$$corner-flat/boundary.tsv --label $$corner || exit 1; \
 	done
