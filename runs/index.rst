@@ -607,10 +607,32 @@ DRC counts are the detailed router's own.
      - 0
      - 425,460
      - :doc:`release_1_0`
+   * - 49
+     - 772e699
+     - engine
+     - make signoff from a clean clone (the release run of release 1.0): SIGNOFF PASS, and SIGNOFF PASS with --release; run 47's database byte for byte
+     - +0.683 (flow and sign-off)
+     - 0
+     - +0.050 (fast, flow and sign-off)
+     - 0
+     - 0
+     - 660,474
+     - :doc:`release_1_0`
+   * - 49
+     - 772e699
+     - top
+     - make signoff from a clean clone (the release run of release 1.0), on run 49's engine: SIGNOFF PASS, and SIGNOFF PASS with --release; every script passes; run 48's database byte for byte
+     - +0.392 (flow and sign-off)
+     - 0
+     - +0.015 (fast, flow and sign-off)
+     - 0
+     - 0
+     - 425,460
+     - :doc:`release_1_0`
 
 :doc:`history` tells how runs 25 to 39 led from the last sign-off at 4 lag units
 to the sign-off at 2, with what was closed and what was noticed and not fixed.
 
-Sign-off: :doc:`engine_signoff` (run 8), :doc:`engine_rerun` (run 12), :doc:`last_repair` (run 15, engine) and :doc:`top_signoff` (runs 14 and 15), :doc:`release_run` (runs 16 to 25), :doc:`strict_antenna` (run 26). At 2 lag units: :doc:`freeze_l2` (runs 28 and 29), :doc:`closure_l2` (runs 30 to 33), :doc:`release_l2` (runs 34 to 39), :doc:`cut_resistance` (runs 40 to 45, the estimate's cut resistances), :doc:`release_1_0` (runs 46 and 47, release 1.0), :doc:`antenna_diodes` (the diode stage on run 25's files) and :doc:`handoff` (run 27). Other records: :doc:`boundary_hold` (the hold difference at the engine's pins, on run 38's files), :doc:`handoff_release` (the hand-off's listing and cell script, on run 38's files), :doc:`sizing` (lag units and cell counts), :doc:`bench_mutants`
+Sign-off: :doc:`engine_signoff` (run 8), :doc:`engine_rerun` (run 12), :doc:`last_repair` (run 15, engine) and :doc:`top_signoff` (runs 14 and 15), :doc:`release_run` (runs 16 to 25), :doc:`strict_antenna` (run 26). At 2 lag units: :doc:`freeze_l2` (runs 28 and 29), :doc:`closure_l2` (runs 30 to 33), :doc:`release_l2` (runs 34 to 39), :doc:`cut_resistance` (runs 40 to 45, the estimate's cut resistances), :doc:`release_1_0` (runs 46 to 49, release 1.0), :doc:`antenna_diodes` (the diode stage on run 25's files) and :doc:`handoff` (run 27). Other records: :doc:`boundary_hold` (the hold difference at the engine's pins, on run 38's files), :doc:`handoff_release` (the hand-off's listing and cell script, on run 38's files), :doc:`sizing` (lag units and cell counts), :doc:`bench_mutants`
 (the testbench, coverage and mutants) and :doc:`grid_cuts_repair_estimates` (the grid stage, cut
 resistances and the repair stage's estimates, stage runs on run 25's databases).

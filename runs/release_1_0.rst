@@ -1,5 +1,5 @@
-Release 1.0: the engine closed with the LEF's cut resistances, and the release run (runs 46 and 47)
-====================================================================================================
+Release 1.0: the engine closed with the LEF's cut resistances, and the release runs (runs 46 to 49)
+===================================================================================================
 
 Runs 42 and 44 left the engine short of sign-off with the technology LEF's
 cut resistances in the estimate (:doc:`cut_resistance`): setup -0.143 ns and
@@ -127,7 +127,7 @@ g_acc_port[3].u_acc_port/command_data[7] to capture[5], a scan path
 Run 47: ``make signoff`` from a clean clone
 -------------------------------------------
 
-Run 47 is the release run. ``make signoff THREADS=4 SIGNOFF_FLAGS=--record``
+Run 47 was the first release run. ``make signoff THREADS=4 SIGNOFF_FLAGS=--record``
 started at 21:32 in a clean clone of commit 03dc77c beside the specification's
 limits (``signoff lock``: LOCK PASS), with an empty build folder. While its
 routing stage ran, the clone was brought forward to 7eabe68 (the slew round's
@@ -277,13 +277,174 @@ With the engine's release run above, both levels pass the release bars on
 the layouts of runs 47 and 48. This is not release 1.0: the top's layout did
 not come from one whole ``make signoff``, and no commit is tagged.
 
+Run 49: the release run of release 1.0
+--------------------------------------
+
+Commit 772e699 carries the reroute stage and changes nothing that a stage
+reads after 7135093: only records, documents, pictures, the README and
+signoff/pending. Run 49 is ``make signoff THREADS=4`` without ``--record`` in
+a clean clone of 772e699 beside the specification's limits (the lock check of
+both sign-offs passed, 2 of 2 items each), with an empty build folder. It started at 02:40 and
+ended at 06:55, after 4 hours 15 minutes, with exit status 0. Its step results
+(build/signoff_steps/status)::
+
+    0 signoff-engine
+    0 layout-spectrometer
+    0 signoff-spectrometer
+    0 flat-timing
+    0 scan-shift
+    0 fourstate
+    0 targets
+    0 check-cells
+    0 antenna-strict
+
+Both final stages record ``commit 772e699``, ``tree clean``.
+
+The engine's stage logs, leaving out the lines that give run times and
+memory, equal run 47's line for line, and its final database and netlist are
+byte for byte run 47's. The top's stage logs equal run 47's up to the fifth
+round and run 48's from the reroute stage on, and its final database,
+netlist and DEF are byte for byte run 48's. The GDS files and SPEF differ from
+runs 47 and 48 only in their date stamps. So run 49 repeats runs 47 and 48
+exactly, in one ``make signoff`` at one commit.
+
+The sign-offs::
+
+    figures: bench_channel_msps=5.5003 synth_cells=25279 die_area_um2=3.2474e+06 core_area_um2=3.2217e+06
+      cell_area_um2=6.6047e+05 wire_length_um=1.9475e+06 power_mw=29.961 period_ns=11.363
+      setup_slack_ns=0.68254 hold_slack_ns=0.050006 ...
+    SIGNOFF PASS engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    figures: bench_channel_msps=5.5003 synth_cells=11953 die_area_um2=1.6897e+07 core_area_um2=1.6821e+07
+      cell_area_um2=4.2546e+05 wire_length_um=3.2154e+06 power_mw=134.47 period_ns=11.363
+      setup_slack_ns=0.39176 hold_slack_ns=0.015187 ...
+    SIGNOFF PASS spectrometer: 31 passed; not applicable: frozen, rebuilt, faults
+
+Each report.json gives the same figures as runs 47 and 48 (engine) and 48
+(top), except the bench's simulation time (24.8 s and 25.2 s). The record
+check compared them with runs/signoff.csv (16 of 16 items at each level).
+Worst paths (slack check)::
+
+    engine  setup/func/slow_1p08V_125C: 0.68254 ns, u_preacc/add_restart$_DFFE_PP_/Q to u_preacc/lag_real[799]$_DFF_P_/D
+    engine  hold/func/fast_1p32V_m40C: 0.050006 ns, u_flush_ctrl/u_spill/head_real[4]$_DFF_P_/Q to
+              g_acc_port[0].u_acc_port/addend_real[4]$_DFF_P_/D
+    top     setup/func/slow_1p08V_125C: 0.39176 ns, u_predictor.stage[7]$_DFF_PN0_/Q to u_dump_seq.guard_timer[5]$_DFFE_PN0P_/D
+    top     hold/shift/fast_1p32V_m40C: 0.015187 ns, u_north0.dump_set$_DFF_PN0_/Q to u_dump_seq.old_set_busy$_DFF_PN1_/SCD
+
+Every script passed: flat timing (slow setup +0.392 ns, fast hold +0.015 ns,
+and at the engine boundary +0.320 ns of slow and +0.105 ns of fast hold, the
+same table as run 48's), scan shift (8 of 8 engine chains, 38 of 38 top
+chains), the four-state reset run, the targets script (19 rows: utilization
+51.90%, hold buffers 3.76% and 6.23%, IR drop 0.334% and 0.406% in all, phase
+latency 4 at every engine), the approved-cell check (52 files) and the strict
+antenna reading (no gate shape over the kit's limit on either GDS). So
+``make signoff`` at 772e699 passes.
+
+The release runs
+~~~~~~~~~~~~~~~~
+
+Commit ef1fa90 empties signoff/pending, and adds to 772e699 only
+``make boundary-figures`` (a measurement that ``make signoff`` does not run)
+and records. ``signoff run --release`` ran at that commit in two further
+clean clones whose build folders link run 49's engine and top, so that the
+release runs' reports did not replace those of run 49. The engine's ran
+beside run 49's top sign-off and took 30 min 32 s. The top's started when run
+49's top sign-off ended, read the engine's release report in its levels check,
+and took 31 min 43 s::
+
+    SIGNOFF PASS engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS spectrometer: 31 passed; not applicable: frozen, rebuilt, faults
+
+Neither found anything open.
+
+The hand-off
+~~~~~~~~~~~~
+
+``make handoff`` ran in run 49's clone on its final databases (2 min 51 s)::
+
+    HANDOFF COMPLETE: 32 views and VIEWS.txt, 345.5 MB in build/handoff
+
+VIEWS.txt names commit 772e699, tree clean, for both final databases and for
+the hand-off itself. Every view but the GDS files and the SPEF, whose date
+stamps differ, has the SHA-256 of a hand-off of runs 47 and 48 taken before
+run 49 ended. ``make integration-figures`` on run 49's hand-off gave the same
+pin, strap and clock tables as on that earlier hand-off, and
+``make boundary-figures`` on runs 47 and 48's files, which are run 49's
+databases, gave the margins of the integration notes (0.05, 0.07 and
+0.33 ns, the same as run 38's). The integration notes now give run 49's
+figures.
+
+Against run 38
+~~~~~~~~~~~~~~
+
+Run 38 (commit d89987d) was the last whole sign-off before this release. Its
+sign-off read the platform's older copy of the standard-cell Liberty, which
+read the top's hold 0.048 ns kinder (:doc:`boundary_hold`); run 49's reads the
+kit's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 38 (engine; top)
+     - Run 49 (engine; top)
+   * - estimate's Via1 to Via4 cut resistance
+     - 2 ohms
+     - 20 ohms (technology LEF)
+   * - sign-off
+     - PASS; PASS
+     - PASS; PASS, and PASS with ``--release``
+   * - setup at the sign-off (slow)
+     - +0.740; +0.993 ns
+     - +0.683; +0.392 ns
+   * - hold at the sign-off
+     - +0.071; +0.057 ns
+     - +0.050; +0.015 ns
+   * - flat timing: slow setup, fast hold
+     - +0.829, +0.016 ns
+     - +0.392, +0.015 ns
+   * - power (workload run)
+     - 29.77; 133.57 mW
+     - 29.96; 134.47 mW
+   * - static IR drop, VDD and VSS
+     - 0.121%, 0.110%; 0.086%, 0.084%
+     - 0.247%, 0.322%; 0.086%, 0.084%
+   * - die area
+     - 3.2474; 16.8970 mm2
+     - 3.2474; 16.8970 mm2
+   * - cell area (sign-off)
+     - 655,385; 425,319 um2
+     - 660,474; 425,460 um2
+   * - hold buffers
+     - 2.79%; 6.12%
+     - 3.76%; 6.23%
+   * - wire length
+     - 1.888; 3.242 m
+     - 1.948; 3.215 m
+
+The top's setup fell from +0.993 to +0.392 ns. The kit's Liberty alone
+reads run 38's top at +0.829 ns (flat timing). The rest was not traced path by
+path; run 49's worst setup path lies inside the top's own logic
+(u_predictor.stage[7] to u_dump_seq.guard_timer[5]). Hold at the top is thin,
++0.015 ns; the fifth round, which repairs slew alone, took it from +0.048 ns.
+
+.. figure:: ../doc/images/spectrometer_layout.png
+   :width: 100%
+
+   Run 49's top, drawn from its final GDS at 1600 pixels by
+   flow/stages/layout_picture.py: the west end, then the four engines. The
+   picture is byte for byte run 48's.
+
+Run 49's engine, drawn from its final GDS at 1200 pixels, is byte for byte
+the picture of run 47 above (doc/images/engine_layout_run47.png).
+
 Noticed and left alone
 ----------------------
 
 - ``make signoff SIGNOFF_FLAGS=--record`` writes runs/signoff.csv in the
   checkout when the engine's sign-off ends, before the top's final stage
   runs, so run 47's top source.txt reads "tree dirty" with that one file. A
-  ``make signoff`` without ``--record``, on a committed record, avoids it.
+  ``make signoff`` without ``--record``, on a committed record, avoids it, as
+  run 49 did.
 - The reroute stage names its nets. It mends the violation that run 47's
   sign-off found, and would not see a new one on another net; the routing
   checker that the sign-off reads did not report it in any round. The same

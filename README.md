@@ -9,68 +9,62 @@ sub-integration to the host. The core holds 20 SRAM macros, five in each engine.
 
 ![Routed top: the west end, then four engines, each with its accumulator SRAMs in the corners and its sample store in the middle channel](doc/images/spectrometer_layout.png)
 
-The picture is drawn from run 48's final GDS of the top by flow/stages/layout_picture.py at 1600 pixels, as `make readme-picture` does.
+The picture is drawn from run 49's final GDS of the top by flow/stages/layout_picture.py at 1600 pixels, as `make readme-picture` does.
 
 ## Status
 
-**Release 1.0 is not made yet, and the current commit is not signed off by a whole `make signoff`.** Run 47 was the
-release run: `make signoff` from a clean clone of commit 7eabe68 beside the specification's limits. Its engine signed
-off (SIGNOFF PASS, and SIGNOFF PASS again with `--release`), and the project's scripts passed, but the top's sign-off
-failed on one Metal1 minimum-area violation (net8720) that the router had not reported. Commit 7135093 adds a
-metal-only ECO stage that routes that net again, and run 48, the top of run 47 from its fifth round with that stage,
-signed off (SIGNOFF PASS, 30 checks; 31 with `--release`), and the project's scripts passed on it. A whole
-`make signoff` at the current commit, the release runs at both levels and the tag v1.0 are still to come. The figures below are run 47's unless the row says otherwise. [runs/release_1_0.rst](runs/release_1_0.rst)
-records runs 46 to 48, [runs/index.rst](runs/index.rst) holds the table of runs, and
-[runs/history.rst](runs/history.rst) tells how runs 25 to 39 led to run 38, the last whole sign-off of both levels
-(commit d89987d, on the older estimate).
+**Release 1.0** is the commit tagged v1.0; its design and flow are those of commit 772e699. Run 49 is its release
+run: `make signoff` from a clean checkout of 772e699 beside the specification's limits signed off both levels
+(SIGNOFF PASS) and passed every project script, `signoff run --release` then passed at both levels, and
+`make handoff` wrote every view. The figures below are run 49's. [doc/release_notes.rst](doc/release_notes.rst) gives
+what is delivered and the known limitations, [runs/release_1_0.rst](runs/release_1_0.rst) records the release run,
+[runs/index.rst](runs/index.rst) holds the table of runs, and [runs/history.rst](runs/history.rst) tells how runs 25
+to 39 led to run 38, the sign-off before this release.
 
 ## Targets and results
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels | engine PASS (29 checks; 30 with `--release`), top FAIL on routing alone (29 checks passed); top PASS (30 checks; 31 with `--release`) with the reroute stage | 47 (7eabe68), 48 (7135093) |
-| setup, slow corner | clk_core 11.363 ns (88 MHz), clk_link 20 ns, clk_reg 50 ns and shift 40 ns, with 3% uncertainty and 5% OCV | engine +0.683 ns, top +0.392 ns, worst over clocks and modes | 47 (7eabe68) |
-| hold, slow and fast corners | 50 ps uncertainty | engine +0.050 ns, top +0.015 ns | 47 (7eabe68) |
-| port budgets of the top | link in 8 ns, dump out and dump_ready in 5.1 ns, register port 25 ns, shift 16 ns, sg13g2_buf_4 drive and 20 fF load | met within the top's setup and hold above | 47 (7eabe68) |
-| timing across the hierarchy | both levels flat in one session | setup +0.392 ns (slow), hold +0.015 ns (fast); at the engine boundary +0.320 ns (slow hold) and +0.105 ns (fast hold) | 47 (7eabe68) |
-| channel rate | at least 5.5 Msps | 5.5003 Msps in the workload run | 47 (7eabe68) |
-| cells, buffers and ties aside | engine 34,000, top's own logic 22,000 | engine 23,944, top 11,298 (25,279 and 11,953 synthesized) | 47 (7eabe68) |
-| engine macro area | at least 2,062,800 um2 | 2,062,801 um2 | 47 (7eabe68) |
-| die area | engine at most 3,247,386 um2, top at most 16,897,029 um2 | 3,247,386 and 16,897,028 um2 (goals check passes at both levels) | 47 (7eabe68) |
-| engine utilization at RTL freeze | 52% within one point | 51.90% (601,405 of 1,158,857 um2) | 47 (7eabe68) |
-| channels between engines | at most 40 um | 40.00 um | 47 (7eabe68) |
-| outline | top a 4:1 strip with the link pins south, the dump pins north, register port and clocks west | top 8217.12 x 2056.32 um (4.00:1), engine 1847.52 x 1757.70 um | 47 (7eabe68) |
-| pin sides, keep-outs, macro orientation | as in the floorplan | floorplan checks pass at both levels | CI at 8b65067 |
-| routing layers | engine signals to Metal5 and its grid to TopMetal1, top signals to TopMetal1 and its grid to TopMetal2 | no net above those layers at either level | 47 (7eabe68) |
-| static IR drop | engine 2.0%, top 1.0%, 3% in all | engine 0.247% (VDD) and 0.322% (VSS), top 0.086% and 0.084%, sum 0.334% and 0.406% | 47 (7eabe68) |
-| hold buffers | under 10% of cell area | engine 3.76% (24,828 of 660,474 um2), top 6.23% (26,519 of 425,460 um2) | 47 (7eabe68) |
-| approved cells | no removed cell in any netlist or routed database | none in 51 files | 47 (7eabe68) |
-| phase latency | at most 4 cycles, equal at every engine | 4 cycles at each of the four engines | 47 (7eabe68) |
-| scan | full scan, every chain shifts | engine 8 of 8 chains, top 38 of 38, and the four-state reset run passes | 47 (7eabe68) |
-| testbench | twelve runs in a 40 s budget, 90% of lines and branches, 85% of mutants (70% in control) | twelve pass in 27.2 s (engine's sign-off) and 30.8 s (top's), coverage 100% and 99.3% (engine), 99.2% and 98.6% (top), mutants 93.3% at both levels, 80% and 95% in control | 47 (7eabe68) |
-| antenna, strict reading | no gate over the kit's ratio of 200 | none on either level's final GDS | 47 (7eabe68) |
-| power | no limit | engine 29.96 mW, top 134.47 mW with each engine at its own figure, in the workload run | 47 (7eabe68) |
+| sign-off | SIGNOFF PASS at both levels | engine PASS (30 checks), top PASS (31 checks); both PASS again with `--release` | 49 (772e699) |
+| setup, slow corner | clk_core 11.363 ns (88 MHz), clk_link 20 ns, clk_reg 50 ns and shift 40 ns, with 3% uncertainty and 5% OCV | engine +0.683 ns, top +0.392 ns, worst over clocks and modes | 49 (772e699) |
+| hold, slow and fast corners | 50 ps uncertainty | engine +0.050 ns, top +0.015 ns | 49 (772e699) |
+| port budgets of the top | link in 8 ns, dump out and dump_ready in 5.1 ns, register port 25 ns, shift 16 ns, sg13g2_buf_4 drive and 20 fF load | met within the top's setup and hold above | 49 (772e699) |
+| timing across the hierarchy | both levels flat in one session | setup +0.392 ns (slow), hold +0.015 ns (fast); at the engine boundary +0.320 ns (slow hold) and +0.105 ns (fast hold) | 49 (772e699) |
+| channel rate | at least 5.5 Msps | 5.5003 Msps in the workload run | 49 (772e699) |
+| cells, buffers and ties aside | engine 34,000, top's own logic 22,000 | engine 23,944, top 11,298 (25,279 and 11,953 synthesized) | 49 (772e699) |
+| engine macro area | at least 2,062,800 um2 | 2,062,801 um2 | 49 (772e699) |
+| die area | engine at most 3,247,386 um2, top at most 16,897,029 um2 | 3,247,386 and 16,897,028 um2 (goals check passes at both levels) | 49 (772e699) |
+| engine utilization at RTL freeze | 52% within one point | 51.90% (601,405 of 1,158,857 um2) | 49 (772e699) |
+| channels between engines | at most 40 um | 40.00 um | 49 (772e699) |
+| outline | top a 4:1 strip with the link pins south, the dump pins north, register port and clocks west | top 8217.12 x 2056.32 um (4.00:1), engine 1847.52 x 1757.70 um | 49 (772e699) |
+| pin sides, keep-outs, macro orientation | as in the floorplan | floorplan checks pass at both levels | CI at the release commit |
+| routing layers | engine signals to Metal5 and its grid to TopMetal1, top signals to TopMetal1 and its grid to TopMetal2 | no net above those layers at either level | 49 (772e699) |
+| static IR drop | engine 2.0%, top 1.0%, 3% in all | engine 0.247% (VDD) and 0.322% (VSS), top 0.086% and 0.084%, sum 0.334% and 0.406% | 49 (772e699) |
+| hold buffers | under 10% of cell area | engine 3.76% (24,828 of 660,474 um2), top 6.23% (26,519 of 425,460 um2) | 49 (772e699) |
+| approved cells | no removed cell in any netlist or routed database | none in 52 files | 49 (772e699) |
+| phase latency | at most 4 cycles, equal at every engine | 4 cycles at each of the four engines | 49 (772e699) |
+| scan | full scan, every chain shifts | engine 8 of 8 chains, top 38 of 38, and the four-state reset run passes | 49 (772e699) |
+| testbench | twelve runs in a 40 s budget, 90% of lines and branches, 85% of mutants (70% in control) | twelve pass in 24.8 s (engine's sign-off) and 25.2 s (top's), coverage 100% and 99.3% (engine), 99.2% and 98.6% (top), mutants 93.3% at both levels, 80% and 95% in control | 49 (772e699) |
+| antenna, strict reading | no gate over the kit's ratio of 200 | none on either level's final GDS | 49 (772e699) |
+| power | no limit | engine 29.96 mW, top 134.47 mW with each engine at its own figure, in the workload run | 49 (772e699) |
 
 ## What is closed and what is open
 
 The RTL is frozen at commit f1d7247, so an RTL change needs a reason from a report, a review or a failing test.
-Closed since the sign-off of run 38:
+Closed in release 1.0, since the sign-off of run 38:
 
 - The estimate takes each cut's resistance from the technology LEF (20 ohms a Via1 to Via4 cut, was 2), and the
   engine's south pin edge keeps room for its inputs' hold chains, so the global route that stopped run 31 is clean.
 - The sign-off reads the kit's own Liberty revision, as the flow and flat timing do. On the platform's older copy
   run 38's top read hold 0.048 ns kinder ([runs/boundary_hold.rst](runs/boundary_hold.rst)).
-- A slew round of the last repair leaves the clock tree alone. The engine's second round buffers slow drivers of setup
-  paths that have no larger size, and its third round repairs hold after its slew repair: with the new estimate the
-  engine went from -0.107 ns of setup (run 44) and -0.086 ns of hold (run 42) to +0.683 and +0.050 ns and signed off
-  (runs 46 and 47).
-- `make handoff` also delivers the approved-cell script and a listing of every view with its commit, and
-  doc/integration.rst covers chip integration, with the margins for timing the top on the engine's models (measured
-  on run 38, see its opening).
+- The engine's last repair buffers slow drivers of setup paths that have no larger size and repairs hold after its
+  slew round, and the top ends with a metal-only ECO stage that routes named nets again.
+- `make handoff` delivers the approved-cell script and a listing of every view with its commit, and
+  doc/integration.rst covers chip integration with run 49's figures, among them the margins for timing the top on the
+  engine's models (`make boundary-figures`).
 
-Open, as listed in signoff/pending: a whole `make signoff` at the current commit, whose top now has the reroute stage,
-and after it the release runs at both levels, `make handoff`, the release notes and the tag v1.0. The top's fast-corner
-hold is thin (+0.015 ns in run 47, after the slew round took it from +0.048 ns).
+Open: nothing in signoff/pending. Known weaknesses, listed in the release notes: the top's fast-corner hold is thin
+(+0.015 ns, after a slew round with no hold repair behind it), and the reroute stage mends only the nets that it names.
 
 ## Tools
 
@@ -103,7 +97,8 @@ After a change that moves the main figures, `make signoff SIGNOFF_FLAGS=--record
 corner and each mode's SDC into build/handoff/ from the final databases that `make signoff` leaves. Beside them it
 puts the approved-cell script with its usage and removed list (cells/) and VIEWS.txt, which lists every file with
 its level, corner, mode and the commit that wrote it. It fails when a view is missing, empty or unlisted.
-`make help` lists the other targets.
+`make integration-figures` and `make boundary-figures` give the measured tables of the integration notes from
+those files. `make help` lists the other targets.
 
 ## Layout of the repository
 
