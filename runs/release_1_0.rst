@@ -368,10 +368,14 @@ the hand-off itself. Every view but the GDS files and the SPEF, whose date
 stamps differ, has the SHA-256 of a hand-off of runs 47 and 48 taken before
 run 49 ended. ``make integration-figures`` on run 49's hand-off gave the same
 pin, strap and clock tables as on that earlier hand-off, and
-``make boundary-figures`` on runs 47 and 48's files, which are run 49's
-databases, gave the margins of the integration notes (0.05, 0.07 and
-0.33 ns, the same as run 38's). The integration notes now give run 49's
-figures.
+``make boundary-figures``, first on runs 47 and 48's files and then again on
+run 49's in the top's release clone (ef1fa90, 8 min 33 s), gave
+the same lines both times and the margins of the integration notes (0.05,
+0.07 and 0.33 ns, the same as run 38's). The integration notes now give run
+49's figures.
+
+CI (``.ci/run`` with an empty HOME, on a clean clone of 0755507, the records
+of this run) passed in 6 min 56 s.
 
 Against run 38
 ~~~~~~~~~~~~~~
