@@ -1,6 +1,6 @@
-==============================
+===============================
 Concertina-CS release 1.0 notes
-==============================
+===============================
 
 Release 1.0 is the commit tagged v1.0. It is the four-engine cyclic
 spectrometer core ``spectrometer`` with its hardened partition ``engine``, at
