@@ -32,7 +32,8 @@ $(BENCH_PROGRAM): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES)
 	verilator $(BENCH_FLAGS) $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) > $(BENCH_FOLDER)/build.log 2>&1 \
 		|| (tail -30 $(BENCH_FOLDER)/build.log; exit 1)
 
-# Run one line of tb/runs.txt and print its verdict and CPU time
+# Run one line of tb/runs.txt and print its verdict and CPU time. A run that fails adds its
+# name to the file given as the second argument.
 define bench_run
 	name=$$(echo "$(1)" | sed 's/^+//; s/ +/,/g'); \
 	log=$(BENCH_FOLDER)/$$(echo "$$name" | tr '=,' '_-').log; \
@@ -43,23 +44,33 @@ define bench_run
 		printf "PASS  %-28s %6.1f s\n" "$$name" "$$seconds"; \
 	else \
 		printf "FAIL  %-28s %6.1f s  %s\n" "$$name" "$$seconds" "$$(grep -m1 'BENCH FAIL\|%Error' $$log)"; \
+		echo "$$name" >> $(2); \
 	fi
 endef
 
-# Every run in turn, with the total time
+BENCH_FAILED = $(BENCH_FOLDER)/failed.txt
+
+# Every run in turn, with the total time, then fail if any run failed
 bench: $(BENCH_PROGRAM)
-	@total_start=$$(date +%s.%N); \
+	@rm -f $(BENCH_FAILED); \
+	total_start=$$(date +%s.%N); \
 	while read -r arguments; do \
 		[ -n "$$arguments" ] || continue; \
-		$(call bench_run,$$arguments); \
+		$(call bench_run,$$arguments,$(BENCH_FAILED)); \
 	done < tb/runs.txt; \
-	echo "all runs: $$(echo "$$(date +%s.%N) - $$total_start" | bc | cut -c1-6) s"
+	echo "all runs: $$(echo "$$(date +%s.%N) - $$total_start" | bc | cut -c1-6) s"; \
+	if [ -s $(BENCH_FAILED) ]; then echo "failed runs: $$(tr '\n' ' ' < $(BENCH_FAILED))"; exit 1; fi
 
-# Runs whose +test matches TEST, for example make bench-one TEST=reset_min
+# Runs whose +test matches TEST, for example make bench-one TEST=reset_min, then fail if any
+# run failed or none matched
 bench-one: $(BENCH_PROGRAM)
-	@grep -E "\+test=$(TEST)( |$$)" tb/runs.txt | while read -r arguments; do \
-		$(call bench_run,$$arguments); \
-	done
+	@rm -f $(BENCH_FAILED); \
+	runs=$$(grep -E "\+test=$(TEST)( |$$)" tb/runs.txt); \
+	[ -n "$$runs" ] || { echo "no run in tb/runs.txt matches TEST=$(TEST)"; exit 1; }; \
+	while read -r arguments; do \
+		$(call bench_run,$$arguments,$(BENCH_FAILED)); \
+	done <<< "$$runs"; \
+	if [ -s $(BENCH_FAILED) ]; then echo "failed runs: $$(tr '\n' ' ' < $(BENCH_FAILED))"; exit 1; fi
 
 # Clamped-set dump, outside the sign-off's twelve runs, with its progress shown as it runs
 BENCH_CLAMP_LOG = $(BENCH_FOLDER)/test_clamp.log
