@@ -5,8 +5,9 @@ Concertina-CS design review
 The plan was given, with the requirements alone, to reviewers who had no part
 in it. They worked concrete cases through it step by step, recomputed its
 budgets and reported only faults that they could show. Rows R1 to R9 are their
-findings, and rows L1 to L7 are cases found after the plan was fixed, L6 and L7
-during the first pass through layout. Rows S1 and S2 come from the review of the
+findings, and rows L1 to L9 are cases found after the plan was fixed, L6 to L9
+during layout. Rows L10 to L12 are faults of release 1.0, each shown at the
+block's ports by a failing testbench run. Rows S1 and S2 come from the review of the
 change to two lag units, which one reviewer who had no part in it made in the
 same way. Every
 row gives the fix that the design now carries and the testbench run or check
@@ -165,8 +166,9 @@ commit f7d2b0b, and the early sign-off results from the runs on commit 48d94e6.
      - medium
      - The overflow flush is gone, because the transfer at every rotation
        start keeps a group within 256 slots and 25 bits, and the swap uses that
-       transfer. With bins of 5 slots or more, at most two transfers meet.
-       Shorter bins set OVERRUN.
+       transfer. With bins of 3 slots or more (4 at L = 3, 5 at L = 4), at most
+       two transfers meet. Shorter bins set OVERRUN. After a dropped rotation
+       the bound needs the sequencer's wait of L10.
      - flush, overrun
      - passes: flush and overrun runs
    * - L6
@@ -219,6 +221,46 @@ commit f7d2b0b, and the early sign-off results from the runs on commit 48d94e6.
        every early clock group on extracted parasitics and then repairs hold.
        The routed top misses hold by 0.237 ns (slow) and 0.209 ns (fast) in
        the sign-off run; the misses stand in signoff/pending
+   * - L10
+     - A rotation that followed a dropped rotation and was complete before the
+       engines needed it started in the cycle after the previous rotation's
+       last slot. The predictor's jump had moved the bin edges, so a bin
+       change at the previous rotation's slot 255, the rotation start and a
+       bin change after the new rotation's slot 0 made three transfers within
+       32 cycles. The third found both flush banks busy, set OVERRUN and lost
+       the one-slot group, with the link averaging 19.4 Msps.
+     - high
+     - The sequencer starts a rotation that follows a jump 35 - 2S cycles
+       after the previous rotation's last slot (3 cycles at L = 2), so the two
+       bin changes are at least 35 cycles apart and the third transfer finds
+       a bank free.
+     - overrun (a drop before a bin change, link within 22 Msps, dump
+       compared with the model; at L = 3 in make lag-units, and skipped at
+       L = 4, where a 50 MHz link cannot overtake the reader)
+     - passes: overrun run at L = 2 and L = 3
+   * - L11
+     - The predictor loaded PHASE, FREQ and FDOT, and the register file
+       latched SUBINT, SHIFT and the offsets, at the start clear, which waits
+       for a dump or the last rotation of an ended run. Configuration written
+       after the start write in that wait was used by the run.
+     - medium
+     - The register file copies the whole configuration at the write that
+       starts a run, and the start clear loads the predictor and the latched
+       values from that copy.
+     - dump_stall (a start during a held dump and a start while a rotation is
+       issued, each with configuration written before and after it, dumps
+       compared with the model)
+     - passes: dump_stall run
+   * - L12
+     - The core reset cleared the register file's read word asynchronously.
+       A read acknowledged by the core just before a core reset reached
+       ``reg_rdata`` as 0 when the register port copied it with ``reg_ack``.
+     - medium
+     - The read word has no reset. It changes only at an access, and no
+       access is made during a core reset.
+     - resets (reads of ID and SUBINT with a 200 ns core reset swept across
+       the acknowledge)
+     - passes: resets run
    * - S1
      - Every wait of the testbench counted rotations of 256 slots, so at 16
        cycles a slot each run simulated twice its time at L = 4. On commit

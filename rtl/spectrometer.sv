@@ -61,6 +61,7 @@ module spectrometer (
   logic        running;
   logic        accepting;
   logic        rotation_active;
+  logic        run_start;
   logic        run_clear;
   logic        run_end;
   logic        run_end_link;
@@ -261,6 +262,7 @@ module spectrometer (
     .running         (running),
     .accepting       (accepting),
     .rotation_active (rotation_active),
+    .run_start       (run_start),
     .run_clear       (run_clear),
     .run_end         (run_end),
     .run_end_link    (run_end_link),
@@ -774,6 +776,7 @@ module spectrometer (
     .rotation_active (rotation_active),
     .dump_running    (dump_running),
     .engines_ready   (engines_ready),
+    .config_capture  (run_start),
     .config_latch    (run_clear),
     .saturated       (|status_saturated),
     .overrun         (|status_overrun),

@@ -18,6 +18,7 @@ module top_reg_file (
   input  logic             rotation_active,
   input  logic             dump_running,
   input  logic             engines_ready,
+  input  logic             config_capture,
   input  logic             config_latch,
   input  logic             saturated,
   input  logic             overrun,
@@ -80,7 +81,16 @@ module top_reg_file (
   logic [23:0]      subint_written;
   logic [2:0]       shift_written;
   logic [31:0]      offset_written [4];
+  logic [31:0]      fdot_written;
   logic             run_written;
+
+  // Configuration taken by the write that starts a run
+  logic [63:0]      phase_started;
+  logic [79:0]      freq_started;
+  logic [31:0]      fdot_started;
+  logic [23:0]      subint_started;
+  logic [2:0]       shift_started;
+  logic [3:0][31:0] offset_started;
 
   // Status
   logic       ready;
@@ -94,6 +104,7 @@ module top_reg_file (
   logic [11:0] register_load;
   logic [11:0] clk_register;
   logic        control_load;
+  logic        clk_started;
   logic        clk_active;
   logic        clk_read;
 
@@ -224,9 +235,9 @@ module top_reg_file (
 
   always_ff @(posedge clk_register[7] or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      fdot_value <= '0;
+      fdot_written <= '0;
     end else begin
-      fdot_value <= access_wdata;
+      fdot_written <= access_wdata;
     end
   end
 
@@ -244,8 +255,38 @@ module top_reg_file (
     assign offset_written[channel] = channel_offset;
   end
 
-  assign phase_value = {phase_high_written, phase_low_written};
-  assign freq_value = {freq2_written, freq1_written, freq0_written};
+  // Take the configuration at the write that starts a run. A run may start while the
+  // previous one's last rotation or dump still uses the latched values below, and writes
+  // after the start belong to the next run.
+  clock_gate u_gate_started (
+    .clk         (clk_core),
+    .enable      (config_capture),
+    .test_enable (scan_enable),
+    .gated_clk   (clk_started)
+  );
+
+  always_ff @(posedge clk_started or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      phase_started  <= '0;
+      freq_started   <= '0;
+      fdot_started   <= '0;
+      subint_started <= 24'd1;
+      shift_started  <= '0;
+      offset_started <= '0;
+    end else begin
+      phase_started  <= {phase_high_written, phase_low_written};
+      freq_started   <= {freq2_written, freq1_written, freq0_written};
+      fdot_started   <= fdot_written;
+      subint_started <= subint_written;
+      shift_started  <= shift_written;
+      offset_started <= {offset_written[3], offset_written[2], offset_written[1], offset_written[0]};
+    end
+  end
+
+  // The predictor loads these at the run's clear
+  assign phase_value = phase_started;
+  assign freq_value = freq_started;
+  assign fdot_value = fdot_started;
 
   // Latch the engines' configuration at the run's clear
   clock_gate u_gate_active (
@@ -261,9 +302,9 @@ module top_reg_file (
       shift  <= '0;
       offset <= '0;
     end else begin
-      subint <= subint_written;
-      shift  <= shift_written;
-      offset <= {offset_written[3], offset_written[2], offset_written[1], offset_written[0]};
+      subint <= subint_started;
+      shift  <= shift_started;
+      offset <= offset_started;
     end
   end
 
@@ -313,7 +354,7 @@ module top_reg_file (
       ADDRESS_FREQ_0:         read_word = freq0_written;
       ADDRESS_FREQ_1:         read_word = freq1_written;
       ADDRESS_FREQ_2:         read_word = {16'd0, freq2_written};
-      ADDRESS_FDOT:           read_word = fdot_value;
+      ADDRESS_FDOT:           read_word = fdot_written;
       ADDRESS_OFFSET0:        read_word = offset_written[0];
       ADDRESS_OFFSET0 + 8'd1: read_word = offset_written[1];
       ADDRESS_OFFSET0 + 8'd2: read_word = offset_written[2];
@@ -336,12 +377,10 @@ module top_reg_file (
     .gated_clk   (clk_read)
   );
 
-  always_ff @(posedge clk_read or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      read_data <= '0;
-    end else begin
-      read_data <= read_word;
-    end
+  // No reset: the register port may copy this word into reg_rdata during a core reset
+  // that follows the access, so the reset must not change it
+  always_ff @(posedge clk_read) begin
+    read_data <= read_word;
   end
 
 endmodule

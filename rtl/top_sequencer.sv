@@ -16,6 +16,7 @@ module top_sequencer (
   output logic            running,
   output logic            accepting,
   output logic            rotation_active,
+  output logic            run_start,
   output logic            run_clear,
   output logic            run_end,
   output logic            run_end_link,
@@ -44,6 +45,19 @@ module top_sequencer (
   localparam int CLEAR_GUARD = 32;
   localparam int ELAPSED_BITS = 25;
 
+  // An engine's flush bank takes a new transfer at most 35 cycles after its own: up to two
+  // cycles to the flush controller's first read issue, 16 issues every other cycle, then the
+  // read and the capture (engine_flush_ctrl).
+  localparam int FLUSH_BANK_CYCLES = 35;
+
+  // Wait after the previous rotation's last slot before a rotation that follows a predictor
+  // jump. The last bin change of the previous rotation comes at the latest at the start of its
+  // slot 255, and after the jump the first bin change of the new rotation can come one slot
+  // after its start. Starting the rotation JUMP_GAP cycles late keeps those two transfers
+  // FLUSH_BANK_CYCLES apart, as bins of the shortest length keep them within a rotation, so
+  // the transfer at the first bin change finds a free bank.
+  localparam int JUMP_GAP = (FLUSH_BANK_CYCLES > 2 * SLOT_CYCLES) ? FLUSH_BANK_CYCLES - 2 * SLOT_CYCLES : 0;
+
   typedef enum logic [1:0] {
     RUN_IDLE,
     RUN_WAIT,
@@ -69,6 +83,8 @@ module top_sequencer (
   logic       slot_next;
   logic       rotation_over;
   logic       last_launched;
+  logic [5:0] rest_cycles;
+  logic       jump_gap_met;
 
   // Next rotation
   logic       next_half;
@@ -109,6 +125,7 @@ module top_sequencer (
   assign running = (run_state != RUN_IDLE);
   assign accepting = (run_state == RUN_ACTIVE);
   assign rotation_active = in_progress;
+  assign run_start = start_request;
   assign run_clear = clear_now;
 
   // Register the engines' readiness
@@ -184,9 +201,27 @@ module top_sequencer (
   // Jump the predictor once for each dropped rotation
   assign jump = accepting_now && pending_seen && jumps_left && last_launched && predictor_idle;
 
-  // Start the next rotation after the last slot's full period
+  // Count the cycles since the previous rotation's last slot ended, from 1 in the cycle after
+  // it, saturating; a run's first rotation has no previous one
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      rest_cycles <= '1;
+    end else if (clear_now) begin
+      rest_cycles <= '1;
+    end else if (rotation_over) begin
+      rest_cycles <= 6'd1;
+    end else if (!in_progress && (rest_cycles != '1)) begin
+      rest_cycles <= rest_cycles + 6'd1;
+    end
+  end
+
+  assign jump_gap_met = (JUMP_GAP == 0) || (!in_progress && (rest_cycles >= 6'(JUMP_GAP)));
+
+  // Start the next rotation after the last slot's full period, and after a jump JUMP_GAP
+  // cycles later
   assign rotation_start = accepting_now && pending_seen && !jumps_left && predictor_idle
-                          && (!in_progress || rotation_over);
+                          && (!in_progress || rotation_over)
+                          && ((drops_needed == 8'd0) || jump_gap_met);
 
   assign launch = rotation_start || slot_next;
 

@@ -97,6 +97,20 @@ package bench_pkg;
       step_frequency = step_frequency + {{48{derivative[31]}}, derivative};
     endfunction
 
+    // Step the predictor over a dropped rotation
+    // One jump adds the exact sum of the 256 frequencies and truncates once.
+    function void jump_predictor(inout logic [63:0] jump_phase, inout logic [79:0] jump_frequency, input logic [31:0] derivative);
+      logic [95:0] total;
+      total = {8'd0, jump_frequency, 8'd0} + {{64{derivative[31]}}, derivative} * 96'd32640;
+      jump_phase = jump_phase + total[95:32];
+      jump_frequency = jump_frequency + {{40{derivative[31]}}, derivative, 8'd0};
+    endfunction
+
+    // Skip a dropped rotation
+    function void drop_rotation();
+      jump_predictor(phase, frequency, settings.derivative);
+    endfunction
+
     // Phase of a run slot
     function logic [63:0] phase_at_slot(configuration_t run_settings, int slot);
       logic [63:0] slot_phase;

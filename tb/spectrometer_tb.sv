@@ -66,6 +66,10 @@ module spectrometer_tb;
   // Lead of the fast link's burst, in samples
   localparam int FAST_LINK_LEAD = 368;
 
+  // Core cycles from a rotation's last link sample to its start in idle engines (an estimate), and of a flush
+  localparam int ROTATION_START_DELAY = 20;
+  localparam int FLUSH_CYCLES = 34;
+
   // Design ports
   logic        clk_core;
   logic        clk_link;
@@ -313,6 +317,16 @@ module spectrometer_tb;
     link_enabled = 1;
   endtask
 
+  // Go on from the current rotation at another rate
+  task automatic resume_link(int stop_rotation, int numerator, int denominator);
+    @(posedge clk_link);
+    link_numerator = numerator;
+    link_denominator = denominator;
+    link_credit = 0;
+    link_stop_rotation = stop_rotation;
+    link_enabled = 1;
+  endtask
+
   // Stop at the next boundary
   task automatic stop_link_at_boundary();
     @(posedge clk_link);
@@ -361,6 +375,7 @@ module spectrometer_tb;
   logic [31:0] host_data = 0;
   logic [31:0] host_read_data = 0;
   bit host_completed = 0;
+  real host_request_ns = 0;
 
   // Four-phase host
   // A reset of the host side abandons the access in hand, as the host's own logic would.
@@ -383,6 +398,7 @@ module spectrometer_tb;
       reg_addr = host_address;
       reg_wdata = host_data;
       reg_req = 1;
+      host_request_ns = $realtime;
       waited = 0;
       forever begin
         @(negedge clk_reg);
@@ -1299,6 +1315,61 @@ module spectrometer_tb;
     expect_register(next_address, 32'h5A5A_0F0F, "write in the first cycle after a register reset");
   endtask
 
+  // Core reset as a read is acknowledged
+  // The core raises its acknowledge about 170 ns after reg_req rises. Resets that start 25 to 100 ns later meet the
+  // acknowledge of the read made before the reset on its way to reg_ack, which then rises during the reset. An
+  // earlier reset clears the acknowledge first, and the read is made after the reset.
+  task automatic core_reset_during_read(logic [7:0] address, logic [31:0] written, logic [31:0] reset_value, string name);
+    int during;
+    during = 0;
+    for (int delay = 130; delay <= 310; delay += 20) begin
+      logic [31:0] value;
+      logic [31:0] expected;
+      bit completed;
+      real reset_start_ns;
+      real reset_end_ns;
+      real acknowledge_ns;
+      string when;
+      if (written != reset_value) begin
+        write_register(address, written);
+      end
+      fork
+        register_access(0, address, 0, 0, value, completed);
+        begin
+          wait (reg_req);
+          #(real'(delay));
+          rst_core_n = 0;
+          reset_start_ns = $realtime;
+          #200;
+          rst_core_n = 1;
+          reset_end_ns = $realtime;
+        end
+        begin
+          wait (reg_req);
+          @(posedge reg_ack);
+          acknowledge_ns = $realtime;
+        end
+      join
+
+      // Classify the acknowledge
+      // A read acknowledged before the reset ends was made before it, and one acknowledged later after it.
+      expected = written;
+      if (acknowledge_ns < reset_start_ns) begin
+        when = "before the reset";
+      end else if (acknowledge_ns < reset_end_ns) begin
+        when = "during the reset";
+        during++;
+      end else begin
+        when = "after the reset";
+        expected = reset_value;
+      end
+      say($sformatf("read of %s, core reset %0d ns after reg_req: reg_ack %s, reads %08h", name, delay, when, value));
+      check(completed, $sformatf("read of %s with a core reset %0d ns after reg_req was cut short", name, delay));
+      check(value == expected, $sformatf("read of %s acknowledged %s: %08h, expected %08h", name, when, value, expected));
+    end
+    check(during > 0, $sformatf("no read of %s was acknowledged during a core reset", name));
+  endtask
+
   // Each reset alone in mid-traffic
   task automatic test_resets();
     int rotations;
@@ -1306,11 +1377,17 @@ module spectrometer_tb;
     logic [31:0] value;
     logic [31:0] unused;
     bit completed;
-    budget(SETUP_CYCLES + 12 * rotation_cycles + DUMP_CYCLES);
+    budget(SETUP_CYCLES + 12 * rotation_cycles + DUMP_CYCLES + CLEAR_CYCLES);
     load_case("periodic");
     require_kind(CASE_PERIODIC);
     reset_all();
     check_identity();
+
+    // Reset the core in reads
+    say("core resets of 200 ns as reads are acknowledged");
+    core_reset_during_read(REGISTER_ID, IDENTITY, IDENTITY, "ID");
+    core_reset_during_read(REGISTER_SUBINT, 32'h00A5_C396, 1, "SUBINT");
+    wait_status(STATUS_READY, 1, 4 * CLEAR_CYCLES);
     write_case_registers();
     start_run();
     start_link(-1);
@@ -1627,14 +1704,36 @@ module spectrometer_tb;
     int gaps;
     int late_rotations;
     logic [31:0] status;
-    budget(SETUP_CYCLES + 6 * rotation_cycles + 2 * DUMP_CYCLES);
+    logic [31:0] slots;
+    configuration_t run_settings;
+    configuration_t later_settings;
+    budget(SETUP_CYCLES + 14 * rotation_cycles + 3 * DUMP_CYCLES);
     load_case("periodic");
     require_kind(CASE_PERIODIC);
     reset_all();
     check_identity();
+
+    // Restart in a rotation
+    // The run is stopped while its only rotation is issued and started again at once, with the case's
+    // configuration written before the start and another one after it. The run must use the case's.
+    later_settings = random_configuration(9);
+    later_settings.subint = 24'd3;
+    write_register(REGISTER_SUBINT, 100);
+    start_run();
+    say("run stopped and started again while its rotation is issued, configuration written on both sides of the start");
+    start_link(1);
+    wait_link_stopped();
+    wait_core(100);
+    write_register(REGISTER_CTRL, 0);
     write_case_registers();
     write_register(REGISTER_SUBINT, 2);
-    start_run();
+    write_register(REGISTER_CTRL, 1);
+    write_configuration(later_settings);
+    read_register(REGISTER_SLOTS, slots);
+    say($sformatf("SLOTS %0d after the writes", slots));
+    check(slots > 0 && slots < 256, $sformatf("restart in a rotation: SLOTS %0d after the writes, the rotation is no longer issued", slots));
+    expect_configuration(later_settings, "configuration written after a start");
+    wait_status(STATUS_ACCEPTING, 1, BLOCK_CYCLES + 2 * CLEAR_CYCLES);
     start_link(-1);
 
     // Stall and toggle dump_ready
@@ -1660,11 +1759,27 @@ module spectrometer_tb;
     expect_status(STATUS_SWAP_LATE, 1, "swap postponed by a dump");
     end_link_rotation();
 
-    // Restart during the dump
-    say("run stopped and restarted during the dump");
+    // Restart during a held dump
+    // The host holds the dump while the run is stopped, configured, started and configured again, so the start
+    // clear waits for the dump. The run must use the configuration written before its start.
+    say("run stopped, configured and started during a held dump, then configured again");
+    run_settings = random_configuration(7);
+    run_settings.subint = 24'd2;
+    later_settings = random_configuration(11);
+    later_settings.shift = ~run_settings.shift;
+    later_settings.subint = 24'd3;
+    ready_stall_beat = dump_count + 2;
+    ready_stall_cycles = 1 << 30;
     stop_run();
-    write_register(REGISTER_SUBINT, 100);
+    write_configuration(run_settings);
     write_register(REGISTER_CTRL, 1);
+    expect_status(STATUS_RUNNING, 1, "start written during a held dump");
+    write_configuration(later_settings);
+    expect_configuration(later_settings, "configuration written after a start");
+    read_register(REGISTER_STATUS, status);
+    check(status[STATUS_DUMPING] && !status[STATUS_ACCEPTING] && dump_count == ready_stall_beat,
+          $sformatf("the dump was not held through the restart (STATUS %08h, beat %0d)", status, dump_count));
+    ready_stall_cycles = 0;
     for (int poll = 0; poll < 4; poll++) begin
       read_register(REGISTER_STATUS, status);
       if (dump_in_progress) begin
@@ -1676,6 +1791,18 @@ module spectrometer_tb;
     dumps.compare("postponed sub-integration", FROM_PERIODIC, 0, late_rotations, 0);
     wait_status(STATUS_ACCEPTING, 1, 4 * CLEAR_CYCLES);
     clear_sticky(STATUS_SWAP_LATE);
+
+    // Run with the configuration written before its start
+    say("run with the configuration written before its start, SUBINT 2");
+    model.start_run(run_settings);
+    start_link(4);
+    await_dump_start(5 * rotation_cycles, rotations, gaps);
+    check(rotations == 2 && gaps == 1, $sformatf("run started during a dump: DUMP_ROTATIONS %0d, DUMP_GAPS %0d", rotations, gaps));
+    await_dump_end();
+    model.add_rotation(0, 1, 0);
+    model.add_rotation(1, 0, 0);
+    dumps.compare("run started during a dump", FROM_MODEL, 0, 0, 0);
+    expect_clean_status("run started during a dump");
   endtask
 
   // Register file
@@ -1802,6 +1929,191 @@ module spectrometer_tb;
     stop_link_at_boundary();
   endtask
 
+  // Bin changes among slots first to last from a phase, numbered from base
+  function automatic string bin_changes(configuration_t settings, int engine, logic [63:0] start_phase, logic [79:0] start_frequency,
+                                        int base, int first, int last);
+    logic [63:0] slot_phase;
+    logic [79:0] slot_frequency;
+    int previous;
+    string changes;
+    slot_phase = start_phase;
+    slot_frequency = start_frequency;
+    changes = "";
+    previous = -1;
+    for (int slot = 0; slot <= last; slot++) begin
+      int bin;
+      bin = model.bin_of(slot_phase, settings.offset[engine]);
+      if (slot >= first && slot > 0 && bin != previous) begin
+        changes = {changes, $sformatf(" %0d", base + slot)};
+      end
+      previous = bin;
+      model.step_predictor(slot_phase, slot_frequency, settings.derivative);
+    end
+    return (changes == "") ? " none" : changes;
+  endfunction
+
+  // Wait for a time
+  task automatic wait_until(real time_ns);
+    if ($realtime < time_ns) begin
+      #(time_ns - $realtime);
+    end
+  endtask
+
+  // Rotation after a drop
+  // Rotations 1 and 2 come at the full link rate right behind rotation 0, so rotation 2 overtakes the reader of
+  // rotation 0 and is dropped. Rotation 3 comes once rotation 0 has been read and is complete before rotation 1
+  // ends, so it starts right behind it after one predictor jump. Bins of 6 slots repeat every three rotations, so a
+  // bin change at rotation 1's slot 255 comes back at rotation 3's slot 1, and the transfers of that change, of
+  // rotation 3's start and of its first change fall within a flush time unless the start waits.
+  task automatic drop_before_bin_change();
+    configuration_t settings;
+    logic [63:0] slot_phase;
+    logic [79:0] slot_frequency;
+    logic [63:0] next_phase;
+    logic [63:0] jump_phase;
+    logic [79:0] jump_frequency;
+    logic [31:0] step;
+    logic [31:0] offset;
+    logic [31:0] busy_before;
+    logic [31:0] busy_after;
+    logic [31:0] drops;
+    int shifts [4];
+    real sample_cycles;
+    real full_rate_cycles;
+    real nominal_cycles;
+    real accepting_ns;
+    real rotation_0_end_ns;
+    real rotation_3_end_ns;
+    real request_before;
+    real request_after;
+    real rotation_end;
+    real gap;
+    real rate;
+    int rotations;
+    int gaps;
+
+    // Link timing in core cycles
+    sample_cycles = link_period_ns / core_period_ns;
+    full_rate_cycles = real'(ROTATION_SAMPLES) * sample_cycles;
+    nominal_cycles = sample_cycles * real'(LINK_DENOMINATOR) / real'(LINK_NUMERATOR);
+
+    // Check that the link can overtake the reader
+    // Rotation 2 reaches its last word one full-rate rotation and 254 samples after rotation 0's last sample. At
+    // 4 lag units rotation 0 has been read by then, and a rotation that follows a drop can never be complete
+    // when the rotation before the drop ends.
+    if (full_rate_cycles + 254.0 * sample_cycles + 200.0 > real'(ROTATION_START_DELAY + BLOCK_CYCLES)) begin
+      say($sformatf("rotation after a drop: in a block of %0d cycles the link at its full rate cannot overtake the reader, case skipped",
+                    BLOCK_CYCLES));
+      return;
+    end
+    budget(core_cycles() + SETUP_CYCLES + 8192 + 3 * BLOCK_CYCLES + 5 * rotation_cycles + DUMP_CYCLES);
+
+    // Place the bin edges
+    // Bins of 6 slots, with a bin change at rotation 1's slot 255 in engine 0. The other engines have their
+    // changes one and two slots later and one slot earlier.
+    settings = '0;
+    settings.phase = {random_word(), random_word()};
+    settings.frequency = 80'((81'd1 << 80) / 81'd768);
+    settings.subint = 24'd7;
+    slot_phase = model.phase_at_slot(settings, 510);
+    next_phase = model.phase_at_slot(settings, 511);
+    step = next_phase[47:16] - slot_phase[47:16];
+    offset = (32'd64 << 25) - slot_phase[47:16] - step / 2;
+    shifts = '{0, 1, 2, -1};
+    for (int engine = 0; engine < 4; engine++) begin
+      settings.offset[engine] = offset - 32'(shifts[engine]) * step;
+    end
+
+    // Find rotation 3's phase after the jump
+    jump_phase = settings.phase;
+    jump_frequency = settings.frequency;
+    for (int slot = 0; slot < 2 * BLOCK_SLOTS; slot++) begin
+      model.step_predictor(jump_phase, jump_frequency, settings.derivative);
+    end
+    model.jump_predictor(jump_phase, jump_frequency, settings.derivative);
+
+    // Report the bin changes
+    slot_phase = settings.phase;
+    slot_frequency = settings.frequency;
+    for (int slot = 0; slot < BLOCK_SLOTS + 240; slot++) begin
+      model.step_predictor(slot_phase, slot_frequency, settings.derivative);
+    end
+    for (int engine = 0; engine < 4; engine++) begin
+      say($sformatf("engine %0d: bin changes at rotation 1 slots%s, at rotation 3 slots%s", engine,
+                    bin_changes(settings, engine, slot_phase, slot_frequency, 240, 10, 15),
+                    bin_changes(settings, engine, jump_phase, jump_frequency, 0, 0, 7)));
+    end
+    check(bin_changes(settings, 0, slot_phase, slot_frequency, 240, 10, 15) == " 255",
+          "rotation after a drop: engine 0 has no lone bin change at rotation 1's slot 255");
+    check(bin_changes(settings, 0, jump_phase, jump_frequency, 0, 0, 7) == " 1 7",
+          "rotation after a drop: engine 0 has no bin change at rotation 3's slot 1");
+
+    // Start the run
+    random_stream(8);
+    write_configuration(settings);
+    start_run();
+    accepting_ns = $realtime;
+    model.start_run(settings);
+    say("link idle for 8192 cycles, then rotation 0 at 22 Msps and rotations 1 and 2 at the full rate");
+    wait_core(8192);
+    start_link(1);
+    wait_link_stopped();
+    rotation_0_end_ns = $realtime - link_period_ns;
+    resume_link(3, 1, 1);
+    wait_link_stopped();
+
+    // Read the busy count in rotation 1
+    wait_until(rotation_0_end_ns + real'(ROTATION_START_DELAY + BLOCK_CYCLES + 100) * core_period_ns);
+    read_register(REGISTER_BUSY_CYCLES, busy_before);
+    request_before = host_request_ns;
+    rotation_end = request_before / core_period_ns + real'(2 * BLOCK_CYCLES) - real'(busy_before);
+    check(busy_before > 32'(BLOCK_CYCLES) && busy_before < 32'(2 * BLOCK_CYCLES),
+          $sformatf("rotation after a drop: BUSY_CYCLES %0d is not within rotation 1", busy_before));
+
+    // Send rotation 3 once rotation 0 has been read
+    wait_until(rotation_0_end_ns + real'(BLOCK_CYCLES + 300) * core_period_ns);
+    say($sformatf("rotation 3 at the full rate, %0.0f cycles after rotation 0's last sample", ($realtime - rotation_0_end_ns) / core_period_ns));
+    resume_link(4, 1, 1);
+    wait_link_stopped();
+    rotation_3_end_ns = $realtime - link_period_ns;
+    rate = real'(4 * ROTATION_SAMPLES) / ((rotation_3_end_ns - accepting_ns) / 1000.0);
+    say($sformatf("link average %0.2f Msps from ACCEPTING to rotation 3's last sample", rate));
+    check(rate <= 22.0, $sformatf("rotation after a drop: the link averaged %0.2f Msps, above 22", rate));
+    say($sformatf("rotation 3 complete %0.0f cycles before rotation 1 ends", rotation_end - rotation_3_end_ns / core_period_ns));
+    check(rotation_3_end_ns / core_period_ns + 100.0 < rotation_end, "rotation after a drop: rotation 3 was not complete before rotation 1 ended");
+
+    // Send rotations 4 to 7 at 22 Msps
+    // Rotation 4 waits until it cannot overtake the reader of rotation 1.
+    wait_until(rotation_0_end_ns + (real'(ROTATION_START_DELAY + 2 * BLOCK_CYCLES + 200) - 254.0 * nominal_cycles) * core_period_ns);
+    resume_link(8, LINK_NUMERATOR, LINK_DENOMINATOR);
+
+    // Read the busy count in rotation 3
+    wait_until(rotation_0_end_ns + real'(ROTATION_START_DELAY + 2 * BLOCK_CYCLES + BLOCK_CYCLES / 4) * core_period_ns);
+    read_register(REGISTER_BUSY_CYCLES, busy_after);
+    request_after = host_request_ns;
+    check(busy_after > 32'(2 * BLOCK_CYCLES) && busy_after < 32'(3 * BLOCK_CYCLES),
+          $sformatf("rotation after a drop: BUSY_CYCLES %0d is not within rotation 3", busy_after));
+    gap = (request_after - request_before) / core_period_ns - real'(busy_after - busy_before);
+    say($sformatf("rotation 3 began about %0.0f cycles after rotation 1's last slot", gap));
+    check(gap < real'(FLUSH_CYCLES), $sformatf("rotation after a drop: rotation 3 began %0.0f cycles after rotation 1", gap));
+
+    // Dump rotations 0 to 6
+    await_dump_start(6 * rotation_cycles, rotations, gaps);
+    check(rotations == 6 && gaps == 2, $sformatf("rotation after a drop: DUMP_ROTATIONS %0d, DUMP_GAPS %0d", rotations, gaps));
+    read_register(REGISTER_DROPS, drops);
+    check(drops == 1, $sformatf("rotation after a drop: DROPS %0d", drops));
+    await_dump_end();
+    for (int rotation = 0; rotation < 7; rotation++) begin
+      if (rotation == 2) begin
+        model.drop_rotation();
+      end else begin
+        model.add_rotation(rotation, rotation == 0 || rotation == 3, 0);
+      end
+    end
+    dumps.compare("rotation after a drop", FROM_MODEL, 0, 0, 0);
+    expect_clean_status("rotation after a drop");
+  endtask
+
   // Short bins
   task automatic test_overrun();
     configuration_t settings;
@@ -1830,6 +2142,10 @@ module spectrometer_tb;
 
     // Run with 5-slot bins
     flush_pileup();
+
+    // Rotation after a drop
+    stop_run();
+    drop_before_bin_change();
   endtask
 
   // Clocks and the run
