@@ -326,7 +326,7 @@ name read 0 and ignore writes, and so do addresses that it does not list.
      - READY
      - state
      - No run is active, no rotation is being issued, no dump is running, and
-       all engines have finished their clear after reset.
+       no engine is clearing its sets, after a reset or for a run start.
    * - 1
      - RUNNING
      - state
@@ -390,6 +390,10 @@ accept either order.
      - RUNNING is set at once. The start clear begins when the dump's last
        beat has been transferred and the rotation's products have been
        written. ACCEPTING follows the clear.
+   * - CTRL.RUN is written 0 after a start that is still waiting for a dump
+       or for the last rotation of the previous run.
+     - The run ends without a start clear, and the counters keep their
+       values.
    * - CTRL.RUN is written 1 after a core reset, before READY has risen.
      - RUNNING is set at once and the start clear begins at once. An engine
        that is still in its clear after reset starts that clear again, so

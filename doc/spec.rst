@@ -111,16 +111,18 @@ per slot squared, which is 2.5e-11 Hz/s at the slot rate of 5.5 MHz
 Runs
 ====
 
-You start a run by writing 1 to CTRL.RUN while no run is active. A dump in
-progress and a rotation still being issued finish first. Then the top clears
-both sets, all pre-accumulators, both flush banks and the lag window in every
-engine, which takes 2048 cycles. It latches PHASE, FREQ, FDOT, OFFSET0 to
-OFFSET3, SHIFT and SUBINT, zeroes DROPS, SUBINTS, SLOTS and BUSY_CYCLES, and
-sets ACCEPTING. The next rotation whose first word is channel 0, index 0
-becomes rotation 0. Accepted rotations alternate between the two halves of the
+You start a run by writing 1 to CTRL.RUN while no run is active. The run
+latches PHASE, FREQ, FDOT, OFFSET0 to OFFSET3, SHIFT and SUBINT at that write.
+A dump in progress and a rotation still being issued finish first. Then the
+start clear begins. It zeroes DROPS, SUBINTS, SLOTS and BUSY_CYCLES at once and
+clears both sets, all pre-accumulators, both flush banks and the lag window in
+every engine, which takes 2048 cycles. ACCEPTING is set when the clear has
+ended. The first rotation whose first word (channel 0, index 0) reaches the
+distributor after the clear becomes rotation 0. Accepted rotations alternate between the two halves of the
 sample store, starting with half 0, and slot 0 of rotation 0 carries
-``slot_gap``. Configuration written during a run is stored and takes effect at
-the next run start.
+``slot_gap``. Configuration written after the start write, during the wait
+for a dump or a rotation as well, is stored and takes effect at the next run
+start.
 
 A run ends when you write 0 to CTRL.RUN, when the link is reset, or when
 ``link_frame`` arrives at an unexpected position. The last two set LINK_LOST.
@@ -153,13 +155,20 @@ Top level
      - clk_core
      - Takes one FIFO word per cycle and writes it into its engine's sample
        store, or drops its rotation (see Drops). It never stalls the FIFO,
-       because the FIFO is read at 88 MHz and written at 50 MHz at most.
+       because it reads a word in every cycle and clk_core must not be slower
+       than clk_link.
    * - sequencer
      - clk_core
      - Starts rotation k in all four engines when all four blocks are
        complete, at the earliest in the cycle after the last slot of rotation
-       k - 1. It issues one slot every S cycles, counts rotations for the
-       swap and drives ``slot_set``.
+       k - 1. Let t be the later of that cycle and the cycle after the last
+       block is complete. With no dropped rotation before it, rotation k
+       starts at t. With d dropped rotations the predictor first makes d
+       jumps of 7 cycles each, which may begin in the last slot of rotation
+       k - 1, and rotation k starts at the latest at t + 7d and at the
+       earliest 3 cycles after the last slot (see Flush scheme). It issues
+       one slot every S cycles, counts rotations for the swap and drives
+       ``slot_set``.
    * - phase predictor
      - clk_core
      - Steps the phase and frequency once per slot, spreading the 64-bit and
@@ -385,7 +394,9 @@ with the group's target set and bin. Bank 1 is used when both banks are free. A
 flush writes lags 0 to 15 into one macro of the target set and lags 16 to 31
 into the other in parallel. Each macro port makes 16 reads and 16 writes on its
 single port, and with the read latency and the capture a flush takes F = 34
-cycles, which is 2.1 slots. Flushes to different sets run in parallel. Flushes
+cycles, which is 2.1 slots. The first read waits up to one cycle for the
+controller's issue cycle, so a bank takes its next transfer at most 35 cycles
+after its own. Flushes to different sets run in parallel. Flushes
 to one set are written in the order of their transfers, because a
 rotation-start transfer and a bin change just after it can target the same bin,
 and the second read-modify-write must see the result of the first. The same
@@ -400,8 +411,19 @@ change and both flushes go to one set. The two banks are then busy for up to
 previous one, when the first flush has ended, so it finds a bank free. From
 then on transfers come at least 48 cycles apart and each takes 34, so the
 backlog shrinks with every transfer. For bins of B slots the condition is
-B S >= F. Bins of 2 slots (32 cycles) fail it, and a longer flush would still
+B S >= 35. Bins of 2 slots (32 cycles) fail it, and a longer flush would still
 be safe up to 48 cycles.
+
+This bound holds while the phase runs on from slot to slot. A jump for a
+dropped rotation moves the bin edges, so the first bin change of the next
+rotation can come one slot after its start, while the last one of the
+previous rotation came as late as its slot 255. Started in the cycle after
+that slot, the rotation would bring three transfers within 2S = 32 cycles,
+and the third would find both banks busy. The sequencer therefore starts a
+rotation that follows a jump 35 - 2S cycles after the previous rotation's last
+slot (3 cycles at L = 2, 13 at L = 3 and 19 at L = 4). The two bin changes
+are then at least 35 cycles apart, and the third transfer finds the bank of
+the first one free.
 
 Bank 2 is narrower than bank 1. A transfer goes to bank 2 only while bank 1
 is busy. At most one flush is ahead of any transfer, so bank 1 is free at most
@@ -615,8 +637,9 @@ rotation in 10,000. The sample clock must therefore be locked to clk_core.
 Short bins
 ----------
 
-Bins must last at least 3 slots, which means FREQ <= 2^80 / 384, a pulse
-period of at least 384 slots (70 us). With shorter bins, three transfers can
+Bins must last at least 3 slots. FREQ, read as a signed 80-bit number, must
+therefore not exceed 2^80 / 384 in magnitude, a pulse period of at least 384
+slots (70 us). With shorter bins, three transfers can
 fall within one flush time. A transfer that finds both banks
 busy pulses ``status_overrun``, which sets STATUS.OVERRUN, and the sums of the
 run are then undefined.
