@@ -157,8 +157,8 @@ set touch_slew_rounds {5}
 set touch_driver_buffer sg13g2_buf_8
 set touch_driver_buffer_margin 10
 
-# Nets that the metal-only ECO after the fifth round routes again (flow/stages/eco_reroute.tcl). Run 47's
-# sign-off read one Metal1 minimum-area violation on net8720 at (115.68, 168.42) um, at the output of
-# the repeater wire8726 (sg13g2_buf_8) towards u_engine0/scan_in[1], where every round's detailed route
-# had reported none; run 21 met the same kind of violation on net9413 and routed it again clean.
-set reroute_nets {net8720}
+# Nets that the metal-only ECO after the fifth round routes again (flow/stages/eco_reroute.tcl), each
+# where the sign-off's routing check read a violation that every round's detailed route had reported
+# none of. Net names belong to one layout, so the list starts empty for a new one. Release 1.0's top
+# (commit 1095f71) took net8720, a Metal1 minimum-area violation at the output of wire8726.
+set reroute_nets {}
