@@ -127,9 +127,11 @@ set touch_reload_abstract 1
 # No SRAM at the top
 set touch_macro_slew_ns {}
 set touch_macro_slew_margin 15
-# The last repair's incremental global route with the layers' full capacity: with the routing stage's
-# adjustments, 4 of the 1,584 changed nets in the south band went round engine 0 (about 3,950 um of
-# route for 500 um of pins, up to 1.54 pF) in its first run
+# The repair stage's and the last repair's incremental global routes with the layers' full capacity.
+# With the routing stage's adjustments, 4 of the 1,584 changed nets in the south band went round
+# engine 0 (about 3,950 um of route for 500 um of pins, up to 1.54 pF) in the last repair's first run,
+# and in the repair stage of the top laid out at eb722ed two nets of the register file's read path
+# did the same (1.6 pF behind a sg13g2_nand3_1, slow setup -16.8 ns), which no later round mended.
 set touch_layer_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
 # The second round bounds the wire length of the nets that it buffers: net9400 runs past three engines'
 # inputs and kept 5.4 ns of slew behind a sg13g2_buf_16 after the first round

@@ -140,8 +140,8 @@ foreach inst [$block getInsts] {
 }
 
 # Repair slew, capacitance and fanout, then hold, on the extracted wires, with global routing
-# following the edits
-foreach {layer adjustment} $layer_adjustments {
+# following the edits with the capacity that the closure settings give the last repair
+foreach {layer adjustment} [expr {[info exists touch_layer_adjustments] ? $touch_layer_adjustments : $layer_adjustments}] {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
