@@ -2,7 +2,7 @@
 Concertina-CS release 1.0 notes
 ===============================
 
-Release 1.0 is the commit tagged v1.0. It is the four-engine cyclic
+Release 1.0 is commit 1095f71, tagged v1.0. It is the four-engine cyclic
 spectrometer core ``spectrometer`` with its hardened partition ``engine``, at
 2 lag units, for IHP SG13G2 under the product's approved cell list at 88 MHz.
 The RTL is the one frozen at commit f1d7247. The design and flow are those of
@@ -144,6 +144,24 @@ Known limitations
 - ``make signoff SIGNOFF_FLAGS=--record`` writes runs/signoff.csv in the
   checkout before the top's final stage runs, so that stage records its tree
   as dirty. A ``make signoff`` on a committed record, as run 49 was, avoids it.
+
+Faults found after the release
+==============================
+
+Three faults of release 1.0 show at the block's ports. Each is mended in the
+top's RTL on main at commit 54c5b3f, with a testbench test that fails on
+release 1.0, but no signed-off layout carries the mends yet
+(runs/release_1_0_faults.rst):
+
+- A rotation that follows a dropped rotation and is complete before the
+  engines need it can lose its first group and set OVERRUN, with a link
+  within 22 Msps, when bin edges fall in the previous rotation's last slot
+  and just after the new rotation's first slot.
+- Configuration written after the write that starts a run, while the start
+  waits for a dump or for the last rotation of an ended run, is used by that
+  run.
+- A register read acknowledged by the core just before a core reset returns
+  0 on ``reg_rdata``.
 
 Open items
 ==========

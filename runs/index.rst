@@ -629,10 +629,43 @@ DRC counts are the detailed router's own.
      - 0
      - 425,460
      - :doc:`release_1_0`
+   * - 50
+     - eb722ed
+     - both
+     - make signoff from a clean clone, stopped in the engine's second repair round to free the cores for runs 51 and 52
+     - not reached
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release_1_0_faults`
+   * - 51
+     - 1095f71 (layout), eb722ed (sign-off)
+     - engine
+     - make gds-engine from a clean clone; sign-off with --record at eb722ed: SIGNOFF PASS, run 49's figures
+     - +0.683 (sign-off)
+     - 0
+     - +0.050 (fast, sign-off)
+     - 0
+     - 0
+     - 660,474
+     - :doc:`release_1_0_faults`
+   * - 52
+     - eb722ed
+     - spectrometer
+     - the mended RTL on run 51's engine, stopped after the last repair's fifth round: two nets round engine 0 from the repair stage
+     - -6.787 (flow, extracted)
+     - -6.787
+     - +0.021 (fast, flow)
+     - 0
+     - not measured
+     - not measured
+     - :doc:`release_1_0_faults`
 
 :doc:`history` tells how runs 25 to 39 led from the last sign-off at 4 lag units
 to the sign-off at 2, with what was closed and what was noticed and not fixed.
 
-Sign-off: :doc:`engine_signoff` (run 8), :doc:`engine_rerun` (run 12), :doc:`last_repair` (run 15, engine) and :doc:`top_signoff` (runs 14 and 15), :doc:`release_run` (runs 16 to 25), :doc:`strict_antenna` (run 26). At 2 lag units: :doc:`freeze_l2` (runs 28 and 29), :doc:`closure_l2` (runs 30 to 33), :doc:`release_l2` (runs 34 to 39), :doc:`cut_resistance` (runs 40 to 45, the estimate's cut resistances), :doc:`release_1_0` (runs 46 to 49, release 1.0), :doc:`antenna_diodes` (the diode stage on run 25's files) and :doc:`handoff` (run 27). Other records: :doc:`boundary_hold` (the hold difference at the engine's pins, on run 38's files), :doc:`handoff_release` (the hand-off's listing and cell script, on run 38's files), :doc:`sizing` (lag units and cell counts), :doc:`bench_mutants`
+Sign-off: :doc:`engine_signoff` (run 8), :doc:`engine_rerun` (run 12), :doc:`last_repair` (run 15, engine) and :doc:`top_signoff` (runs 14 and 15), :doc:`release_run` (runs 16 to 25), :doc:`strict_antenna` (run 26). At 2 lag units: :doc:`freeze_l2` (runs 28 and 29), :doc:`closure_l2` (runs 30 to 33), :doc:`release_l2` (runs 34 to 39), :doc:`cut_resistance` (runs 40 to 45, the estimate's cut resistances), :doc:`release_1_0` (runs 46 to 49, release 1.0), :doc:`release_1_0_faults` (runs 50 to 53, the three faults of release 1.0 mended at the top), :doc:`antenna_diodes` (the diode stage on run 25's files) and :doc:`handoff` (run 27). Other records: :doc:`boundary_hold` (the hold difference at the engine's pins, on run 38's files), :doc:`handoff_release` (the hand-off's listing and cell script, on run 38's files), :doc:`sizing` (lag units and cell counts), :doc:`bench_mutants`
 (the testbench, coverage and mutants) and :doc:`grid_cuts_repair_estimates` (the grid stage, cut
 resistances and the repair stage's estimates, stage runs on run 25's databases).

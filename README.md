@@ -13,13 +13,20 @@ The picture is drawn from run 49's final GDS of the top by flow/stages/layout_pi
 
 ## Status
 
-**Release 1.0** is the commit tagged v1.0; its design and flow are those of commit 772e699. Run 49 is its release
-run: `make signoff` from a clean checkout of 772e699 beside the specification's limits signed off both levels
-(SIGNOFF PASS) and passed every project script, `signoff run --release` then passed at both levels, and
-`make handoff` wrote every view. The figures below are run 49's. [doc/release_notes.rst](doc/release_notes.rst) gives
-what is delivered and the known limitations, [runs/release_1_0.rst](runs/release_1_0.rst) records the release run,
-[runs/index.rst](runs/index.rst) holds the table of runs, and [runs/history.rst](runs/history.rst) tells how runs 25
-to 39 led to run 38, the sign-off before this release.
+**main is not signed off.** Release 1.0 (commit 1095f71; its design and flow are those of commit 772e699) is the
+last signed-off design: run 49, `make signoff` from a clean checkout of 772e699 beside the specification's limits,
+signed off both levels (SIGNOFF PASS) and passed every project script, `signoff run --release` then passed at both
+levels, and `make handoff` wrote every view. Since then main mends three faults of release 1.0 in the top's RTL
+(commit 54c5b3f, each with a testbench test that fails on release 1.0), so the top must be laid out and signed off
+again. The engine is unchanged: run 51 rebuilt it from a clean checkout and its sign-off gave run 49's figures.
+The top's first layout at the new RTL (run 52) missed setup on two nets routed round engine 0, which commit 64daae4
+mends. [runs/release_1_0_faults.rst](runs/release_1_0_faults.rst) records runs 50 to 53.
+
+The figures below are run 49's, of release 1.0's layout, except where a row names another run.
+[doc/release_notes.rst](doc/release_notes.rst) gives what release 1.0 delivers and its known limitations,
+[runs/release_1_0.rst](runs/release_1_0.rst) records its release run, [runs/index.rst](runs/index.rst) holds the
+table of runs, and [runs/history.rst](runs/history.rst) tells how runs 25 to 39 led to run 38, the sign-off before
+release 1.0.
 
 ## Targets and results
 
@@ -50,21 +57,26 @@ to 39 led to run 38, the sign-off before this release.
 
 ## What is closed and what is open
 
-The RTL is frozen at commit f1d7247, so an RTL change needs a reason from a report, a review or a failing test.
-Closed in release 1.0, since the sign-off of run 38:
+The RTL was frozen at commit f1d7247, so an RTL change needs a reason from a report, a review or a failing test.
+Closed on main since release 1.0:
 
-- The estimate takes each cut's resistance from the technology LEF (20 ohms a Via1 to Via4 cut, was 2), and the
-  engine's south pin edge keeps room for its inputs' hold chains, so the global route that stopped run 31 is clean.
-- The sign-off reads the kit's own Liberty revision, as the flow and flat timing do. On the platform's older copy
-  run 38's top read hold 0.048 ns kinder ([runs/boundary_hold.rst](runs/boundary_hold.rst)).
-- The engine's last repair buffers slow drivers of setup paths that have no larger size and repairs hold after its
-  slew round, and the top ends with a metal-only ECO stage that routes named nets again.
-- `make handoff` delivers the approved-cell script and a listing of every view with its commit, and
-  doc/integration.rst covers chip integration with run 49's figures, among them the margins for timing the top on the
-  engine's models (`make boundary-figures`).
+- A rotation that follows a dropped rotation starts 35 - 2S cycles after the previous rotation's last slot (3 at
+  L = 2), so that the transfer at its first bin change finds a flush bank free; it lost a group and set OVERRUN.
+- A run takes its configuration at the write that starts it; writes made while its start waited for a dump or a
+  rotation reached it.
+- The register file's read word has no reset, so a read acknowledged just before a core reset returns its value,
+  not 0.
+- `make bench` and `make bench-one` exit non-zero when a run fails.
+- The specification, interface and integration notes state the start rules, READY, the clocks' conditions and the
+  rule for rotation 0, and the design review has rows L10 to L12 for the three faults.
+- The top's repair stage routes the nets that it changes with the layers' full capacity (64daae4).
 
-Open: nothing in signoff/pending. Known weaknesses, listed in the release notes: the top's fast-corner hold is thin
-(+0.015 ns, after a slew round with no hold repair behind it), and the reroute stage mends only the nets that it names.
+Open (signoff/pending): `make signoff` at the new RTL and the release runs on it, with the hand-off, the figures of
+this README, the release notes and runs/signoff.csv. The integration notes' measured figures are release 1.0's
+(run 49). Known weaknesses of release 1.0 are listed in its release notes.
+
+The top's metal-only ECO stage routed net8720 of release 1.0's layout again; that net list belongs to commit
+1095f71, and the stage (flow/stages/eco_reroute.tcl) names no net for the new layout.
 
 ## Tools
 
