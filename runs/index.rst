@@ -662,6 +662,17 @@ DRC counts are the detailed router's own.
      - not measured
      - not measured
      - :doc:`release_1_0_faults`
+   * - 53
+     - 64daae4 (repair stage), eb722ed
+     - spectrometer
+     - run 52 again from the repair stage with the full-capacity incremental route, at 8 threads; no net round engine 0; stopped in the last repair's third round, after its detailed route (no violation)
+     - +0.619 (flow, extracted, third round)
+     - 0
+     - +0.100 (fast, flow)
+     - 0
+     - not measured
+     - not measured
+     - :doc:`release_1_0_faults`
 
 :doc:`history` tells how runs 25 to 39 led from the last sign-off at 4 lag units
 to the sign-off at 2, with what was closed and what was noticed and not fixed.

@@ -95,8 +95,13 @@ eb722ed on those files with ``--record``::
 These are run 49's figures, and ``--record`` left the engine's rows of
 runs/signoff.csv unchanged. The engine is release 1.0's.
 
-The engine's ``signoff run --release`` at eb722ed, on the same files, is
-recorded under run 53 below.
+``signoff run --release`` then ran at eb722ed on the same files, in a clone of
+its own, and passed (16 of 16 record items, the rows above)::
+
+    SIGNOFF PASS engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its bench check took 40 s in all on a machine loaded with two layout runs and
+CI, and noted that this is the budget's edge. The release 1.0 run took 25 s.
 
 Run 52: the top at eb722ed, two nets round engine 0
 ---------------------------------------------------
@@ -153,3 +158,57 @@ The fifth round's buffers went in at the drivers, but the detoured wire stayed
 on the driver's side (1.29 pF on _12611_/Y). The run was stopped there, as its
 sign-off could only fail. Commit 64daae4 gives the repair stage's incremental
 global route the same full capacity as the last repair's.
+
+Run 53: the top again from its repair stage, with full capacity
+---------------------------------------------------------------
+
+Run 52's clone took commit 64daae4's two files, dated like its other files,
+and made the top again from the repair stage on run 52's routed database,
+with ``THREADS=8`` to gain time, so that its figures are not those that a
+``make signoff`` at four threads would give. The repair stage made the same
+edits as in run 52 (the same 145 buffers, one resized gate and 2,130 hold
+buffers), and with the layers' full capacity its incremental global route
+took no net round engine 0. The first round of the last repair then read::
+
+    extracted before repair slow setup WNS 0.262 TNS 0.000, hold WNS -0.099 TNS -0.223
+    extracted before repair fast setup WNS 4.073 TNS 0.000, hold WNS -0.146 TNS -1.076
+    extracted after repair slow setup WNS 0.414 TNS 0.000, hold WNS 0.055 TNS 0.000
+    extracted after repair fast setup WNS 3.989 TNS 0.000, hold WNS 0.050 TNS 0.000
+
+against -16.846 ns of slow setup at the same point of run 52. Its detailed
+route of the round's changes then ran on one thread for about 30 minutes at
+70% of its first iteration (133 violations) with no line in the log, and then
+went on. The next two rounds read, on their own extractions after repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After
+     - Slow setup
+     - Slow hold
+     - Fast hold
+   * - first round
+     - +0.414 ns
+     - +0.055 ns
+     - +0.050 ns
+   * - second round
+     - +0.520 ns
+     - +0.105 ns
+     - +0.050 ns
+   * - third round
+     - +0.619 ns
+     - +0.151 ns
+     - +0.100 ns
+
+The third round's detailed route ended with no violation. The run was stopped
+in that round's antenna passes, at the end of this session's time, before the
+fourth and fifth rounds and the finishing stages. So no top has been routed to
+the end and signed off at the new RTL. What is still to do:
+
+- ``make signoff THREADS=4`` from a clean clone of the current commit, which
+  lays the top out from its synthesis with the repair stage's fix, and, if
+  the detailed route stalls again, a look at the region that it works on.
+- ``signoff run --release`` at both levels on its files (the engine's passed
+  here on run 51's), runs/signoff.csv renewed from the top's sign-off,
+  ``make handoff``, and the README's, release notes' and integration notes'
+  figures.

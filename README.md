@@ -20,7 +20,9 @@ levels, and `make handoff` wrote every view. Since then main mends three faults 
 (commit 54c5b3f, each with a testbench test that fails on release 1.0), so the top must be laid out and signed off
 again. The engine is unchanged: run 51 rebuilt it from a clean checkout and its sign-off gave run 49's figures.
 The top's first layout at the new RTL (run 52) missed setup on two nets routed round engine 0, which commit 64daae4
-mends. [runs/release_1_0_faults.rst](runs/release_1_0_faults.rst) records runs 50 to 53.
+mends; run 53, from the repair stage with that fix, read +0.619 ns of slow setup and +0.100 ns of fast hold after the
+last repair's third round and was stopped there, before the last two rounds and the finishing stages.
+[runs/release_1_0_faults.rst](runs/release_1_0_faults.rst) records runs 50 to 53.
 
 The figures below are run 49's, of release 1.0's layout, except where a row names another run.
 [doc/release_notes.rst](doc/release_notes.rst) gives what release 1.0 delivers and its known limitations,
