@@ -91,9 +91,9 @@ reason = "in scan shift the tester holds the resets and they reach every flop th
 # Sample FIFO between clk_link and clk_core
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_sample_fifo.write_gray", "u_sample_fifo.read_gray", "u_sample_fifo.write_binary[4]", "u_sample_fifo.read_binary[4]"]
+from = ["u_sample_fifo.write_gray", "u_sample_fifo.read_gray", "u_sample_fifo.write_binary[4]"]
 stages = 3
-reason = "Gray-coded FIFO pointers through three stages; synthesis merges the top Gray bit with the top binary bit"
+reason = "Gray-coded FIFO pointers through three stages; synthesis merges the top Gray bit with the top binary bit, and the netlist keeps the write side's under write_binary[4] and the read side's under read_gray[4]"
 
 [[crossing]]
 scheme = "synchroniser"
