@@ -14,16 +14,16 @@ engine,synth_cells,25279
 engine,timed_endpoints,27156
 engine,wire_length_um,1.94753e+06
 spectrometer,bench_channel_msps,5.5003
-spectrometer,cell_area_um2,425460
+spectrometer,cell_area_um2,465631
 spectrometer,core_area_um2,1.68211e+07
 spectrometer,die_area_um2,1.6897e+07
-spectrometer,excepted_endpoints,5876
+spectrometer,excepted_endpoints,6496
 spectrometer,exceptions,15
-spectrometer,hold_slack_ns,0.015187
+spectrometer,hold_slack_ns,0.010543
 spectrometer,max_delays_ns,26.363
 spectrometer,period_ns,11.363
-spectrometer,power_mw,134.475
-spectrometer,setup_slack_ns,0.391765
-spectrometer,synth_cells,11953
-spectrometer,timed_endpoints,21913
-spectrometer,wire_length_um,3.21541e+06
+spectrometer,power_mw,135.908
+spectrometer,setup_slack_ns,0.610372
+spectrometer,synth_cells,12350
+spectrometer,timed_endpoints,23878
+spectrometer,wire_length_um,3.34642e+06
