@@ -673,10 +673,32 @@ DRC counts are the detailed router's own.
      - not measured
      - not measured
      - :doc:`release_1_0_faults`
+   * - 54
+     - 7051630, brought forward to 1be4f3d, 710f2bf and edf699d
+     - both
+     - make signoff from a clean clone: the engine byte for byte run 51's, SIGNOFF PASS with --record and run 49's figures; the top's layout byte for byte run 55's; its top sign-off and scripts were running when this row was written
+     - +0.683 (engine, sign-off)
+     - 0
+     - +0.050 (engine, fast, sign-off)
+     - 0
+     - 0
+     - 660,474 (engine)
+     - :doc:`release_1_1`
+   * - 55
+     - 7051630 (layout; reroute stage of 1be4f3d), 710f2bf (sign-off)
+     - spectrometer
+     - the mended top from run 52's detailed route on run 51's engine, to GDS; SIGNOFF PASS at 710f2bf after a first run failed crossings on a register name; every script passes; --release PASS at edf699d
+     - +0.610 (sign-off)
+     - 0
+     - +0.011 (fast, sign-off)
+     - 0
+     - 0
+     - 465,631
+     - :doc:`release_1_1`
 
 :doc:`history` tells how runs 25 to 39 led from the last sign-off at 4 lag units
 to the sign-off at 2, with what was closed and what was noticed and not fixed.
 
-Sign-off: :doc:`engine_signoff` (run 8), :doc:`engine_rerun` (run 12), :doc:`last_repair` (run 15, engine) and :doc:`top_signoff` (runs 14 and 15), :doc:`release_run` (runs 16 to 25), :doc:`strict_antenna` (run 26). At 2 lag units: :doc:`freeze_l2` (runs 28 and 29), :doc:`closure_l2` (runs 30 to 33), :doc:`release_l2` (runs 34 to 39), :doc:`cut_resistance` (runs 40 to 45, the estimate's cut resistances), :doc:`release_1_0` (runs 46 to 49, release 1.0), :doc:`release_1_0_faults` (runs 50 to 53, the three faults of release 1.0 mended at the top), :doc:`antenna_diodes` (the diode stage on run 25's files) and :doc:`handoff` (run 27). Other records: :doc:`boundary_hold` (the hold difference at the engine's pins, on run 38's files), :doc:`handoff_release` (the hand-off's listing and cell script, on run 38's files), :doc:`sizing` (lag units and cell counts), :doc:`bench_mutants`
+Sign-off: :doc:`engine_signoff` (run 8), :doc:`engine_rerun` (run 12), :doc:`last_repair` (run 15, engine) and :doc:`top_signoff` (runs 14 and 15), :doc:`release_run` (runs 16 to 25), :doc:`strict_antenna` (run 26). At 2 lag units: :doc:`freeze_l2` (runs 28 and 29), :doc:`closure_l2` (runs 30 to 33), :doc:`release_l2` (runs 34 to 39), :doc:`cut_resistance` (runs 40 to 45, the estimate's cut resistances), :doc:`release_1_0` (runs 46 to 49, release 1.0), :doc:`release_1_0_faults` (runs 50 to 53, the three faults of release 1.0 mended at the top), :doc:`release_1_1` (runs 54 and 55, release 1.1), :doc:`antenna_diodes` (the diode stage on run 25's files) and :doc:`handoff` (run 27). Other records: :doc:`boundary_hold` (the hold difference at the engine's pins, on run 38's files), :doc:`handoff_release` (the hand-off's listing and cell script, on run 38's files), :doc:`sizing` (lag units and cell counts), :doc:`bench_mutants`
 (the testbench, coverage and mutants) and :doc:`grid_cuts_repair_estimates` (the grid stage, cut
 resistances and the repair stage's estimates, stage runs on run 25's databases).

@@ -212,3 +212,5 @@ the end and signed off at the new RTL. What is still to do:
   here on run 51's), runs/signoff.csv renewed from the top's sign-off,
   ``make handoff``, and the README's, release notes' and integration notes'
   figures.
+
+Runs 54 and 55 did this (:doc:`release_1_1`).

@@ -9,58 +9,58 @@ sub-integration to the host. The core holds 20 SRAM macros, five in each engine.
 
 ![Routed top: the west end, then four engines, each with its accumulator SRAMs in the corners and its sample store in the middle channel](doc/images/spectrometer_layout.png)
 
-The picture is drawn from run 49's final GDS of the top by flow/stages/layout_picture.py at 1600 pixels, as `make readme-picture` does.
+The picture is drawn from run 55's final GDS of the top by flow/stages/layout_picture.py at 1600 pixels, as `make readme-picture` does.
 
 ## Status
 
-**main is not signed off.** Release 1.0 (commit 1095f71; its design and flow are those of commit 772e699) is the
-last signed-off design: run 49, `make signoff` from a clean checkout of 772e699 beside the specification's limits,
-signed off both levels (SIGNOFF PASS) and passed every project script, `signoff run --release` then passed at both
-levels, and `make handoff` wrote every view. Since then main mends three faults of release 1.0 in the top's RTL
-(commit 54c5b3f, each with a testbench test that fails on release 1.0), so the top must be laid out and signed off
-again. The engine is unchanged: run 51 rebuilt it from a clean checkout and its sign-off gave run 49's figures.
-The top's first layout at the new RTL (run 52) missed setup on two nets routed round engine 0, which commit 64daae4
-mends; run 53, from the repair stage with that fix, read +0.619 ns of slow setup and +0.100 ns of fast hold after the
-last repair's third round and was stopped there, before the last two rounds and the finishing stages.
-[runs/release_1_0_faults.rst](runs/release_1_0_faults.rst) records runs 50 to 53.
+**main is signed off: release 1.1**, the design and flow of commit 710f2bf, with records and documents after it.
+Release 1.1 mends three faults of release 1.0 (commit 1095f71) in the top's RTL (commit 54c5b3f, each with a
+testbench test that fails on release 1.0). The engine is release 1.0's database, netlist and views, byte for byte.
+Its sign-off in run 54,
+`make signoff` from a clean checkout, gave SIGNOFF PASS with release 1.0's figures. The top signed off in run 55
+(SIGNOFF PASS at 710f2bf), laid out from run 52's routed database on the same engine. `signoff run --release`
+then passed at both levels (commit edf699d), every project script passed, and `make handoff` wrote every view.
+Run 54's top, laid out by `make signoff` from its synthesis, is byte for byte run 55's database, DEF and netlist;
+when this README was written its top sign-off and the project's scripts were still running on those files.
+[runs/release_1_1.rst](runs/release_1_1.rst) records runs 54 and 55, and
+[runs/release_1_0_faults.rst](runs/release_1_0_faults.rst) the faults and runs 50 to 53.
 
-The figures below are run 49's, of release 1.0's layout, except where a row names another run.
-[doc/release_notes.rst](doc/release_notes.rst) gives what release 1.0 delivers and its known limitations,
-[runs/release_1_0.rst](runs/release_1_0.rst) records its release run, [runs/index.rst](runs/index.rst) holds the
-table of runs, and [runs/history.rst](runs/history.rst) tells how runs 25 to 39 led to run 38, the sign-off before
-release 1.0.
+The figures below are the top's from run 55 and the engine's from run 54, which equal run 49's.
+[doc/release_notes.rst](doc/release_notes.rst) gives what release 1.1 delivers and its known limitations,
+[runs/index.rst](runs/index.rst) holds the table of runs, and [runs/history.rst](runs/history.rst) tells how runs
+25 to 39 led to run 38, the sign-off before release 1.0.
 
 ## Targets and results
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels | engine PASS (30 checks), top PASS (31 checks); both PASS again with `--release` | 49 (772e699) |
-| setup, slow corner | clk_core 11.363 ns (88 MHz), clk_link 20 ns, clk_reg 50 ns and shift 40 ns, with 3% uncertainty and 5% OCV | engine +0.683 ns, top +0.392 ns, worst over clocks and modes | 49 (772e699) |
-| hold, slow and fast corners | 50 ps uncertainty | engine +0.050 ns, top +0.015 ns | 49 (772e699) |
-| port budgets of the top | link in 8 ns, dump out and dump_ready in 5.1 ns, register port 25 ns, shift 16 ns, sg13g2_buf_4 drive and 20 fF load | met within the top's setup and hold above | 49 (772e699) |
-| timing across the hierarchy | both levels flat in one session | setup +0.392 ns (slow), hold +0.015 ns (fast); at the engine boundary +0.320 ns (slow hold) and +0.105 ns (fast hold) | 49 (772e699) |
-| channel rate | at least 5.5 Msps | 5.5003 Msps in the workload run | 49 (772e699) |
-| cells, buffers and ties aside | engine 34,000, top's own logic 22,000 | engine 23,944, top 11,298 (25,279 and 11,953 synthesized) | 49 (772e699) |
-| engine macro area | at least 2,062,800 um2 | 2,062,801 um2 | 49 (772e699) |
-| die area | engine at most 3,247,386 um2, top at most 16,897,029 um2 | 3,247,386 and 16,897,028 um2 (goals check passes at both levels) | 49 (772e699) |
-| engine utilization at RTL freeze | 52% within one point | 51.90% (601,405 of 1,158,857 um2) | 49 (772e699) |
-| channels between engines | at most 40 um | 40.00 um | 49 (772e699) |
-| outline | top a 4:1 strip with the link pins south, the dump pins north, register port and clocks west | top 8217.12 x 2056.32 um (4.00:1), engine 1847.52 x 1757.70 um | 49 (772e699) |
+| sign-off | SIGNOFF PASS at both levels | engine PASS (29 checks, run 54), top PASS (30 checks, run 55), each with `--record`; with `--release` engine PASS (30) and top PASS (31) | 54, 55 (710f2bf; release runs at edf699d) |
+| setup, slow corner | clk_core 11.363 ns (88 MHz), clk_link 20 ns, clk_reg 50 ns and shift 40 ns, with 3% uncertainty and 5% OCV | engine +0.683 ns, top +0.610 ns, worst over clocks and modes | 54, 55 (710f2bf) |
+| hold, slow and fast corners | 50 ps uncertainty | engine +0.050 ns, top +0.011 ns | 54, 55 (710f2bf) |
+| port budgets of the top | link in 8 ns, dump out and dump_ready in 5.1 ns, register port 25 ns, shift 16 ns, sg13g2_buf_4 drive and 20 fF load | met within the top's setup and hold above | 55 (710f2bf) |
+| timing across the hierarchy | both levels flat in one session | setup +0.610 ns (slow), hold +0.011 ns (fast); at the engine boundary +0.380 ns (slow hold) and +0.106 ns (fast hold) | 55 (710f2bf) |
+| channel rate | at least 5.5 Msps | 5.5003 Msps in the workload run | 54, 55 (710f2bf) |
+| cells, buffers and ties aside | engine 34,000, top's own logic 22,000 | engine 23,944, top 11,674 (25,279 and 12,350 synthesized) | 54, 55 (710f2bf) |
+| engine macro area | at least 2,062,800 um2 | 2,062,801 um2 | 54 (1be4f3d) |
+| die area | engine at most 3,247,386 um2, top at most 16,897,029 um2 | 3,247,386 and 16,897,028 um2 (goals check passes at both levels) | 54, 55 (710f2bf) |
+| engine utilization at RTL freeze | 52% within one point | 51.90% (601,405 of 1,158,857 um2) | 55's targets script on run 51's engine, byte for byte run 54's |
+| channels between engines | at most 40 um | 40.00 um | 55 (710f2bf) |
+| outline | top a 4:1 strip with the link pins south, the dump pins north, register port and clocks west | top 8217.12 x 2056.32 um (4.00:1), engine 1847.52 x 1757.70 um | 54, 55 (710f2bf) |
 | pin sides, keep-outs, macro orientation | as in the floorplan | floorplan checks pass at both levels | CI at the release commit |
-| routing layers | engine signals to Metal5 and its grid to TopMetal1, top signals to TopMetal1 and its grid to TopMetal2 | no net above those layers at either level | 49 (772e699) |
-| static IR drop | engine 2.0%, top 1.0%, 3% in all | engine 0.247% (VDD) and 0.322% (VSS), top 0.086% and 0.084%, sum 0.334% and 0.406% | 49 (772e699) |
-| hold buffers | under 10% of cell area | engine 3.76% (24,828 of 660,474 um2), top 6.23% (26,519 of 425,460 um2) | 49 (772e699) |
-| approved cells | no removed cell in any netlist or routed database | none in 52 files | 49 (772e699) |
-| phase latency | at most 4 cycles, equal at every engine | 4 cycles at each of the four engines | 49 (772e699) |
-| scan | full scan, every chain shifts | engine 8 of 8 chains, top 38 of 38, and the four-state reset run passes | 49 (772e699) |
-| testbench | twelve runs in a 40 s budget, 90% of lines and branches, 85% of mutants (70% in control) | twelve pass in 24.8 s (engine's sign-off) and 25.2 s (top's), coverage 100% and 99.3% (engine), 99.2% and 98.6% (top), mutants 93.3% at both levels, 80% and 95% in control | 49 (772e699) |
-| antenna, strict reading | no gate over the kit's ratio of 200 | none on either level's final GDS | 49 (772e699) |
-| power | no limit | engine 29.96 mW, top 134.47 mW with each engine at its own figure, in the workload run | 49 (772e699) |
+| routing layers | engine signals to Metal5 and its grid to TopMetal1, top signals to TopMetal1 and its grid to TopMetal2 | no net above those layers at either level | 54, 55 (710f2bf) |
+| static IR drop | engine 2.0%, top 1.0%, 3% in all | engine 0.247% (VDD) and 0.322% (VSS), top 0.105% and 0.088%, sum 0.352% and 0.411% | 54, 55 (710f2bf) |
+| hold buffers | under 10% of cell area | engine 3.76% (24,828 of 660,474 um2), top 7.71% (35,882 of 465,631 um2) | 55's targets script (710f2bf) |
+| approved cells | no removed cell in any netlist or routed database | none in 52 files | 55 (710f2bf) |
+| phase latency | at most 4 cycles, equal at every engine | 4 cycles at each of the four engines | 55 (710f2bf) |
+| scan | full scan, every chain shifts | engine 8 of 8 chains, top 38 of 38, and the four-state reset run passes | 55 (710f2bf) |
+| testbench | twelve runs in a 40 s budget, 90% of lines and branches, 85% of mutants (70% in control) | twelve pass; they took 42.9 s in the top's sign-off (run 55), 47.0 s in the engine's (run 54) and 42.8 s in `make bench` at 710f2bf, each on a machine loaded with other runs, over the 40 s budget, which the sign-off notes and does not fail (25 s in release 1.0's sign-off); coverage 100% and 99.3% (engine), 99.2% and 98.6% (top), mutants 93.3% at both levels, 80% and 95% in control | 54, 55 (710f2bf) |
+| antenna, strict reading | no gate over the kit's ratio of 200 | none on either level's final GDS | 55 (710f2bf) |
+| power | no limit | engine 29.96 mW, top 135.91 mW with each engine at its own figure, in the workload run | 54, 55 (710f2bf) |
 
 ## What is closed and what is open
 
 The RTL was frozen at commit f1d7247, so an RTL change needs a reason from a report, a review or a failing test.
-Closed on main since release 1.0:
+Closed in release 1.1 since release 1.0:
 
 - A rotation that follows a dropped rotation starts 35 - 2S cycles after the previous rotation's last slot (3 at
   L = 2), so that the transfer at its first bin change finds a flush bank free; it lost a group and set OVERRUN.
@@ -71,14 +71,17 @@ Closed on main since release 1.0:
 - `make bench` and `make bench-one` exit non-zero when a run fails.
 - The specification, interface and integration notes state the start rules, READY, the clocks' conditions and the
   rule for rotation 0, and the design review has rows L10 to L12 for the three faults.
-- The top's repair stage routes the nets that it changes with the layers' full capacity (64daae4).
+- The top's repair stage routes the nets that it changes with the layers' full capacity (64daae4), its metal-only
+  ECO stage passes the database through when it names no net (1be4f3d), and the top's sign-off names the FIFO
+  pointer register that the new netlist keeps (710f2bf).
 
-Open (signoff/pending): `make signoff` at the new RTL and the release runs on it, with the hand-off, the figures of
-this README, the release notes and runs/signoff.csv. The integration notes' measured figures are release 1.0's
-(run 49). Known weaknesses of release 1.0 are listed in its release notes.
+Open: signoff/pending is empty. Run 54 (`make signoff` from a clean checkout) had not ended when this README was
+written: the engine's sign-off and both layouts had ended, and its top sign-off and scripts were running on files
+byte for byte run 55's. Known weaknesses are listed in the release notes.
 
-The top's metal-only ECO stage routed net8720 of release 1.0's layout again; that net list belongs to commit
-1095f71, and the stage (flow/stages/eco_reroute.tcl) names no net for the new layout.
+The top's metal-only ECO stage (flow/stages/eco_reroute.tcl) routed net8720 of release 1.0's layout again; that
+net list belongs to commit 1095f71, where the stage runs as part of `make signoff`. It names no net for release
+1.1's layout.
 
 ## Tools
 
