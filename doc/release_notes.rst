@@ -18,7 +18,8 @@ Every figure below comes from the release 1.1 runs (runs/release_1_1.rst):
   the same engine, signed off at 710f2bf, with the project's scripts run on
   its files;
 - ``signoff run --release`` at both levels at commit edf699d, and
-  ``make handoff`` on run 55's final databases.
+  ``make handoff`` on run 54's final databases, which are byte for byte run
+  55's.
 
 What is delivered
 =================
@@ -168,11 +169,6 @@ Known limitations
 - At L = 4 a 50 MHz link cannot overtake the reader, so the test of the first
   fault reports itself skipped there, and the lag-unit runs at L = 4 do not
   exercise that mend.
-- The hand-off of run 55 lists the top's final database as written from
-  commit 7051630 with flow/stages/eco_reroute.tcl changed in the working
-  tree: run 55's finishing stages ran with 1be4f3d's fix before it was
-  committed. Run 54's top, from a clean checkout of edf699d, is byte for
-  byte the same database, DEF and netlist, and records ``tree clean``.
 
 Open items
 ==========

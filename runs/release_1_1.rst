@@ -204,7 +204,11 @@ The hand-off
 VIEWS.txt names commit 1095f71, tree clean, for the engine's final database
 (run 51), commit 7051630 with flow/stages/eco_reroute.tcl changed for the top's
 (run 55, the reroute stage's fix of 1be4f3d in its working tree), and
-edf699d, tree clean, for the hand-off. ``make integration-figures`` and
+edf699d, tree clean, for the hand-off. ``make handoff`` then ran again in run
+54's clone on its final databases (4 min 49 s, the same line). Its VIEWS.txt
+names 1be4f3d (engine) and edf699d (top and hand-off), each with a clean
+tree. 24 of its 32 views have the SHA-256 of run 55's hand-off; the GDS files
+and SPEF of both levels differ, in their date stamps only. ``make integration-figures`` and
 ``make boundary-figures`` on that hand-off gave the figures of the
 integration notes. The pins and straps are those of release 1.0. The engine's
 models against flat timing at its pins (``make boundary-figures``, 2 threads)
