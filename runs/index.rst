@@ -665,7 +665,7 @@ DRC counts are the detailed router's own.
    * - 53
      - 64daae4 (repair stage), eb722ed
      - spectrometer
-     - run 52 again from the repair stage with the full-capacity incremental route, at 8 threads; no net round engine 0; stopped in the last repair's third round, after its detailed route (no violation)
+     - run 52 again from the repair stage with the full-capacity incremental route (the top's stages run at 8 threads whatever THREADS says); no net round engine 0; stopped in the last repair's third round, after its detailed route (no violation)
      - +0.619 (flow, extracted, third round)
      - 0
      - +0.100 (fast, flow)

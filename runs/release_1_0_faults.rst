@@ -164,8 +164,10 @@ Run 53: the top again from its repair stage, with full capacity
 
 Run 52's clone took commit 64daae4's two files, dated like its other files,
 and made the top again from the repair stage on run 52's routed database,
-with ``THREADS=8`` to gain time, so that its figures are not those that a
-``make signoff`` at four threads would give. The repair stage made the same
+with ``THREADS=8``. The top's stages do not read THREADS:
+flow/spectrometer/settings.tcl fixes them at eight threads, so its figures are
+those that ``make signoff`` gives, as run 55 later showed (:doc:`release_1_1`).
+The repair stage made the same
 edits as in run 52 (the same 145 buffers, one resized gate and 2,130 hold
 buffers), and with the layers' full capacity its incremental global route
 took no net round engine 0. The first round of the last repair then read::
