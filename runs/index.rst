@@ -676,7 +676,7 @@ DRC counts are the detailed router's own.
    * - 54
      - 7051630, brought forward to 1be4f3d, 710f2bf and edf699d
      - both
-     - make signoff from a clean clone: the engine byte for byte run 51's, SIGNOFF PASS with --record and run 49's figures; the top's layout byte for byte run 55's; its top sign-off and scripts were running when this row was written
+     - make signoff from a clean clone: the engine byte for byte run 51's, SIGNOFF PASS with --record and run 49's figures; the top's layout byte for byte run 55's; stopped at the landing, 18 checks into the top's sign-off (none failed), before the scripts
      - +0.683 (engine, sign-off)
      - 0
      - +0.050 (engine, fast, sign-off)

@@ -39,9 +39,14 @@ run 55's only in its date stamps (KLayout's layout comparison finds the two
 identical) and its SPEF only in its date line. The top's final stage records
 ``commit edf699d``, ``tree clean``. The layout ended at 01:04, with exit status
 0 for the engine's sign-off and for the top's layout
-(build/signoff_steps/status). When this record was written, run 54's top
-sign-off and the project's scripts, which ``make signoff`` runs last, were
-still running on these files.
+(build/signoff_steps/status). The top's sign-off then started on these files.
+I stopped run 54 at 01:25, when this session's work was landed, before the
+sign-off ended and before the project's scripts, which ``make signoff`` runs
+last: 18 of the sign-off's checks had passed by then (lock, design, size,
+structure, equiv, antenna, placement, crossings, grid, parasitics,
+electrical, slack, corners, routing, macros, bench, constrained and clocks),
+and none had failed. Run 55 ran the whole sign-off and every script on the
+same files.
 
 Run 55: the top from run 52's routed database
 ---------------------------------------------

@@ -21,7 +21,7 @@ Its sign-off in run 54,
 (SIGNOFF PASS at 710f2bf), laid out from run 52's routed database on the same engine. `signoff run --release`
 then passed at both levels (commit edf699d), every project script passed, and `make handoff` wrote every view.
 Run 54's top, laid out by `make signoff` from its synthesis, is byte for byte run 55's database, DEF and netlist;
-when this README was written its top sign-off and the project's scripts were still running on those files.
+run 54 was stopped at the landing, 18 checks into its top sign-off (none failed) and before its scripts.
 [runs/release_1_1.rst](runs/release_1_1.rst) records runs 54 and 55, and
 [runs/release_1_0_faults.rst](runs/release_1_0_faults.rst) the faults and runs 50 to 53.
 
@@ -75,9 +75,9 @@ Closed in release 1.1 since release 1.0:
   ECO stage passes the database through when it names no net (1be4f3d), and the top's sign-off names the FIFO
   pointer register that the new netlist keeps (710f2bf).
 
-Open: signoff/pending is empty. Run 54 (`make signoff` from a clean checkout) had not ended when this README was
-written: the engine's sign-off and both layouts had ended, and its top sign-off and scripts were running on files
-byte for byte run 55's. Known weaknesses are listed in the release notes.
+Open: signoff/pending is empty. Run 54 (`make signoff` from a clean checkout) did not end: the engine's sign-off
+and both layouts ended, and it was stopped at the landing, 18 checks into the top's sign-off, before the scripts,
+on files byte for byte run 55's, whose sign-off and scripts all passed. Known weaknesses are listed in the release notes.
 
 The top's metal-only ECO stage (flow/stages/eco_reroute.tcl) routed net8720 of release 1.0's layout again; that
 net list belongs to commit 1095f71, where the stage runs as part of `make signoff`. It names no net for release
