@@ -166,9 +166,12 @@ Known limitations
   ``shift`` model is written.
 - Only the ``shift`` mode of scan is constrained and simulated. No test
   patterns are delivered and no fault coverage is measured.
-- At L = 4 a 50 MHz link cannot overtake the reader, so the test of the first
-  fault reports itself skipped there, and the lag-unit runs at L = 4 do not
-  exercise that mend.
+- At L = 4 with clk_core at 88 MHz, a 50 MHz link cannot bring in the
+  rotation after a drop before the engines need it, so the test of the first
+  fault reports itself skipped there. Of the lag-unit runs at L = 4, fastlink
+  drops one rotation in its first sub-integration (DROPS 1, DUMP_GAPS 2), so
+  the rotation after it starts after the wait, and that dump matches the
+  model.
 
 Open items
 ==========

@@ -165,8 +165,9 @@ Top level
        block is complete. With no dropped rotation before it, rotation k
        starts at t. With d dropped rotations the predictor first makes d
        jumps of 7 cycles each, which may begin in the last slot of rotation
-       k - 1, and rotation k starts at the latest at t + 7d and at the
-       earliest 3 cycles after the last slot (see Flush scheme). It issues
+       k - 1, and rotation k starts at the latest at the later of t + 7d
+       and 35 - 2S cycles after the last slot, and at the earliest 35 - 2S
+       cycles after the last slot (3 at L = 2, see Flush scheme). It issues
        one slot every S cycles, counts rotations for the swap and drives
        ``slot_set``.
    * - phase predictor
@@ -395,13 +396,14 @@ flush writes lags 0 to 15 into one macro of the target set and lags 16 to 31
 into the other in parallel. Each macro port makes 16 reads and 16 writes on its
 single port, and with the read latency and the capture a flush takes F = 34
 cycles, which is 2.1 slots. The first read waits up to one cycle for the
-controller's issue cycle, so a bank takes its next transfer at most 35 cycles
-after its own. Flushes to different sets run in parallel. Flushes
-to one set are written in the order of their transfers, because a
-rotation-start transfer and a bin change just after it can target the same bin,
-and the second read-modify-write must see the result of the first. The same
-order makes the saturating sums equal to the model's. ``status_flushing`` for a
-set stays high until every product of that set has been written.
+controller's issue cycle, so a bank whose flush starts at once takes its next
+transfer at most 35 cycles after its own. Flushes to different sets run in
+parallel. Flushes to one set are written in the order of their transfers,
+because a rotation-start transfer and a bin change just after it can target the
+same bin, and the second read-modify-write must see the result of the first.
+The same order makes the saturating sums equal to the model's.
+``status_flushing`` for a set stays high until every product of that set has
+been written.
 
 Two banks suffice for bins of 3 slots or more. Bin changes are then at least
 3S = 48 cycles apart, more than F, and rotation starts are 256 slots apart.

@@ -44,9 +44,11 @@ slots, a change at rotation 1's slot 255 and one at rotation 3's slot 1 after
 the jump) and fails if they do not fall so. Its link averages 19.50 Msps from
 ACCEPTING to rotation 3's last sample, within the specification's 22 Msps. At
 L = 4 a block lasts 2048 cycles, shorter than the two full-rate rotations
-that must arrive between rotation 0's end and rotation 2's last word, so a
-50 MHz link cannot overtake the reader there: the case reports itself skipped,
-and the lag-unit runs at L = 4 do not exercise the mend.
+that must arrive between rotation 0's end and rotation 2's last word, so with
+clk_core at 88 MHz a 50 MHz link cannot bring in the rotation after a drop
+before the engines need it: the case reports itself skipped there. The
+lag-unit run fastlink at L = 4 drops one rotation in its first
+sub-integration, so its dump takes the wait.
 
 The mends:
 
