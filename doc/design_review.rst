@@ -191,8 +191,8 @@ commit f7d2b0b, and the early sign-off results from the runs on commit 48d94e6.
      - The west end is 700 um, the south band 180 um and the north band
        110 um, which keeps the strip at 3.90 to 1 with 40 um channels.
      - top global route (runs/top_first_pass.rst), floorplan check
-     - open: a trial route left 511 overflow; the top's detailed route is not
-       done
+     - fixed: in run 56 the top's global route has no overflow on any
+       layer, its detailed route leaves no violation, and the top signs off
    * - L8
      - The engine's first sign-off run found Metal2 shorts and spacing
        violations on the rails right in front of the accumulator SRAMs' pin
@@ -215,12 +215,9 @@ commit f7d2b0b, and the early sign-off results from the runs on commit 48d94e6.
        and every region, gated branch and engine balanced to one latency
        (runs/top_route.rst).
      - top clock tree and global route
-     - open: after routing (run 14), one clock net of the register file's
-       tree had detoured round engine 0 (1.38 pF) and that gated branch sat
-       early at both corners; the repair stage routes such nets anew, pads
-       every early clock group on extracted parasitics and then repairs hold.
-       The routed top misses hold by 0.237 ns (slow) and 0.209 ns (fast) in
-       the sign-off run; the misses stand in signoff/pending
+     - fixed: in run 56 no clock net of the top detours, at global route or
+       in the repair stage's reading after the detailed route, and the top
+       signs off with hold +0.011 ns (fast) and setup +0.610 ns (slow)
    * - L10
      - A rotation that followed a dropped rotation and was complete before the
        engines needed it started in the cycle after the previous rotation's

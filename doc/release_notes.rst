@@ -9,17 +9,14 @@ product's approved cell list at 88 MHz. It mends three faults of release 1.0
 710f2bf; the commits after it change records and documents only. The engine is
 release 1.0's, byte for byte in its database, netlist and views.
 
-Every figure below comes from the release 1.1 runs (runs/release_1_1.rst):
-
-- the engine's: run 54, ``make signoff`` from a clean checkout beside the
-  specification's limits, whose engine sign-off gave release 1.0's figures;
-- the top's: run 55, the top laid out again from the detailed route of run 52
-  (the same stages that ``make signoff`` runs, at the same thread count) on
-  the same engine, signed off at 710f2bf, with the project's scripts run on
-  its files;
-- ``signoff run --release`` at both levels at commit edf699d, and
-  ``make handoff`` on run 54's final databases, which are byte for byte run
-  55's.
+Every figure below comes from run 56 (runs/release_1_1.rst): ``make signoff``
+from a clean checkout of commit 5c23f25, left unchanged while it ran, beside
+the specification's limits. It built both levels from the RTL to GDS, gave
+SIGNOFF PASS at both levels, and every project script passed.
+``signoff run --release`` then passed at both levels on its databases, and
+``make handoff`` wrote every view from them. Its engine is byte for byte
+release 1.0's, and its top byte for byte run 55's, the top's first sign-off of
+release 1.1.
 
 What is delivered
 =================
@@ -49,8 +46,8 @@ those of each level's sign-off report unless the row names a script.
    :widths: 30 35 35
 
    * - Figure
-     - engine (run 54)
-     - spectrometer (top, run 55)
+     - engine (run 56)
+     - spectrometer (top, run 56)
    * - verdict
      - SIGNOFF PASS (29 checks and record); with ``--release`` PASS (30)
      - SIGNOFF PASS (30 checks and record); with ``--release`` PASS (31)
@@ -141,10 +138,9 @@ Known limitations
   u_dump_output.gen_entry[6].entry_word[5]). The top's last repair round
   repairs slew alone and took it from +0.057 ns on its own extraction; no hold
   repair follows that round.
-- The twelve testbench runs took 43 s of simulation in the top's sign-off of
-  run 55, 47 s in the engine's sign-off of run 54 and 43 s in ``make bench``
-  at 710f2bf (23.6 s of it the saturation run), each on a machine loaded with
-  layout runs and other sign-offs. That is over their 40 s budget, which the
+- The twelve testbench runs took 48.0 s of simulation in run 56's engine
+  sign-off, which ran beside the top's layout and the engine's release run,
+  and 37.9 s in its top sign-off. 48.0 s is over their 40 s budget, which the
   sign-off notes and does not fail. Release 1.0's sign-off took 25 s; the
   three new tests add about 1.7 s of CPU time, and the rest follows the
   machine's load. No run on an idle machine was made.

@@ -695,10 +695,21 @@ DRC counts are the detailed router's own.
      - 0
      - 465,631
      - :doc:`release_1_1`
+   * - 56
+     - 5c23f25
+     - both
+     - make signoff from a clean clone left unchanged, to its end: every database byte for byte run 54's; SIGNOFF PASS at both levels with --record (run 49's and run 55's figures), every script passes; --release PASS at both levels and make handoff on its databases
+     - +0.683 (engine), +0.610 (top), sign-off
+     - 0
+     - +0.050 (engine), +0.011 (top), fast, sign-off
+     - 0
+     - 0
+     - 660,474 (engine), 465,631 (top)
+     - :doc:`release_1_1`
 
 :doc:`history` tells how runs 25 to 39 led from the last sign-off at 4 lag units
 to the sign-off at 2, with what was closed and what was noticed and not fixed.
 
-Sign-off: :doc:`engine_signoff` (run 8), :doc:`engine_rerun` (run 12), :doc:`last_repair` (run 15, engine) and :doc:`top_signoff` (runs 14 and 15), :doc:`release_run` (runs 16 to 25), :doc:`strict_antenna` (run 26). At 2 lag units: :doc:`freeze_l2` (runs 28 and 29), :doc:`closure_l2` (runs 30 to 33), :doc:`release_l2` (runs 34 to 39), :doc:`cut_resistance` (runs 40 to 45, the estimate's cut resistances), :doc:`release_1_0` (runs 46 to 49, release 1.0), :doc:`release_1_0_faults` (runs 50 to 53, the three faults of release 1.0 mended at the top), :doc:`release_1_1` (runs 54 and 55, release 1.1), :doc:`antenna_diodes` (the diode stage on run 25's files) and :doc:`handoff` (run 27). Other records: :doc:`boundary_hold` (the hold difference at the engine's pins, on run 38's files), :doc:`handoff_release` (the hand-off's listing and cell script, on run 38's files), :doc:`sizing` (lag units and cell counts), :doc:`bench_mutants`
+Sign-off: :doc:`engine_signoff` (run 8), :doc:`engine_rerun` (run 12), :doc:`last_repair` (run 15, engine) and :doc:`top_signoff` (runs 14 and 15), :doc:`release_run` (runs 16 to 25), :doc:`strict_antenna` (run 26). At 2 lag units: :doc:`freeze_l2` (runs 28 and 29), :doc:`closure_l2` (runs 30 to 33), :doc:`release_l2` (runs 34 to 39), :doc:`cut_resistance` (runs 40 to 45, the estimate's cut resistances), :doc:`release_1_0` (runs 46 to 49, release 1.0), :doc:`release_1_0_faults` (runs 50 to 53, the three faults of release 1.0 mended at the top), :doc:`release_1_1` (runs 54 to 56, release 1.1), :doc:`antenna_diodes` (the diode stage on run 25's files) and :doc:`handoff` (run 27). Other records: :doc:`boundary_hold` (the hold difference at the engine's pins, on run 38's files), :doc:`handoff_release` (the hand-off's listing and cell script, on run 38's files), :doc:`sizing` (lag units and cell counts), :doc:`bench_mutants`
 (the testbench, coverage and mutants) and :doc:`grid_cuts_repair_estimates` (the grid stage, cut
 resistances and the repair stage's estimates, stage runs on run 25's databases).

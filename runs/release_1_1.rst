@@ -1,12 +1,14 @@
-Release 1.1: the mended top signed off (runs 54 and 55)
-=======================================================
+Release 1.1: the mended top signed off (runs 54 to 56)
+======================================================
 
 Release 1.0's three faults are mended in the top's RTL at commit 54c5b3f
 (:doc:`release_1_0_faults`, runs 50 to 53). The engine is unchanged. Run 54
 is ``make signoff`` from a clean clone; run 55 lays out the top alone from
 run 52's routed database, on run 51's engine, and reached the sign-off first.
 Two faults of the flow met on the way are mended at commits 1be4f3d and
-710f2bf.
+710f2bf. Run 54 was stopped before its end; run 56 is ``make signoff`` from a
+clean clone of one commit, left unchanged, run to its end, and is the release's
+sign-off run.
 
 Run 54: ``make signoff`` from a clean clone
 -------------------------------------------
@@ -195,7 +197,8 @@ had. The engine's ran from 00:13 to 00:56 and the top's from 00:13 to
     SIGNOFF PASS engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS spectrometer: 31 passed; not applicable: frozen, rebuilt, faults
 
-Each record check compared 16 of 16 items with runs/signoff.csv. The bench
+Each record check compared 16 of 16 items with runs/signoff.csv. Their bench
+checks read 47.8 s (engine, noted over the budget) and 40.1 s (top). The bench
 checks noted 41 s (engine) and 44 s (top) for the twelve runs, over the 40 s
 budget, on the loaded machine. Neither run found anything open.
 
@@ -273,6 +276,106 @@ clock gate of the predictor.
 
    Run 55's top, drawn from its final GDS at 1600 pixels by
    flow/stages/layout_picture.py: the west end, then the four engines.
+
+Run 56: ``make signoff`` to its end
+-----------------------------------
+
+``make signoff THREADS=4 SIGNOFF_FLAGS=--record`` started at 02:10 in a clean
+clone of 5c23f25 (the design and flow of 710f2bf) beside the specification's
+limits, with an empty build folder. Nothing in the clone was changed while it
+ran. Each stage's database was compared with run 54's as it was written
+(SHA-1 of the file): the engine's synthesized netlist, every database of its
+stages and its final database, DEF and netlist are byte for byte run 54's, and
+so are the top's synthesized netlist, every database of its stages, its final
+database, DEF and netlist. Both final stages record ``commit 5c23f25``, ``tree
+clean``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (build/signoff_steps)
+     - Ran
+     - Result
+   * - engine layout (``make gds-engine``) and views
+     - 02:10 to 04:47
+     - final GDS and the three Liberty views written
+   * - engine sign-off, beside the top's layout
+     - 04:49 to 05:53
+     - SIGNOFF PASS, 29 checks passed
+   * - top layout (``make gds-spectrometer``)
+     - 04:49 to 08:04
+     - final GDS written
+   * - top sign-off
+     - 08:04 to 08:53
+     - SIGNOFF PASS, 30 checks passed
+   * - flat-timing, scan-shift, fourstate, targets, check-cells,
+       antenna-strict
+     - 08:53 to 09:34
+     - each passed, with run 55's results
+
+The engine's sign-off gave run 49's figures, so ``--record`` left its rows of
+runs/signoff.csv as they were::
+
+    figures: bench_channel_msps=5.5003 synth_cells=25279 die_area_um2=3.2474e+06 core_area_um2=3.2217e+06
+      cell_area_um2=6.6047e+05 wire_length_um=1.9475e+06 power_mw=29.961 period_ns=11.363
+      setup_slack_ns=0.68254 hold_slack_ns=0.050006 timed_endpoints=27156 exceptions=8
+      excepted_endpoints=250 max_delays_ns=5
+    SIGNOFF PASS engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The top's sign-off, whose levels check read the engine's report of this run,
+gave run 55's figures::
+
+    figures: bench_channel_msps=5.5003 synth_cells=12350 die_area_um2=1.6897e+07 core_area_um2=1.6821e+07
+      cell_area_um2=4.6563e+05 wire_length_um=3.3464e+06 power_mw=135.91 period_ns=11.363
+      setup_slack_ns=0.61037 hold_slack_ns=0.010543 timed_endpoints=23878 exceptions=15
+      excepted_endpoints=6496 max_delays_ns=26.363
+    SIGNOFF PASS spectrometer: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+``--record`` wrote both levels' rows of runs/signoff.csv again, and the file
+is byte for byte the one committed. Coverage (99.2% of lines, 98.6% of
+branches) and mutants (93.3%, 95% in control) are run 55's too.
+
+The scripts gave run 55's results (above, under The project's scripts):
+
+- flat-timing (08:53 to 08:58): FLAT TIMING PASS, slow setup +0.610 ns, fast
+  hold +0.011 ns, at the engine boundary +0.380 ns (slow hold) and +0.106 ns
+  (fast hold);
+- scan-shift (114 s): 8 of 8 engine chains (longest 812 flops) and 38 of 38
+  top chains (longest 883 flops) shift;
+- fourstate: FOURSTATE PASS (53 s of simulation);
+- targets: TARGETS PASS, 19 rows, with hold buffers 3.76% (engine) and 7.71%
+  (top), utilization 51.90% and channels of 40.00 um;
+- check-cells: 52 files hold only approved cells;
+- antenna-strict (09:04 to 09:34): no gate shape over the kit's limit on either
+  GDS, worst ratio 0.0 at each.
+
+The twelve bench runs took 48.0 s of simulation in the engine's sign-off, over
+the 40 s budget, which the sign-off notes and does not fail, with the top's
+layout and the engine's release run beside it, and 37.9 s in the top's.
+
+``signoff run --release`` ran at 5c23f25 in two clean clones whose build
+folders link run 56's cells, engine and top; the top's clone holds a copy of
+run 56's engine report for its levels check. The engine's ran from 04:54 to
+05:43 and the top's from 08:05 to 08:53, each beside run 56's own sign-off
+of the same level::
+
+    SIGNOFF PASS engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS spectrometer: 31 passed; not applicable: frozen, rebuilt, faults
+
+Each record check compared 16 of 16 items with runs/signoff.csv. Their bench
+checks read 47.8 s (engine, noted over the budget) and 40.1 s (top).
+
+``make handoff`` ran at 5c23f25 in a clean clone whose build folder links run
+56's cells, engine and top (08:04 to 08:09)::
+
+    HANDOFF COMPLETE: 32 views and VIEWS.txt, 354.9 MB in build/handoff
+
+Its VIEWS.txt names 5c23f25, tree clean, for both final databases and for the
+hand-off. 24 of its 32 views have the SHA-256 of run 54's hand-off, the views
+delivered with release 1.1 until now. The GDS files of both levels differ in
+their date stamps only (KLayout's layout comparison finds each pair
+identical), and the six SPEF files in their date line only. The figures of the
+integration notes, made from run 55's hand-off, therefore stand.
 
 Noticed and left alone
 ----------------------

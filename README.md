@@ -15,47 +15,44 @@ The picture is drawn from run 55's final GDS of the top by flow/stages/layout_pi
 
 **main is signed off: release 1.1**, the design and flow of commit 710f2bf, with records and documents after it.
 Release 1.1 mends three faults of release 1.0 (commit 1095f71) in the top's RTL (commit 54c5b3f, each with a
-testbench test that fails on release 1.0). The engine is release 1.0's database, netlist and views, byte for byte.
-Its sign-off in run 54,
-`make signoff` from a clean checkout, gave SIGNOFF PASS with release 1.0's figures. The top signed off in run 55
-(SIGNOFF PASS at 710f2bf), laid out from run 52's routed database on the same engine. `signoff run --release`
-then passed at both levels (commit edf699d), every project script passed, and `make handoff` wrote every view.
-Run 54's top, laid out by `make signoff` from its synthesis, is byte for byte run 55's database, DEF and netlist;
-run 54 was stopped at the landing, 18 checks into its top sign-off (none failed) and before its scripts.
-[runs/release_1_1.rst](runs/release_1_1.rst) records runs 54 and 55, and
+testbench test that fails on release 1.0). Run 56, `make signoff THREADS=4 SIGNOFF_FLAGS=--record` from a clean
+checkout of commit 5c23f25 left unchanged while it ran, built both levels from the RTL to GDS, gave SIGNOFF PASS at
+both levels, and every project script passed. `signoff run --release` then passed at both levels on its databases,
+and `make handoff` wrote every view from them. The engine is release 1.0's database, netlist and views, byte for
+byte, and the top's databases are byte for byte those of run 55, the top's first sign-off of release 1.1.
+[runs/release_1_1.rst](runs/release_1_1.rst) records runs 54 to 56, and
 [runs/release_1_0_faults.rst](runs/release_1_0_faults.rst) the faults and runs 50 to 53.
 
-The figures below are the top's from run 55 and the engine's from run 54, which equal run 49's.
-[doc/release_notes.rst](doc/release_notes.rst) gives what release 1.1 delivers and its known limitations,
-[runs/index.rst](runs/index.rst) holds the table of runs, and [runs/history.rst](runs/history.rst) tells how runs
-25 to 39 led to run 38, the sign-off before release 1.0.
+The figures below are run 56's. [doc/release_notes.rst](doc/release_notes.rst) gives what release 1.1 delivers and
+its known limitations, [runs/index.rst](runs/index.rst) holds the table of runs, and
+[runs/history.rst](runs/history.rst) tells how runs 25 to 39 led to run 38, the sign-off before release 1.0.
 
 ## Targets and results
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels | engine PASS (29 checks, run 54), top PASS (30 checks, run 55), each with `--record`; with `--release` engine PASS (30) and top PASS (31) | 54, 55 (710f2bf; release runs at edf699d) |
-| setup, slow corner | clk_core 11.363 ns (88 MHz), clk_link 20 ns, clk_reg 50 ns and shift 40 ns, with 3% uncertainty and 5% OCV | engine +0.683 ns, top +0.610 ns, worst over clocks and modes | 54, 55 (710f2bf) |
-| hold, slow and fast corners | 50 ps uncertainty | engine +0.050 ns, top +0.011 ns | 54, 55 (710f2bf) |
-| port budgets of the top | link in 8 ns, dump out and dump_ready in 5.1 ns, register port 25 ns, shift 16 ns, sg13g2_buf_4 drive and 20 fF load | met within the top's setup and hold above | 55 (710f2bf) |
-| timing across the hierarchy | both levels flat in one session | setup +0.610 ns (slow), hold +0.011 ns (fast); at the engine boundary +0.380 ns (slow hold) and +0.106 ns (fast hold) | 55 (710f2bf) |
-| channel rate | at least 5.5 Msps | 5.5003 Msps in the workload run | 54, 55 (710f2bf) |
-| cells, buffers and ties aside | engine 34,000, top's own logic 22,000 | engine 23,944, top 11,674 (25,279 and 12,350 synthesized) | 54, 55 (710f2bf) |
-| engine macro area | at least 2,062,800 um2 | 2,062,801 um2 | 54 (1be4f3d) |
-| die area | engine at most 3,247,386 um2, top at most 16,897,029 um2 | 3,247,386 and 16,897,028 um2 (goals check passes at both levels) | 54, 55 (710f2bf) |
-| engine utilization at RTL freeze | 52% within one point | 51.90% (601,405 of 1,158,857 um2) | 55's targets script on run 51's engine, byte for byte run 54's |
-| channels between engines | at most 40 um | 40.00 um | 55 (710f2bf) |
-| outline | top a 4:1 strip with the link pins south, the dump pins north, register port and clocks west | top 8217.12 x 2056.32 um (4.00:1), engine 1847.52 x 1757.70 um | 54, 55 (710f2bf) |
+| sign-off | SIGNOFF PASS at both levels | engine PASS (29 checks), top PASS (30 checks), each with `--record`; with `--release` engine PASS (30) and top PASS (31) | 56 (5c23f25) |
+| setup, slow corner | clk_core 11.363 ns (88 MHz), clk_link 20 ns, clk_reg 50 ns and shift 40 ns, with 3% uncertainty and 5% OCV | engine +0.683 ns, top +0.610 ns, worst over clocks and modes | 56 (5c23f25) |
+| hold, slow and fast corners | 50 ps uncertainty | engine +0.050 ns, top +0.011 ns | 56 (5c23f25) |
+| port budgets of the top | link in 8 ns, dump out and dump_ready in 5.1 ns, register port 25 ns, shift 16 ns, sg13g2_buf_4 drive and 20 fF load | met within the top's setup and hold above | 56 (5c23f25) |
+| timing across the hierarchy | both levels flat in one session | setup +0.610 ns (slow), hold +0.011 ns (fast); at the engine boundary +0.380 ns (slow hold) and +0.106 ns (fast hold) | 56 (5c23f25) |
+| channel rate | at least 5.5 Msps | 5.5003 Msps in the workload run | 56 (5c23f25) |
+| cells, buffers and ties aside | engine 34,000, top's own logic 22,000 | engine 23,944, top 11,674 (25,279 and 12,350 synthesized) | 56 (5c23f25) |
+| engine macro area | at least 2,062,800 um2 | 2,062,801 um2 | 56 (5c23f25) |
+| die area | engine at most 3,247,386 um2, top at most 16,897,029 um2 | 3,247,386 and 16,897,028 um2 (goals check passes at both levels) | 56 (5c23f25) |
+| engine utilization at RTL freeze | 52% within one point | 51.90% (601,405 of 1,158,857 um2) | 56's targets script (5c23f25) |
+| channels between engines | at most 40 um | 40.00 um | 56 (5c23f25) |
+| outline | top a 4:1 strip with the link pins south, the dump pins north, register port and clocks west | top 8217.12 x 2056.32 um (4.00:1), engine 1847.52 x 1757.70 um | 56 (5c23f25) |
 | pin sides, keep-outs, macro orientation | as in the floorplan | floorplan checks pass at both levels | CI at the release commit |
-| routing layers | engine signals to Metal5 and its grid to TopMetal1, top signals to TopMetal1 and its grid to TopMetal2 | no net above those layers at either level | 54, 55 (710f2bf) |
-| static IR drop | engine 2.0%, top 1.0%, 3% in all | engine 0.247% (VDD) and 0.322% (VSS), top 0.105% and 0.088%, sum 0.352% and 0.411% | 54, 55 (710f2bf) |
-| hold buffers | under 10% of cell area | engine 3.76% (24,828 of 660,474 um2), top 7.71% (35,882 of 465,631 um2) | 55's targets script (710f2bf) |
-| approved cells | no removed cell in any netlist or routed database | none in 52 files | 55 (710f2bf) |
-| phase latency | at most 4 cycles, equal at every engine | 4 cycles at each of the four engines | 55 (710f2bf) |
-| scan | full scan, every chain shifts | engine 8 of 8 chains, top 38 of 38, and the four-state reset run passes | 55 (710f2bf) |
-| testbench | twelve runs in a 40 s budget, 90% of lines and branches, 85% of mutants (70% in control) | twelve pass; they took 42.9 s in the top's sign-off (run 55), 47.0 s in the engine's (run 54) and 42.8 s in `make bench` at 710f2bf, each on a machine loaded with other runs, over the 40 s budget, which the sign-off notes and does not fail (25 s in release 1.0's sign-off); coverage 100% and 99.3% (engine), 99.2% and 98.6% (top), mutants 93.3% at both levels, 80% and 95% in control | 54, 55 (710f2bf) |
-| antenna, strict reading | no gate over the kit's ratio of 200 | none on either level's final GDS | 55 (710f2bf) |
-| power | no limit | engine 29.96 mW, top 135.91 mW with each engine at its own figure, in the workload run | 54, 55 (710f2bf) |
+| routing layers | engine signals to Metal5 and its grid to TopMetal1, top signals to TopMetal1 and its grid to TopMetal2 | no net above those layers at either level | 56 (5c23f25) |
+| static IR drop | engine 2.0%, top 1.0%, 3% in all | engine 0.247% (VDD) and 0.322% (VSS), top 0.105% and 0.088%, sum 0.352% and 0.411% | 56 (5c23f25) |
+| hold buffers | under 10% of cell area | engine 3.76% (24,828 of 660,474 um2), top 7.71% (35,882 of 465,631 um2) | 56's targets script (5c23f25) |
+| approved cells | no removed cell in any netlist or routed database | none in 52 files | 56 (5c23f25) |
+| phase latency | at most 4 cycles, equal at every engine | 4 cycles at each of the four engines | 56 (5c23f25) |
+| scan | full scan, every chain shifts | engine 8 of 8 chains, top 38 of 38, and the four-state reset run passes | 56 (5c23f25) |
+| testbench | twelve runs in a 40 s budget, 90% of lines and branches, 85% of mutants (70% in control) | twelve pass; they took 37.9 s in the top's sign-off and 48.0 s in the engine's, which ran beside the top's layout and the engine's release run, over the 40 s budget, which the sign-off notes and does not fail (25 s in release 1.0's sign-off); coverage 100% and 99.3% (engine), 99.2% and 98.6% (top), mutants 93.3% at both levels, 80% and 95% in control | 56 (5c23f25) |
+| antenna, strict reading | no gate over the kit's ratio of 200 | none on either level's final GDS | 56 (5c23f25) |
+| power | no limit | engine 29.96 mW, top 135.91 mW with each engine at its own figure, in the workload run | 56 (5c23f25) |
 
 ## What is closed and what is open
 
@@ -75,9 +72,7 @@ Closed in release 1.1 since release 1.0:
   ECO stage passes the database through when it names no net (1be4f3d), and the top's sign-off names the FIFO
   pointer register that the new netlist keeps (710f2bf).
 
-Open: signoff/pending is empty. Run 54 (`make signoff` from a clean checkout) did not end: the engine's sign-off
-and both layouts ended, and it was stopped at the landing, 18 checks into the top's sign-off, before the scripts,
-on files byte for byte run 55's, whose sign-off and scripts all passed. Known weaknesses are listed in the release notes.
+Open: signoff/pending is empty. Known weaknesses are listed in the release notes.
 
 The top's metal-only ECO stage (flow/stages/eco_reroute.tcl) routed net8720 of release 1.0's layout again; that
 net list belongs to commit 1095f71, where the stage runs as part of `make signoff`. It names no net for release
