@@ -234,9 +234,8 @@ commit f7d2b0b, and the early sign-off results from the runs on commit 48d94e6.
      - overrun (a drop before a bin change, link within 22 Msps, dump
        compared with the model; at L = 3 in make lag-units, and skipped at
        L = 4, where with clk_core at 88 MHz a 50 MHz link cannot bring in
-       the rotation after a drop before the engines need it; fastlink at
-       L = 4 drops one rotation, so its dump takes the wait)
-     - passes: overrun run at L = 2 and L = 3, fastlink at L = 4
+       the rotation after a drop before the engines need it)
+     - passes: overrun run at L = 2 and L = 3
    * - L11
      - The predictor loaded PHASE, FREQ and FDOT, and the register file
        latched SUBINT, SHIFT and the offsets, at the start clear, which waits

@@ -164,10 +164,8 @@ Known limitations
   patterns are delivered and no fault coverage is measured.
 - At L = 4 with clk_core at 88 MHz, a 50 MHz link cannot bring in the
   rotation after a drop before the engines need it, so the test of the first
-  fault reports itself skipped there. Of the lag-unit runs at L = 4, fastlink
-  drops one rotation in its first sub-integration (DROPS 1, DUMP_GAPS 2), so
-  the rotation after it starts after the wait, and that dump matches the
-  model.
+  fault reports itself skipped there, and no run at L = 4 makes the wait
+  delay a rotation.
 
 Open items
 ==========

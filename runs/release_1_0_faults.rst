@@ -46,9 +46,8 @@ ACCEPTING to rotation 3's last sample, within the specification's 22 Msps. At
 L = 4 a block lasts 2048 cycles, shorter than the two full-rate rotations
 that must arrive between rotation 0's end and rotation 2's last word, so with
 clk_core at 88 MHz a 50 MHz link cannot bring in the rotation after a drop
-before the engines need it: the case reports itself skipped there. The
-lag-unit run fastlink at L = 4 drops one rotation in its first
-sub-integration, so its dump takes the wait.
+before the engines need it: the case reports itself skipped there. No
+lag-unit run at L = 4 makes the wait delay a rotation.
 
 The mends:
 
